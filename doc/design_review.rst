@@ -1,0 +1,201 @@
+Design review
+=============
+
+Before design work began, the plan was reviewed against the requirements alone
+by reviewers who had no part in writing it. They worked concrete cases through
+it and recomputed its budgets, and each fault below was shown with its failing
+case. The plan was fixed as the table states, and no requirement was eased.
+DR-1 to DR-16 come from that review. SR-1 to SR-3 come from a second reading
+of the revised plan. Testbench runs are named by their plusarg and flow runs
+by level and stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 35 15
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - A scrape with clear one slot behind an update of the same entry takes
+       its base from memory. It returns the count without the update and then
+       overwrites the result of the update with zero, so the update is in
+       neither the snapshot nor the counter. Forcing zero at P4 instead would
+       put a gate on the loop.
+     - The clear loads zero into its base at P3 and clears its d = 1 flag. Its
+       returned value is assembled one cycle later from H6 or the delayed
+       base, off the loop.
+     - ``+test=clear`` at distances 1 to 5 with the A0 and A1 rules, pipeline
+       model
+   * - DR-2
+     - serious
+     - Counted from the top event pins, the two lane stages and P0 to P5
+       already take eight of the nine cycles. The three spare cycles first
+       planned would give eleven.
+     - The latency is counted from the top pins. One cycle is spare, at most
+       one stage may be added, and a stage between read and write widens the
+       window to five.
+     - pin-to-write latency assertion on all lanes, active in all
+       testbench runs
+   * - DR-3
+     - serious
+     - The east lanes cannot cross the REC. M7 runs vertically, M6 belongs to
+       the REC and M8 carries power, which leaves 88 wires without a
+       horizontal layer over it.
+     - The east lanes run up the west vertical channel, through the north
+       channel and down the east vertical channel, about 490 um with
+       repeaters between the two lane stages.
+     - darter global route without overflow, darter sign-off timing at SS on
+       the east lanes
+   * - DR-4
+     - serious
+     - With all slots held, an update that finds a double-bit error is dropped
+       but stays in the forwarding window. The update behind it forwards from
+       it and writes the miscorrected word plus its length back under a good
+       code, which hides the error.
+     - A drop for lack of a slot is decided at P3 and is never a forwarding
+       source. The operation behind uses the read it made and searches for a slot
+       itself.
+     - pipeline model at two entries with one slot held, ``+test=slots``
+   * - DR-5
+     - serious
+     - With the log full of CE records and CE masked, a rebuilt record finds
+       no place. The pending row of that pool and slot is still held when the
+       slot is reused, and the interrupt does not rise.
+     - A rebuild is issued only with a log place reserved, and UE and rebuilt
+       form one record. CE and no-slot records never take the last eight
+       places. Overflow and a waiting rebuild raise the interrupt.
+     - ``+test=log``
+   * - DR-6
+     - serious
+     - The core reset reached the slice through one register more than an
+       event, so the events of the first cycles after the reset were dropped.
+       The first access after a reset must be served.
+     - The synchronized reset gates event valid at the first lane stage and
+       reaches the slice through as many registers as an event. The ignored
+       cycles are stated in "Darter-STC interface", section "Core reset".
+     - ``+test=core_reset`` with events in the last reset cycle and in each of
+       the first three cycles after it
+   * - DR-7
+     - serious
+     - The AXI register slice at the top was reset by ``aresetn`` alone. During
+       a core reset it accepted transfers while the logic behind it was in
+       reset, and it was released before the slave. The planned asynchronous
+       assertion cannot be built from SDFHx1, which has no reset pin.
+     - Both resets are asserted and released synchronously, with stated
+       latencies. The register slice takes its ready from the same combined
+       reset state as the slave and is released at the same edge.
+     - ``+test=core_reset`` and ``+test=axi_reset``, each with an access in
+       the first cycle after the reset ends
+   * - DR-8
+     - moderate
+     - A scrape that finds a new error needs both a RECOVERING answer and a UE
+       report, but a return lane carries one message per operation. Either
+       the scrape waits forever or the slot is never rebuilt.
+     - The scrape answer carries the error flags and the slot, and the REC
+       takes it as both.
+     - ``+test=recovering``
+   * - DR-9
+     - moderate
+     - A reserved ``STATUS`` bit that is constant zero in A0 lets synthesis
+       remove the write strobe, the combined no-slot event and the read-mux
+       term. The metal-only A1 change would then need far more than a few
+       spare cells.
+     - A0 has write-to-clear sticky bits in ``STATUS`` and a no-slot counter,
+       which keep the strobe and the event through synthesis, and spare flops
+       on ``clk`` leaves beside the status register.
+     - A1 ECO run of rec with the spare cells used, the nets rerouted and the
+       base-layer comparison
+   * - DR-10
+     - moderate
+     - With scrapes ahead of the scrub, a host that polls a few counters at
+       the full event rate takes every free slot, and the scrub never runs.
+     - Scrape and scrub alternate when both wait, which bounds a scrub pass
+       at 4,096 cycles.
+     - ``+test=scrub``
+   * - DR-11
+     - moderate
+     - A 57-bit count read as two 32-bit window words can be torn by a scrape
+       that lands between the two reads.
+     - A read of the first word latches the decoded word of the counter for
+       the other three.
+     - ``+test=window``
+   * - DR-12
+     - moderate
+     - A throughput figure taken from the counter contents fails in A0, where
+       the clear-on-read rule drops updates, and passes in A1.
+     - The figure counts events taken in, and the model applies the A0 rule
+       when it checks the counters.
+     - ``+test=workload`` in A0 and A1
+   * - DR-13
+     - moderate
+     - At SS with OCV the P4 loop has about 775 ps, not 880 ps. The default
+       adder (Brent-Kung, eleven levels) and one select flop driving 114
+       selects leave almost no margin.
+     - A hand-written parallel-prefix adder, duplicated select flops with
+       about 30 loads each, and LVT allowed on the loop.
+     - slc placement, slc sign-off timing at SS with the P4 paths reported
+       by path
+   * - DR-14
+     - moderate
+     - At about 1.5 to 2.2 W/mm2 with 50 um bumps, the drop of the top grid
+       alone comes to about 1.4 to 1.8%, above the 1.4% share first given to
+       it, while a partition grid drops about 0.2%.
+     - Shares of 1.6% for the top and 0.4% for each partition, and a bump
+       pair over each REC bank pair.
+     - IR drop at every level, and the summed drop per rail from the project
+       script
+   * - DR-15
+     - moderate
+     - The bank row of the REC covers its side edges up to 86 um, where the
+       buses of the south slices arrive. Those ports cannot be registered at
+       the edge, and about 800 wires crowd past the banks.
+     - All bus pins sit above the bank row near the center height, and the
+       bus pins of the slice sit at its corner nearest the die center.
+     - rec placement with the pin map and congestion map, darter global
+       route, sign-off timing on the bus ports
+   * - DR-16
+     - moderate
+     - Nothing scrubbed the snapshot bank. Single-bit errors in counters that
+       are not scraped build up into uncorrectable ones, and a later
+       rebuild has no snapshot to use.
+     - A scrub walks each bank in idle cycles. A snapshot UE rebuilds from
+       zero plus the deltas and is logged.
+     - ``+test=snapshot``
+   * - SR-1
+     - serious
+     - A scrape that finds a new double-bit error while all slots are held
+       was answered RECOVERING with a slot number. The REC then replaced the
+       pending row of another entry.
+     - The scrape answer carries a slot-valid flag ("Darter-STC interface",
+       section "Slice slc"). With the flag clear the REC creates no pending
+       row and counts a no-slot report.
+     - ``+test=slots``
+   * - SR-2
+     - serious
+     - After an AXI reset alone, a new read could receive the answer to a
+       request that was open before the reset, for example a window read
+       waiting for the sweep.
+     - The AXI reset is passed to the core side, which discards the open
+       answer, and the AXI ready outputs stay low until the core side is idle
+       ("Darter-STC interface", section "AXI reset").
+     - ``+test=axi_reset``
+   * - SR-3
+     - serious
+     - The crossings between ``clk`` and ``aclk`` were timed with zero skew
+       between two separate clock pins. A chip-level skew of 40 ps would
+       fail hold.
+     - A maximum skew of 40 ps between the two pins is specified and checked
+       at chip level, and the crossing paths carry it in their setup and hold
+       uncertainty.
+     - rec and darter sign-off timing in ``func`` and ``shift``
+
+The review also recomputed and confirmed the first-cut outlines at 56% (slice
+56.6%, REC 55.7%), the 2:1 top with 8 um channels, the pin capacity of the
+west, north and bus edges, the macro read path into P2 (about 305 ps), the
+room in P3 (about 790 ps), the partition port budgets, the forwarding window
+of four, the lane mapping, the codes and the AXI handshake at 2:1. Scan
+insertion and the verification plan were not reviewed in detail.

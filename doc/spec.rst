@@ -1,0 +1,800 @@
+Darter-STC design specification
+===============================
+
+Darter-STC counts bytes and packets for the eight event lanes of one packet
+pipeline and rebuilds a counter whose memory word has an uncorrectable error.
+It is built in ASAP7 for a 1.0 GHz core clock as a top level ``darter`` with
+two hardened partition types. The slice ``slc`` is placed four times and holds
+two counter pools. The recovery partition ``rec`` is placed once and holds the
+snapshot bank, the scrape engine, the rebuild sequencer, the error log and the
+AXI4-Lite slave. What is seen at the ports and in the registers is specified
+in "Darter-STC interface" and is not repeated here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - placed
+     - cells (first cut from estimates)
+     - macros
+     - signal layers
+   * - ``darter``
+     - eight per switch
+     - about 9,000 in the channels
+     - none
+     - M1 to M7
+   * - ``slc``
+     - four per block
+     - about 22,000
+     - four fakeregfile_128x64
+     - M1 to M5
+   * - ``rec``
+     - one per block
+     - about 18,000
+     - four fakeram_256x128
+     - M1 to M6
+
+Counter pool
+------------
+
+A pool owns two fakeregfile_128x64 macros (128 words of 64 bits, one read and
+one write port, both clocked by ``clk``). One holds byte counts and the other
+packet counts, and the two are read and written in lockstep at the same entry.
+A stored word is a 57-bit count under a (64,57) extended Hamming code, laid
+out as the data in bits 56 to 0, the six check bits in bits 62 to 57 and the
+overall parity in bit 63. One encoder and one decoder module, parameterized by
+width, serve the pools and the snapshot bank.
+
+Pipeline
+~~~~~~~~
+
+Each slot of the pipeline carries one operation: an event, a rebuild write, an
+error injection, a scrape or a scrub step. An event always takes the slot, and
+the order among the other operations is given in "Darter-STC interface",
+section "Pool slots".
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - P0
+     - slice port register (valid, index, length)
+   * - P1
+     - operation choice, read address to both macros, index compare with the
+       four operations ahead
+   * - P2
+     - macro read, read data registered beside the macro pins
+   * - P3
+     - syndrome, single-bit correction, double-bit detection, delta slot
+       lookup, base select among the older sources, d = 1 and drop flags
+   * - P4
+     - final forwarding select and the 57-bit add on both counts
+   * - P5
+     - encode both words, injection XOR, write data, address and enable to
+       the macros
+   * - H6 to H8
+     - history registers holding the results of the operations that are still
+       in the forwarding window
+
+The macros sample write data at the edge that ends P5. The limit of nine
+cycles from event to memory write is counted from the top-level event pins.
+The two top lane stages, P0 and P1 to P5 take eight edges (counted in
+"Darter-STC interface", section "Latency"), which leaves one cycle spare. At most one
+stage may be added around the macros. A stage added between the read and the
+write widens the forwarding window to five operations.
+
+Forwarding
+~~~~~~~~~~
+
+The read of an operation is sampled at the edge that ends its P1, and the
+operation four places ahead writes at that same edge. A read returns the old
+word when a write to the same entry lands on the same edge, so the forwarding
+window is the four operations ahead (distance d = 1 to 4). Their results stay
+in the P5 register and in H6 to H8 until they leave the window.
+
+An operation takes its destination (memory or a delta slot) from the youngest
+operation ahead to the same entry. With none in the window it takes the slot
+that holds its entry, and otherwise the memory. The d = 1 result is taken at
+P4. Apart from it, the starting value is chosen at P3 in this order:
+
+1. the result of the youngest match among d = 2 to 4,
+2. the value of the slot that holds the entry,
+3. the corrected memory word.
+
+The choice is registered as the base. The d = 1 match flag is registered at P3
+beside it, because the d = 1 result does not exist until the end of P4.
+
+P4 loop
+~~~~~~~
+
+The only single-cycle loop of the pool is at P4. It contains only a 2:1
+select between the base register and the d = 1 result, driven by the
+registered d = 1 flag, then the 57-bit adder and the result register. The byte
+and packet counts each have one such loop. The flag register is duplicated so
+that no copy drives more than about 30 select inputs, which takes four copies
+for the 114 selects of a pool. The adder is a hand-written parallel-prefix
+adder (Kogge-Stone or Sklansky), because the synthesis default (Brent-Kung,
+eleven levels at 57 bits) leaves almost no margin. Its budget is derived in
+`Timing budgets`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - operation
+     - byte addend
+     - packet addend
+   * - event
+     - length
+     - 1
+   * - rebuild write
+     - rebuild value from the REC (byte count)
+     - rebuild value from the REC (packet count)
+   * - scrape, scrub step, injection
+     - 0
+     - 0
+
+Post-route sizing on the loop must be judged on the whole loop. An upsized
+select or adder input loads the result register, which starts the same loop,
+so the failure moves rather than disappears (the "ping-pong effect" of the
+EcoRL-GNN paper on ECO timing closure, section "Introduction").
+
+Scrape and clear-on-read
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scrape adds nothing and returns the value that its entry holds at its
+P4. A scrape with clear loads zero into its base at P3 and clears its d = 1
+flag, so the loop computes zero without an added gate and the operations
+behind it forward zero. Its returned value is assembled one cycle later, off
+the loop, from H6 (the d = 1 result) when its d = 1 flag was set, and
+otherwise from the base that P3 had selected before the zeroing, delayed by
+one register.
+
+In A0 the addend of an update is gated to zero by a drop flag registered at
+P3. The flag is set when a scrape with clear of the same entry lies in the
+window ahead and no update of the entry lies between the two. This is the A0
+rule of "Darter-STC interface", section "Clear-on-read rule". The gate sits
+on the addend side of the adder and not on the base side, to keep it off the
+loop and to let A1 remove it without loading the loop.
+
+Memory errors
+~~~~~~~~~~~~~
+
+An operation whose destination is memory writes its entry back, unless it is
+an update dropped for lack of a slot. A single-bit error is therefore
+corrected at the next access and reported as a CE. The scrub walks the
+entries in free slots and reaches the entries that no event touches. Each pool keeps one written bit per entry, cleared by the core reset,
+and an unwritten entry reads as zero whatever the macro holds. The first write
+of an entry (an update or a scrub step) stores a good word.
+
+An injection XORs its bit mask into the encoded word at P5, after the counts
+have been encoded, so the counts themselves are not changed.
+
+Delta slots and rebuild
+-----------------------
+
+Each pool has ``DELTA_SLOTS`` delta slots, planned at 8 and accepted from 4 to
+16. A slot holds a valid bit, the entry index and 57-bit byte and packet
+deltas (122 flops). The slot count sets how many entries of a pool can be in
+recovery at once. It does not change the update rate, which stays at one
+operation per cycle.
+
+When the decoder reports a double-bit error in a word that the operation
+uses, that is, when its base comes from memory, the operation takes a free
+slot. It starts the deltas at its addend, leaves the memory word
+unwritten and sends a UE report that names the slot. Later operations of the
+entry find the slot at P3 and add to its deltas.
+
+When no slot is free, the update is dropped and a no-slot report is sent. The
+drop is decided at P3, and a dropped operation is never a forwarding source.
+An operation behind it sees the drop in its registered flags, uses the
+memory read it made, which carries the same error, and runs the slot search itself.
+Each access of the entry therefore tries again, and a miscorrected word is
+not written back under a good code.
+
+A scrape that finds its entry in recovery, or that finds a new double-bit
+error, clears nothing. It is answered RECOVERING in a single message that also
+carries the error flags, the slot number and a slot-valid flag. With the flag
+set, the REC takes the answer as the UE report as well and repeats the scrape
+after the rebuild of that entry is done. With the flag clear, no slot was
+free, so the REC creates no pending row, counts a no-slot report and repeats
+the scrape later.
+
+The rebuild sequencer in the REC keeps a pending table indexed by pool and
+slot and serves the eight pools in round robin. It issues a rebuild write only
+when a place in the error log is reserved for its record, so that each
+rebuilt entry is logged, and until then the slot goes on absorbing updates.
+The sequencer keeps at most one rebuild write outstanding per pool and sends
+the next after the rebuild-done of the last, so a slice holds one rebuild
+value per pool. For each request the sequencer reads the snapshot word of the
+counter and sends one of these values:
+
+* the snapshot counts,
+* zero when the word has its cleared flag set,
+* zero when the snapshot word itself is uncorrectable (logged as kind 4).
+
+The pool rebuild operation adds that value to the deltas of the slot at P4,
+writes the sum to memory, frees the slot and answers rebuild-done. Operations
+behind it inherit the memory destination through forwarding. The REC logs one
+record for the entry when the rebuild is done. Increments between the last
+scrape of the counter and the error are lost.
+
+Recovery partition
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - AXI4-Lite slave
+     - ``aclk``
+     - one read and one write outstanding, OKAY or SLVERR, level handshake to
+       the core side
+   * - register file
+     - ``clk``
+     - control, status, scrape command, injection, log access, interrupt
+       enable, no-slot counter
+   * - scrape engine
+     - ``clk``
+     - scrapes a counter range into the snapshot bank, one scrape outstanding
+       per slice, with or without clear
+   * - rebuild sequencer
+     - ``clk``
+     - pending table, round robin over the pools, snapshot read,
+       rebuild-done logging
+   * - snapshot bank
+     - ``clk``
+     - four banks, each with an arbiter and a scrub
+   * - error log
+     - ``clk``
+     - 32-record FIFO with overflow count and the interrupt
+
+Snapshot bank
+~~~~~~~~~~~~~
+
+The bank consists of four fakeram_256x128 single-port macros, one for each
+slice, addressed by pool and entry. A word holds the host's last scraped value
+of one counter under a (123,115) extended Hamming code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - contents
+   * - 56 to 0
+     - byte count
+   * - 113 to 57
+     - packet count
+   * - 114
+     - cleared flag
+   * - 121 to 115
+     - check bits
+   * - 122
+     - overall parity
+   * - 127 to 123
+     - unused, written zero and not covered by the code
+
+After a core reset a sweep writes zero words to the 256 addresses of each bank
+in parallel. Scrapes, rebuilds and window reads wait for the sweep. Each bank
+then serves, in order of priority, rebuild reads, scrape writes and host
+window reads. A scrub walks the bank in the cycles left and writes back
+corrected words.
+
+A host read of the first window word of a counter latches its decoded word,
+and reads of its other three words return the latch. A 57-bit count is
+therefore not torn by a scrape that lands between two reads.
+
+Registers and log
+~~~~~~~~~~~~~~~~~
+
+The status register is on ``clk`` and holds sticky bits that any write clears
+(``log_overflow`` in A0). The no-slot counter counts the combined no-slot
+event, which is a no-slot report or a RECOVERING scrape answer without a slot.
+The write strobe and the combined event are therefore present in the A0
+netlist and kept through synthesis. The reserved bit ``noslot_seen`` reads
+zero in A0.
+
+The error log reserves its last eight places for rebuilt records. A CE or
+no-slot record that finds no place is counted and dropped. UE and rebuild
+messages are never dropped, because the pending table has a row for each slot.
+
+Host handshake
+~~~~~~~~~~~~~~
+
+The AXI slave passes each request to the core side as a level and holds it
+until the answer level returns, so that no request or answer is lost between
+the two clock rates. An AXI reset is passed to the core side as well, which
+discards the answer to any request that is open, and the slave keeps its ready
+outputs low until the core side is idle.
+
+Slice to REC buses
+------------------
+
+Each slice has one request bus from the REC and one return bus to it. A bus is
+registered at both partition edges and once more at the top, in the vertical
+channel between the slice and the REC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - wires per slice
+     - carries
+   * - request
+     - 129
+     - valid, operation, pool, index, slot and a 114-bit data field (scrape,
+       scrape with clear, inject, rebuild write)
+   * - return
+     - 152
+     - one lane of 19 wires per pool (valid, kind, index, slot, flags) and a
+       shared 114-bit data field
+
+The REC keeps at most one scrape and one injection outstanding per slice, and
+one rebuild write per pool, so the slice accepts all requests without
+backpressure. A return lane carries at most one message per operation. The two
+lanes can share one data field because only one scrape is outstanding per
+slice. The REC accepts each message in the cycle in which it arrives.
+
+Top level
+---------
+
+The top contains the event lane retiming, the bus retiming, an AXI4-Lite
+register slice on ``aclk`` in the north channel, the reset synchronizers, the
+``err_irq`` output register and the head and tail registers of the scan
+chains. Each top port meets a top register, and no path from a top port ends
+inside a partition.
+
+Each lane has two register stages, which gives all lanes the same event
+latency. The first stage sits beside the event pins on the west edge, and the
+second beside the event pins of its slice. No top signal can cross the REC from west
+to east, because M7 runs vertically, M6 belongs to the REC and M8 carries
+power. The four east lanes therefore leave the west mouth of the center
+channel, run up the west vertical channel, east through the north channel,
+down the east vertical channel and into the east center channel. The route is
+about 490 um long, with repeaters in the channels, and lies between the two
+lane stages.
+
+Clocks
+------
+
+``clk`` (1.0 GHz) and ``aclk`` (500 MHz) are both primary inputs. They are
+divided from one source outside the block, and ``aclk`` rises on every other
+rising edge of ``clk``. The SDC defines both from time zero with no clock
+groups, so the crossings in the REC are timed as synchronous paths, and the
+two clock trees are built and balanced against each other.
+
+The two clocks reach the block on separate pins. The block assumes at most
+40 ps of skew between the ``clk`` and ``aclk`` pins, which the chip must meet
+and check in chip timing. The block constraints add that skew to the
+uncertainty of every path between the two clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - setup uncertainty
+     - hold uncertainty
+   * - within ``clk`` or within ``aclk``
+     - 30 ps
+     - 10 ps
+   * - between ``clk`` and ``aclk``
+     - 70 ps
+     - 50 ps
+
+Clock gates are ICGx1 cells behind a wrapper, with SE tied to ``scan_en``. The
+clock enters in the north channel, and the clock pin of each slice sits at its
+corner nearest the die center, so the four slices are nearly equidistant from
+the entry.
+
+Resets
+------
+
+The flops are scan flops without a reset pin. Each reset is therefore sampled
+at the top by a two-stage synchronizer on its own clock and is asserted and
+released synchronously. The partitions receive a registered synchronous reset
+from the top, and inside them only control state is reset.
+
+The synchronized core reset gates the valid bits at the first lane stage, and
+it reaches each partition through two top registers and the register at the
+partition edge, as an event passes two lane stages and P0. The first event
+that the top accepts after a reset therefore reaches P0 at the edge that
+releases the slice. With k the first edge at which ``rst_n`` is sampled high,
+the synchronizer releases after edge k+1, the first event counted is the one
+sampled at edge k+2, and the reset register at the partition edge goes high at
+edge k+4. P0 has no reset, so that the event it takes at edge k+4 is not
+cleared by the last reset edge. The gated lanes keep P0 empty while the slice
+is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - clears
+     - keeps running
+   * - core (``rst_n``)
+     - the counters (through the written bits), the error log and its
+       counts, the delta slots, the pending table, the running scrape and
+       injection, and the registers. The snapshot bank is swept afterwards.
+     - the AXI slave, which answers a transfer that was already accepted with
+       SLVERR and keeps its ready outputs low
+   * - AXI (``aresetn``)
+     - the AXI slave, the top register slice and any open answer on the core
+       side
+     - counting, scrapes, rebuilds, the log and the register contents
+
+While the core side is in reset, the AXI slave and the register slice hold
+their ready outputs low and the event lanes ignore their inputs. The register
+slice takes its ready from the same combined reset state as the slave (core or
+AXI reset, sampled on ``aclk``) and is released at the same edge. The edges at
+which each port is served again are given in "Darter-STC interface", section
+"Resets".
+
+A core reset leaves all counters at zero without a clearing pass over the
+counter memories, because an unwritten entry reads as zero. No event is lost
+to initialization, and an event in the first cycle after the reset ends is
+counted.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``aclk``
+     - ``scan_en``, ``test_mode``
+   * - ``func``
+     - 1.0 ns
+     - 2.0 ns
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+
+Every flop is an SDFHx1 scan flop. The flops are swapped in by script,
+because the scan insertion of the flow fails on ASAP7, and the chains are
+inverting. Chains never mix clock domains, and no chain ends on the first
+stage of a synchronizer. Each top scan port meets a top register. The chains
+are listed in "Darter-STC interface", section "Scan".
+
+Floorplan
+---------
+
+Sizing
+~~~~~~
+
+The first cut comes from the cell estimates. An ASAP7 logic cell averages
+about 0.09 um2 and a scan flop about 0.36 um2. Repair and the clock tree add
+15%, and spare cells add 2% of cell area. Macro areas come from their LEF
+(fakeregfile_128x64 8.36 x 33.6 um, fakeram_256x128 16.72 x 84 um). The
+partitions are sized for 56% utilization, counting cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - flops
+     - cell area
+     - macro area
+     - core at 56%
+     - first outline
+     - utilization
+   * - ``slc``
+     - 22,000
+     - 4,600
+     - 3,780 um2
+     - 1,124 um2
+     - 8,760 um2
+     - 109.75 x 79 um
+     - 56.6%
+   * - ``rec``
+     - 18,000
+     - 3,060
+     - 2,870 um2
+     - 5,618 um2
+     - 15,160 um2
+     - 96.5 x 158 um
+     - 55.7%
+   * - ``darter``
+     - 9,000
+     - 2,700
+     - 1,810 um2
+     -
+     -
+     - 332 x 166 um
+     - 35% of the channels
+
+The top is a 2:1 rectangle of H by 2H. The REC takes the height less the 8 um
+north channel, a slice takes half of that height, and the width holds two
+slices, the REC and two 8 um vertical channels. The partitions then fill a 2:1
+rectangle of (H - 8) by 2(H - 8). With four slices and the REC at 56% (about
+50,190 um2 in all), H - 8 is 158.4 um, and H is taken as 166 um. The 316 um of
+partition width is split as 109.75 um for each slice and 96.5 um for the REC,
+which puts both within 0.7% of the target. The channels take the remaining
+5,184 um2.
+
+The floorplan is drawn for 8 delta slots. At 16 slots each slice grows by
+about 1,950 flops and needs a new outline. The outline is fixed at RTL freeze
+from the synthesized area.
+
+Top
+~~~
+
+The slices sit in the four corners. The REC stands on the vertical center
+line from the south edge up to the north channel, which holds the AXI register
+slice, the reset synchronizers and the clock entry. All channels are 8 um
+wide, under the 10 um limit.
+
+The slice is drawn once with its REC edge on the east and its event edge on
+the south. The four copies are placed so that each faces the REC with its bus
+edge and the horizontal center channel with its event edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - corner
+     - orientation
+     - lanes
+   * - 0
+     - north-west
+     - R0
+     - 0, 1
+   * - 1
+     - north-east
+     - MY
+     - 2, 3
+   * - 2
+     - south-west
+     - MX
+     - 4, 5
+   * - 3
+     - south-east
+     - R180
+     - 6, 7
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - top pins
+   * - west
+     - event lanes in lane order from north to south, centred on the mouth of
+       the center channel
+   * - north
+     - AXI, ``err_irq``, clocks and resets, above the REC
+   * - south
+     - scan ports
+
+Slice
+~~~~~
+
+The two macros of each pool face each other across a pin channel in the north
+half of the slice, with their pins facing inward, pool 0 on the west and pool
+1 on the east. The datapath of each pool lies between its macro pair and its
+event pins on the south edge. Request decode, return arbitration, scrub and
+injection lie on the east side toward the bus pins. The bus pins sit at the
+south end of the east edge, next to the corner nearest the die center, and the
+clock pin sits at that corner.
+
+REC
+~~~
+
+The four banks stand in one row in the south half as two facing pairs, banks
+0 and 2 on the west and banks 1 and 3 on the east, each pair around a pin
+channel with its bank datapath. The backs of the outer banks cover the side
+edges of the REC up to about 86 um. The four bus pin groups therefore sit
+above the bank row, near the center height of the die. Because the bus pins of
+each slice also land near the center height in all four orientations, the top
+register in each vertical channel takes up the small remaining offset. The AXI
+slave, the register file and the error log sit in the north half under the AXI
+pins, and the scrape and rebuild engines between the two bus edges.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells take about 2% of cell area (about 75 um2 in a slice, 55 um2 in the
+REC and 35 um2 at the top). They are INVx2, NAND2x1, NOR2x1, AO22x1 as the mux,
+because the library has no MUX2, and SDFHx1 flops on existing clock leaves and
+chains. A cluster sits within 15 um of the P4 stage of each pool and of the
+REC status register and read-data path. The rest are spread evenly.
+
+Layers and power
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signals and supplies
+     - grid
+     - supply pins
+   * - ``slc``
+     - M1 to M5
+     - M1 and M2 rails, M5 straps crossing the M4 supply pins of the macros
+     - M5 straps
+   * - ``rec``
+     - M1 to M6
+     - as the slice, with M6 straps added
+     - M6 straps
+   * - ``darter``
+     - M1 to M7
+     - M8 and M9, dropped through via stacks onto the partition pins and the
+       channel rows
+     - flip-chip bumps
+
+The top is fed by flip-chip bumps on a 50 um pitch per rail. Each bump is
+modelled as the strap points under its 16 um pad, not as a source at each
+strap. A VDD and a VSS bump stand over each REC bank pair, where the power
+density is highest.
+
+The static IR drop limit of 2% per rail is shared between the levels, because
+a cell inside a partition sees the drop of the top grid at the partition pins
+plus the drop of the partition grid. The top takes 1.6% and each partition
+0.4%. The top grid carries the whole block current from bumps 50 um apart,
+and at about 1.5 to 2 W/mm2 the drop of the top grid alone comes to about 1.4 to 1.8%. A
+partition grid only spreads the current of its cells over the short distance between
+the drops of the top grid, and its drop is about 0.2%. The macro powers used
+are 2 mW for each fakeregfile_128x64 and 4 mW for each fakeram_256x128, which
+are estimates.
+
+Timing budgets
+--------------
+
+Timing is closed at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF
+(0.77 V, 0 C).
+
+P4 loop
+~~~~~~~
+
+The loop starts at an SDFHx1 result register (clock-to-QN about 115 ps at SS,
+derated late by 5%) and ends at the same kind of register (setup about
+33 ps). With the 30 ps setup uncertainty, the logic between them has
+
+   (1,000 - 30 - 33 - 1.05 x 115) / 1.05 = 777 ps,
+
+about 775 ps, for the select buffering, the 2:1 select and the 57-bit adder. A
+Kogge-Stone adder takes about 370 ps there, which leaves about 400 ps for the
+select and the wiring. LVT may be used on the loop.
+
+The stages on either side have more room. The macro read path into P2 takes
+about 305 ps, and P3 has about 790 ps for decode, correction, slot lookup and
+the base select.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition port is registered at the partition edge. Partition inputs
+arrive at most 0.5 ns after the mean clock arrival at the partition registers,
+and outputs leave at most 0.4 ns after it. In the SDC of a partition these are
+an input delay of 0.5 ns and an output delay of 0.6 ns. One top register in
+the vertical channel covers the distance between two partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at SS
+   * - partition register to its output pin
+     - 400 ps
+   * - partition output pin to the top register
+     - 1,000 - 400 - 30 - 33 = 537 ps
+   * - top register to the partition input pin
+     - 500 - 1.05 x 115 = 379 ps
+   * - partition input pin to its register
+     - 1,000 - 500 - 30 - 33 = 437 ps
+
+The top port delays are given in "Darter-STC integration notes", section
+"Port timing".
+
+Hold and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is checked at FF with 10 ps of uncertainty, and 50 ps on the paths
+between ``clk`` and ``aclk``. The macro inputs need 50 ps of hold, so the
+floorplan leaves room for hold buffers beside the macro pins. SLVT is used
+only where a path needs it, on at most 25% of the cells at every level.
+
+Verification
+------------
+
+The specification and a transaction model in SystemVerilog come first, then
+the RTL, slice pool first. The model applies the clear-on-read rule of the
+revision under test.
+
+Two Murphi models are checked before the pool RTL is written. The first
+covers the messages between a pool and the REC, in which a message that a
+state does not expect is an error. The second follows the pool pipeline cycle
+by cycle with its forwarding window, delta slots and history registers, with
+only the stalls and bypasses that this specification states. Both run at two
+entries and one or two slots, and check ownership, data, order and deadlock.
+They are run by ``make model``, outside CI, and have not been run yet.
+
+The self-checking top-level testbench is written from this specification and
+"Darter-STC interface" by a different author from the RTL. It drives all
+lanes at up to 15 events in 16 cycles, scrapes through AXI, injects errors
+through the injection register and checks all counters against the model. A
+pin-to-write latency assertion is active on all lanes in all runs. The
+partitions are tested where they stand in this testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+   * - ``+test=workload``
+     - full rate on all lanes with maintenance running, throughput figure
+   * - ``+test=forwarding``
+     - updates of one entry at distances 1 to 5 and more
+   * - ``+test=clear``
+     - scrape with clear at distances 1 to 5 behind updates of one entry
+   * - ``+test=slots``
+     - all slots held, then back-to-back updates and a scrape of a poisoned
+       entry
+   * - ``+test=log``
+     - log filled by CE records, then UEs beyond the free places, drained late
+   * - ``+test=core_reset``
+     - core reset alone in mid-traffic, with events and an AXI access around
+       its end
+   * - ``+test=axi_reset``
+     - AXI reset alone in mid-traffic, with requests open and an access in the
+       first cycle after it
+   * - ``+test=recovering``
+     - injected UE, then a scrape of that entry
+   * - ``+test=scrub``
+     - full rate with continuous scrapes, scrub progress asserted
+   * - ``+test=window``
+     - window reads interleaved with scrapes of the same counter
+   * - ``+test=snapshot``
+     - injected snapshot CE and UE, then a rebuild of that counter
+   * - ``+test=axi``
+     - register map, SLVERR cases, a read and a write of one register together
+
+The workload run prints ``FIGURE update_rate_ppm`` as the least, over the
+eight pools, of events taken in per million cycles, measured over whole
+16-cycle periods at the full rate with maintenance running. The goal is at
+least 937,500, which is 15/16 of the cycles. Events that the A0 rule drops are
+taken in and counted, and the model accounts for the drop. The workload run
+also gives the switching activity for power.
+
+Beside the sign-off checks, the project scripts run a scan shift simulation
+through each chain, a four-state simulation in Icarus in which no control
+output is unknown after reset, flat timing across the hierarchy, and the
+targets that sign-off does not measure (utilization, SLVT share, the summed IR
+drop per rail and the base-layer comparison of A0 and A1).
+
+Revision A1
+-----------
+
+A1 is the next stepping. It waits on a customer approval of the new
+clear-on-read rule, so both revisions ship. It carries two changes:
+
+1. An update behind a scrape with clear of the same entry is added to the
+   zeroed value instead of being dropped. The drop flag registered at P3 is
+   held at zero, which removes the addend gating without touching the base
+   side of the loop. The change takes under 30 gates per slice.
+2. ``noslot_seen`` in ``STATUS`` becomes a sticky bit that the combined
+   no-slot event sets and any write of ``STATUS`` clears. It is built from
+   spare cells beside the status register, including a spare flop on a
+   ``clk`` leaf, and spare cells beside the read-data path add it to the
+   read mux.
+
+A0 keeps the hooks that make these changes metal-only:
+
+* the gating on the addend side, driven by a flag registered at P3,
+* the ``STATUS`` write strobe and the combined no-slot event, kept in the
+  netlist by ``log_overflow`` and the no-slot counter,
+* the reserved ``STATUS`` bit, which reads zero,
+* spare cells within reach of each P4 stage and of the status register.
+
+Only metal and via layers from M1 up change, and no instance is added, removed
+or moved. The A0 RTL and scripts stay frozen so that make rebuilds the A0
+database. Each change is a patch to a copy of the RTL and a script on that
+database. It is proved equivalent to its patched RTL and signed off against
+the same limits. A base-layer comparison of the A0 and A1 GDS must show zero
+differences.
