@@ -74,8 +74,8 @@ section "Pool slots".
      - encode both words, injection XOR, write data, address and enable to
        the macros
    * - H6 to H8
-     - history registers holding the results of the operations that are still
-       in the forwarding window
+     - history registers holding the results of older operations for the
+       forwarding window
 
 The macros sample write data at the edge that ends P5. The limit of nine
 cycles from event to memory write is counted from the top-level event pins.
@@ -90,8 +90,10 @@ Forwarding
 The read of an operation is sampled at the edge that ends its P1, and the
 operation four places ahead writes at that same edge. A read returns the old
 word when a write to the same entry lands on the same edge, so the forwarding
-window is the four operations ahead (distance d = 1 to 4). Their results stay
-in the P5 register and in H6 to H8 until they leave the window.
+window is the four operations ahead (distance d = 1 to 4). When an operation
+is in P3, the results of d = 2, 3 and 4 are in the P5 register, H6 and H7.
+H8 holds the d = 5 result, which only a pipeline with an added stage between
+read and write needs, and is otherwise left out.
 
 An operation takes its destination (memory or a delta slot) from the youngest
 operation ahead to the same entry. With none in the window it takes the slot
@@ -175,7 +177,9 @@ Delta slots and rebuild
 
 Each pool has ``DELTA_SLOTS`` delta slots, planned at 8 and accepted from 4 to
 16. A slot holds a valid bit, the entry index and 57-bit byte and packet
-deltas (122 flops). The slot count sets how many entries of a pool can be in
+deltas (122 flops). The slice also keeps the 114-bit rebuild value that the
+REC sends until the rebuild operation gets a pool slot, because the slice has
+no backpressure. The slot count sets how many entries of a pool can be in
 recovery at once. It does not change the update rate, which stays at one
 operation per cycle.
 
@@ -204,9 +208,8 @@ The rebuild sequencer in the REC keeps a pending table indexed by pool and
 slot and serves the eight pools in round robin. It issues a rebuild write only
 when a place in the error log is reserved for its record, so that each
 rebuilt entry is logged, and until then the slot goes on absorbing updates.
-The sequencer keeps at most one rebuild write outstanding per pool and sends
-the next after the rebuild-done of the last, so a slice holds one rebuild
-value per pool. For each request the sequencer reads the snapshot word of the
+It keeps one rebuild in flight per pool and starts the next rebuild of that
+pool after the rebuild-done. For each request the sequencer reads the snapshot word of the
 counter and sends one of these values:
 
 * the snapshot counts,
@@ -332,7 +335,8 @@ channel between the slice and the REC.
        shared 114-bit data field
 
 The REC keeps at most one scrape and one injection outstanding per slice, and
-one rebuild write per pool, so the slice accepts all requests without
+one rebuild write per pool (the slice contract allows one per held slot), so
+the slice accepts all requests without
 backpressure. A return lane carries at most one message per operation. The two
 lanes can share one data field because only one scrape is outstanding per
 slice. The REC accepts each message in the cycle in which it arrives.
@@ -397,15 +401,21 @@ released synchronously. The partitions receive a registered synchronous reset
 from the top, and inside them only control state is reset.
 
 The synchronized core reset gates the valid bits at the first lane stage, and
-it reaches each partition through two top registers and the register at the
-partition edge, as an event passes two lane stages and P0. The first event
-that the top accepts after a reset therefore reaches P0 at the edge that
-releases the slice. With k the first edge at which ``rst_n`` is sampled high,
-the synchronizer releases after edge k+1, the first event counted is the one
-sampled at edge k+2, and the reset register at the partition edge goes high at
+it reaches each slice through two top registers and the register at the slice
+edge, as an event passes two lane stages and P0. The first event that the top
+accepts after a reset therefore reaches P0 at the edge that releases the
+slice. With k the first edge at which ``rst_n`` is sampled high, the
+synchronizer releases after edge k+1, the first event counted is the one
+sampled at edge k+2, and the reset register at the slice edge goes high at
 edge k+4. P0 has no reset, so that the event it takes at edge k+4 is not
 cleared by the last reset edge. The gated lanes keep P0 empty while the slice
 is in reset.
+
+The REC receives the core reset through one top register and leaves reset one
+cycle before the slices. The top holds the bus valid bits low from the first
+reset cycle of the REC until the slices have left reset. Without that gate, a
+reset of one or two cycles could pass on a message that one side sent before
+its reset.
 
 .. list-table::
    :header-rows: 1
@@ -518,9 +528,15 @@ partition width is split as 109.75 um for each slice and 96.5 um for the REC,
 which puts both within 0.7% of the target. The channels take the remaining
 5,184 um2.
 
-The floorplan is drawn for 8 delta slots. At 16 slots each slice grows by
-about 1,950 flops and needs a new outline. The outline is fixed at RTL freeze
-from the synthesized area.
+The first cut counts about 4,600 flops in a slice and does not include the
+held rebuild values. Held for each slot, as the slice contract of
+"Darter-STC interface", section "Slice slc", allows, they add 1,824 flops at
+8 slots, which at the same logic count gives about 4,600 um2 of cells and 66%
+on the first outline. Held for each pool, which is enough because the REC has
+one rebuild in flight per pool, they add 228 flops, which is within the margin of
+the first cut. The floorplan is drawn for 8 delta slots, and 16 slots would add
+about 2,000 flops to a slice. The outlines are fixed at RTL freeze from the
+synthesized area.
 
 Top
 ~~~
