@@ -57,8 +57,8 @@ by level and stage.
        it and writes the miscorrected word plus its length back under a good
        code, which hides the error.
      - A drop for lack of a slot is decided at P3 and is never a forwarding
-       source. The operation behind uses the read it made and searches for a slot
-       itself.
+       source. The operation behind uses the read it made and searches for a
+       slot itself.
      - pipeline model at two entries with one slot held, ``+test=slots``
    * - DR-5
      - serious

@@ -80,9 +80,9 @@ section "Pool slots".
 The macros sample write data at the edge that ends P5. The limit of nine
 cycles from event to memory write is counted from the top-level event pins.
 The two top lane stages, P0 and P1 to P5 take eight edges (counted in
-"Darter-STC interface", section "Latency"), which leaves one cycle spare. At most one
-stage may be added around the macros. A stage added between the read and the
-write widens the forwarding window to five operations.
+"Darter-STC interface", section "Latency"), which leaves one cycle spare. At
+most one stage may be added around the macros. A stage added between the read
+and the write widens the forwarding window to five operations.
 
 Forwarding
 ~~~~~~~~~~
@@ -164,10 +164,11 @@ Memory errors
 
 An operation whose destination is memory writes its entry back, unless it is
 an update dropped for lack of a slot. A single-bit error is therefore
-corrected at the next access and reported as a CE. The scrub walks the
-entries in free slots and reaches the entries that no event touches. Each pool keeps one written bit per entry, cleared by the core reset,
-and an unwritten entry reads as zero whatever the macro holds. The first write
-of an entry (an update or a scrub step) stores a good word.
+corrected at the next access and reported as a CE. The scrub walks the entries
+in free slots and reaches the entries that no event touches. Each pool keeps
+one written bit per entry, cleared by the core reset, and an unwritten entry
+reads as zero whatever the macro holds. The first write of an entry (an update
+or a scrub step) stores a good word.
 
 An injection XORs its bit mask into the encoded word at P5, after the counts
 have been encoded, so the counts themselves are not changed.
@@ -185,14 +186,15 @@ operation per cycle.
 
 When the decoder reports a double-bit error in a word that the operation
 uses, that is, when its base comes from memory, the operation takes a free
-slot. It starts the deltas at its addend, leaves the memory word
-unwritten and sends a UE report that names the slot. Later operations of the
+slot. It starts the deltas at its addend, leaves the memory word unwritten
+and sends a UE report that names the slot. Later operations of the
 entry find the slot at P3 and add to its deltas.
 
 When no slot is free, the update is dropped and a no-slot report is sent. The
 drop is decided at P3, and a dropped operation is never a forwarding source.
 An operation behind it sees the drop in its registered flags, uses the
-memory read it made, which carries the same error, and runs the slot search itself.
+memory read it made, which carries the same error, and runs the slot search
+itself.
 Each access of the entry therefore tries again, and a miscorrected word is
 not written back under a good code.
 
@@ -209,8 +211,8 @@ slot and serves the eight pools in round robin. It issues a rebuild write only
 when a place in the error log is reserved for its record, so that each
 rebuilt entry is logged, and until then the slot goes on absorbing updates.
 It keeps one rebuild in flight per pool and starts the next rebuild of that
-pool after the rebuild-done. For each request the sequencer reads the snapshot word of the
-counter and sends one of these values:
+pool after the rebuild-done. For each request the sequencer reads the
+snapshot word of the counter and sends one of these values:
 
 * the snapshot counts,
 * zero when the word has its cleared flag set,
@@ -281,9 +283,13 @@ of one counter under a (123,115) extended Hamming code.
 
 After a core reset a sweep writes zero words to the 256 addresses of each bank
 in parallel. Scrapes, rebuilds and window reads wait for the sweep. Each bank
-then serves, in order of priority, rebuild reads, scrape writes and host
-window reads. A scrub walks the bank in the cycles left and writes back
-corrected words.
+then serves scrape writes first and starts reads in this order of priority:
+
+1. rebuild reads,
+2. host window reads,
+3. snapshot injections, which read the word and write it back with the
+   selected bits flipped,
+4. scrub steps, which write back a corrected word.
 
 A host read of the first window word of a counter latches its decoded word,
 and reads of its other three words return the latch. A 57-bit count is
@@ -352,13 +358,13 @@ inside a partition.
 
 Each lane has two register stages, which gives all lanes the same event
 latency. The first stage sits beside the event pins on the west edge, and the
-second beside the event pins of its slice. No top signal can cross the REC from west
-to east, because M7 runs vertically, M6 belongs to the REC and M8 carries
-power. The four east lanes therefore leave the west mouth of the center
-channel, run up the west vertical channel, east through the north channel,
-down the east vertical channel and into the east center channel. The route is
-about 490 um long, with repeaters in the channels, and lies between the two
-lane stages.
+second beside the event pins of its slice. No top signal can cross the REC
+from west to east, because M7 runs vertically, M6 belongs to the REC and M8
+carries power. The four east lanes therefore leave the west mouth of the
+center channel, run up the west vertical channel, east through the north
+channel, down the east vertical channel and into the east center channel. The
+route is about 490 um long, with repeaters in the channels, and lies between
+the two lane stages.
 
 Clocks
 ------
@@ -529,14 +535,14 @@ which puts both within 0.7% of the target. The channels take the remaining
 5,184 um2.
 
 The first cut counts about 4,600 flops in a slice and does not include the
-held rebuild values. Held for each slot, as the slice contract of
-"Darter-STC interface", section "Slice slc", allows, they add 1,824 flops at
-8 slots, which at the same logic count gives about 4,600 um2 of cells and 66%
-on the first outline. Held for each pool, which is enough because the REC has
-one rebuild in flight per pool, they add 228 flops, which is within the margin of
-the first cut. The floorplan is drawn for 8 delta slots, and 16 slots would add
-about 2,000 flops to a slice. The outlines are fixed at RTL freeze from the
-synthesized area.
+held rebuild values. Held for each slot, as the slice contract of "Darter-STC
+interface", section "Slice slc", allows, they add 1,824 flops at 8 slots,
+which at the same logic count gives about 4,600 um2 of cells and 66% on the
+first outline. Held for each pool, which is enough because the REC has one
+rebuild in flight per pool, they add 228 flops, which is within the margin of
+the first cut. The floorplan is drawn for 8 delta slots, and 16 slots would
+add about 2,000 flops to a slice. The outlines are fixed at RTL freeze from
+the synthesized area.
 
 Top
 ~~~
@@ -615,10 +621,10 @@ Spare cells
 ~~~~~~~~~~~
 
 Spare cells take about 2% of cell area (about 75 um2 in a slice, 55 um2 in the
-REC and 35 um2 at the top). They are INVx2, NAND2x1, NOR2x1, AO22x1 as the mux,
-because the library has no MUX2, and SDFHx1 flops on existing clock leaves and
-chains. A cluster sits within 15 um of the P4 stage of each pool and of the
-REC status register and read-data path. The rest are spread evenly.
+REC and 35 um2 at the top). They are INVx2, NAND2x1, NOR2x1, AO22x1 as the
+mux, because the library has no MUX2, and SDFHx1 flops on existing clock
+leaves and chains. A cluster sits within 15 um of the P4 stage of each pool
+and of the REC status register and read-data path. The rest are spread evenly.
 
 Layers and power
 ----------------
@@ -652,12 +658,12 @@ density is highest.
 The static IR drop limit of 2% per rail is shared between the levels, because
 a cell inside a partition sees the drop of the top grid at the partition pins
 plus the drop of the partition grid. The top takes 1.6% and each partition
-0.4%. The top grid carries the whole block current from bumps 50 um apart,
-and at about 1.5 to 2 W/mm2 the drop of the top grid alone comes to about 1.4 to 1.8%. A
-partition grid only spreads the current of its cells over the short distance between
-the drops of the top grid, and its drop is about 0.2%. The macro powers used
-are 2 mW for each fakeregfile_128x64 and 4 mW for each fakeram_256x128, which
-are estimates.
+0.4%. The top grid carries the whole block current from bumps 50 um apart, and
+at about 1.5 to 2 W/mm2 the drop of the top grid alone comes to about 1.4 to
+1.8%. A partition grid only spreads the current of its cells over the short
+distance between the drops of the top grid, and its drop is about 0.2%. The
+macro powers used are 2 mW for each fakeregfile_128x64 and 4 mW for each
+fakeram_256x128, which are estimates.
 
 Timing budgets
 --------------
