@@ -65,9 +65,6 @@ module darter (
   logic core_reset_early_aclk_n;
   logic core_reset_aclk_n;
   logic axi_accept_enable;
-  logic rec_reset_n;
-  logic rec_axi_reset_n;
-  logic slice_reset_n;
 
   // core reset
   sync_cell u_core_reset_sync (
@@ -105,11 +102,6 @@ module darter (
 
   assign axi_accept_enable = axi_reset_stage1_n & axi_reset_stage2_n & core_reset_early_aclk_n
                              & core_reset_aclk_n;
-
-  // partition resets, released in test mode
-  assign rec_reset_n = core_reset_stage1_n | test_mode;
-  assign rec_axi_reset_n = axi_reset_stage1_n | test_mode;
-  assign slice_reset_n = core_reset_stage2_n | test_mode;
 
   // event lanes
   logic [7:0]       pin_valid;
@@ -239,7 +231,7 @@ module darter (
   // slices
   slc u_slc0 (
     .clk         (clk),
-    .rst_n       (slice_reset_n),
+    .rst_n       (core_reset_stage2_n),
     .evt0_valid  (lane_valid[0]),
     .evt0_index  (lane_index[0]),
     .evt0_length (lane_length[0]),
@@ -271,7 +263,7 @@ module darter (
 
   slc u_slc1 (
     .clk         (clk),
-    .rst_n       (slice_reset_n),
+    .rst_n       (core_reset_stage2_n),
     .evt0_valid  (lane_valid[2]),
     .evt0_index  (lane_index[2]),
     .evt0_length (lane_length[2]),
@@ -303,7 +295,7 @@ module darter (
 
   slc u_slc2 (
     .clk         (clk),
-    .rst_n       (slice_reset_n),
+    .rst_n       (core_reset_stage2_n),
     .evt0_valid  (lane_valid[4]),
     .evt0_index  (lane_index[4]),
     .evt0_length (lane_length[4]),
@@ -335,7 +327,7 @@ module darter (
 
   slc u_slc3 (
     .clk         (clk),
-    .rst_n       (slice_reset_n),
+    .rst_n       (core_reset_stage2_n),
     .evt0_valid  (lane_valid[6]),
     .evt0_index  (lane_index[6]),
     .evt0_length (lane_length[6]),
@@ -430,8 +422,8 @@ module darter (
   rec u_rec (
     .clk             (clk),
     .aclk            (aclk),
-    .rst_n           (rec_reset_n),
-    .aresetn         (rec_axi_reset_n),
+    .rst_n           (core_reset_stage1_n),
+    .aresetn         (axi_reset_stage1_n),
     .s0_req_valid    (rec_req_valid[0]),
     .s0_req_op       (rec_req_op[0]),
     .s0_req_pool     (rec_req_pool[0]),
