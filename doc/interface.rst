@@ -389,7 +389,8 @@ A write of ``INJECT_CMD`` starts one injection. It gets SLVERR while
   operation that performs the injection have been encoded. The counts are not
   changed. One flipped bit gives a CE at the next access, two give a UE.
 * Target 1 flips bits A and B (0 to 127) of the stored snapshot word of the
-  named counter.
+  named counter. Bits 0 to 122 are the coded word. Bits 123 to 127 are unused,
+  are written zero and never checked, so flipping them gives no error.
 
 ``inject_busy`` falls when the flipped word has been written.
 
