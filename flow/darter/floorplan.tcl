@@ -1,0 +1,159 @@
+source flow/darter/setup.tcl
+
+read_views
+read_corner SS
+read_verilog $out_dir/1_synth.v
+link_design darter
+read_sdc flow/darter/func.sdc
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc um {value} { return [ord::microns_to_dbu $value] }
+proc from_dbu {value} { return [ord::dbu_to_microns $value] }
+
+# outline from the partitions' sizes: slices in the corners, rec between them, 2:1
+set slc_master [$db findMaster slc]
+set rec_master [$db findMaster rec]
+set slice_width [from_dbu [$slc_master getWidth]]
+set slice_height [from_dbu [$slc_master getHeight]]
+set rec_width [from_dbu [$rec_master getWidth]]
+set rec_height [from_dbu [$rec_master getHeight]]
+
+set die_width [expr {2 * $slice_width + $rec_width + 2 * $channel}]
+set die_height [expr {max(2 * $slice_height, $rec_height) + $channel}]
+set die_height [expr {max($die_height, $die_width / 2.0)}]
+
+# The core is whole rows and the blocks must lie inside it, so the height goes up to a whole row count.
+set rows [expr {int(ceil($die_height / $row_height - 1e-6))}]
+set die_height [expr {$rows * $row_height}]
+set die_width [expr {2 * $die_height}]
+set vertical_channel [expr {($die_width - 2 * $slice_width - $rec_width) / 2.0}]
+set centre_channel [expr {$die_height - 2 * $slice_height}]
+set north_channel [expr {$die_height - $rec_height}]
+puts [format "outline %.3f x %.3f um, channels: vertical %.3f, centre %.3f, north %.3f" \
+    $die_width $die_height $vertical_channel $centre_channel $north_channel]
+foreach width [list $vertical_channel $centre_channel $north_channel] {
+    if {$width > $channel_limit + 1e-6} {
+        error "a channel of $width um is wider than $channel_limit um"
+    }
+}
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height] -site $site
+source $platform/openRoad/make_tracks.tcl
+
+# blocks
+set east_x [expr {$die_width - $slice_width}]
+set north_y [expr {$die_height - $slice_height}]
+set rec_x [expr {($die_width - $rec_width) / 2.0}]
+set blocks [list u_slc0 [list 0 $north_y] R0 u_slc1 [list $east_x $north_y] MY u_slc2 {0 0} MX \
+    u_slc3 [list $east_x 0] R180 u_rec [list $rec_x 0] R0]
+
+# place_macro moves a block onto the tracks of its pins, which can push it past the die edge; it is then set
+# back by the overshoot, rounded up to a track.
+foreach {name location orient} $blocks {
+    place_macro -macro_name $name -location $location -orientation $orient
+    set box [[$block findInst $name] getBBox]
+    set overshoot_x [expr {max(0, [$box xMax] - [um $die_width])}]
+    set overshoot_y [expr {max(0, [$box yMax] - [um $die_height])}]
+    if {$overshoot_x || $overshoot_y} {
+        set pitch [um 0.048]
+        lassign $location x y
+        set x [expr {$x - [from_dbu [expr {int(ceil(double($overshoot_x) / $pitch)) * $pitch}]]}]
+        set y [expr {$y - [from_dbu [expr {int(ceil(double($overshoot_y) / $pitch)) * $pitch}]]}]
+        [$block findInst $name] setPlacementStatus PLACED
+        place_macro -macro_name $name -location [list $x $y] -orientation $orient -allow_overlap
+    }
+}
+
+# keep-outs: no rows within the halo of a block, and a halo that the placer keeps clear
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set halo [um $block_halo]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+}
+cut_rows -halo_width_x $block_halo -halo_width_y $block_halo
+
+# The south rail of a row on the die edge can take no via from above, so the channels start one row up.
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == 0} {
+        odb::dbRow_destroy $row
+    }
+}
+
+# Every row segment in a channel ends in a tap, since the endcaps are taps; a channel row is never longer than
+# the tap distance.
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
+
+# pins
+# events on the west edge in lane order from the north, centred on the centre channel, on M6 over the slices
+set event_pins {}
+for {set lane 0} {$lane < 8} {incr lane} {
+    lappend event_pins evt${lane}_valid
+    for {set bit 6} {$bit >= 0} {incr bit -1} { lappend event_pins "evt${lane}_index\[$bit\]" }
+    for {set bit 13} {$bit >= 0} {incr bit -1} { lappend event_pins "evt${lane}_length\[$bit\]" }
+}
+set event_pitch 0.128
+set centre_y [expr {$slice_height + $centre_channel / 2.0}]
+set y [expr {$centre_y + ([llength $event_pins] - 1) * $event_pitch / 2.0}]
+foreach name $event_pins {
+    set track_y [expr {0.016 + round(($y - 0.016) / 0.064) * 0.064}]
+    place_pin -pin_name $name -layer M6 -location [list 0.25 $track_y] -pin_size {0.5 0.032}
+    set y [expr {$y - $event_pitch}]
+}
+
+proc place_row {names layer y x_start pitch} {
+    set x $x_start
+    foreach name $names {
+        set track_x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
+        place_pin -pin_name $name -layer $layer -location [list $track_x $y] -pin_size {0.024 0.5}
+        set x [expr {$x + $pitch}]
+    }
+}
+
+proc bus_bits {name width} {
+    set bits {}
+    for {set bit [expr {$width - 1}]} {$bit >= 0} {incr bit -1} { lappend bits "$name\[$bit\]" }
+    return $bits
+}
+
+# AXI, interrupt, clocks and resets on the north edge above the rec: write channels west, read channels east
+set write_pins [concat axi_awvalid axi_awready [bus_bits axi_awaddr 16] axi_wvalid axi_wready [bus_bits axi_wdata 32] \
+    [bus_bits axi_wstrb 4] axi_bvalid axi_bready [bus_bits axi_bresp 2]]
+set read_pins [concat axi_arvalid axi_arready [bus_bits axi_araddr 16] axi_rvalid axi_rready [bus_bits axi_rdata 32] \
+    [bus_bits axi_rresp 2]]
+set centre_pins {aresetn aclk clk rst_n err_irq}
+set north_pitch 0.384
+set north_y [expr {$die_height - 0.25}]
+set middle [expr {$die_width / 2.0}]
+set centre_start [expr {$middle - 2 * $north_pitch}]
+place_row $centre_pins M5 $north_y $centre_start $north_pitch
+place_row [lreverse $write_pins] M5 $north_y [expr {$centre_start - 2 * $north_pitch - ([llength $write_pins] - 1) * $north_pitch}] $north_pitch
+place_row $read_pins M5 $north_y [expr {$centre_start + 7 * $north_pitch}] $north_pitch
+
+# scan on the south edge, in the mouths of the vertical channels beside the chains' slices
+set west_scan {scan_en test_mode}
+set east_scan {}
+foreach chain {0 1 4 5 8} { lappend west_scan "scan_in\[$chain\]" "scan_out\[$chain\]" }
+foreach chain {2 3 6 7 9} { lappend east_scan "scan_in\[$chain\]" "scan_out\[$chain\]" }
+set scan_pitch 0.384
+foreach names [list $west_scan $east_scan] mouth [list [expr {$slice_width + $vertical_channel / 2.0}] \
+        [expr {$die_width - $slice_width - $vertical_channel / 2.0}]] {
+    place_row $names M5 0.25 [expr {$mouth - ([llength $names] - 1) * $scan_pitch / 2.0}] $scan_pitch
+}
+
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        error "pin [$bterm getName] has no place in the plan"
+    }
+}
+
+# scan flops
+source flow/darter/scan_swap.tcl
+
+# regions of the top's own registers
+source flow/darter/regions.tcl
+
+write_db $out_dir/2_floorplan.odb
+write_def $out_dir/2_floorplan.def
+report_design_area

@@ -1,0 +1,70 @@
+# times in ps, capacitance in fF
+
+# clocks
+create_clock -name clk -period 1000 -waveform {0 500} [get_ports clk]
+create_clock -name aclk -period 2000 -waveform {0 1000} [get_ports aclk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# clk and aclk may arrive 40 ps apart at the pins, which the chain checks; the crossings carry it on top
+set_clock_uncertainty -setup 70 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -setup 70 -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold 50 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold 50 -from [get_clocks aclk] -to [get_clocks clk]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The memories inside the partitions have a typical view only. They are instances only when the design is read flat.
+foreach name {fakeregfile_128x64 fakeram_256x128} {
+    set typical_only [get_lib_cells -quiet */$name]
+    if {[llength $typical_only]} {
+        set_timing_derate -early -cell_delay 0.90 $typical_only
+        set_timing_derate -late -cell_delay 1.10 $typical_only
+    }
+}
+
+# Functional mode holds the scan flops on their D inputs and the partitions' resets live.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set axi_clock [at_mean_arrival aclk]
+
+# event lanes
+set event_inputs [get_ports evt*]
+set_input_delay {*}$core_clock -max 450 $event_inputs
+set_input_delay {*}$core_clock -min 0 $event_inputs
+
+# axi
+set axi_inputs [get_ports -filter "direction == input" axi_*]
+set axi_outputs [get_ports -filter "direction == output" axi_*]
+set_input_delay {*}$axi_clock -max 900 $axi_inputs
+set_input_delay {*}$axi_clock -min 0 $axi_inputs
+set_output_delay {*}$axi_clock -max 900 $axi_outputs
+set_output_delay {*}$axi_clock -min 0 $axi_outputs
+
+# interrupt
+set_output_delay {*}$core_clock -max 500 [get_ports err_irq]
+set_output_delay {*}$core_clock -min 0 [get_ports err_irq]
+
+# resets
+# The resets come from outside the block's clocks and meet only the first stage of their two-stage synchronizers.
+# The bound keeps each pin's wire within one core cycle of its synchronizer.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
+set_false_path -hold -from [get_ports {rst_n aresetn}]
+
+# scan
+# With scan_en at 0 the scan inputs reach no D input and the tester never observes the scan outputs, so neither
+# path is functional. The shift mode times both.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]

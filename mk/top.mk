@@ -1,0 +1,43 @@
+NUM_THREADS ?= 4
+DARTER := build/darter
+STAGE := flow/darter/stage.sh
+
+# A partition's own abstract is taken as soon as all of its views exist; until then the top floorplans
+# against interim outlines of the planned sizes.
+partition_views = $(if $(and $(wildcard build/$(1)/$(1).lef),$(wildcard build/$(1)/$(1)_ss.lib),$(wildcard build/$(1)/$(1)_tt.lib),$(wildcard build/$(1)/$(1)_ff.lib)),build/$(1),$(DARTER)/interim)
+SLC_VIEWS := $(call partition_views,slc)
+REC_VIEWS := $(call partition_views,rec)
+darter_views := SLC_LEF=$(SLC_VIEWS)/slc.lef SLC_LIB=$(SLC_VIEWS)/slc_ss.lib \
+	REC_LEF=$(REC_VIEWS)/rec.lef REC_LIB=$(REC_VIEWS)/rec_ss.lib
+darter_view_files := $(foreach file,slc.lef slc_ss.lib slc_tt.lib slc_ff.lib,$(SLC_VIEWS)/$(file)) \
+	$(foreach file,rec.lef rec_ss.lib rec_tt.lib rec_ff.lib,$(REC_VIEWS)/$(file))
+
+darter_rtl := $(sort $(wildcard rtl/common/*.sv rtl/slc/*.sv rtl/rec/*.sv rtl/top/*.sv)) rtl/darter.sv
+darter_lib := flow/lib/settings.tcl flow/lib/open.tcl
+darter_setup := flow/darter/setup.tcl $(darter_lib)
+darter_openroad = env $(darter_views) NUM_THREADS=$(NUM_THREADS) openroad -threads $(NUM_THREADS) -no_init -exit
+
+.PHONY: synth-darter interim-darter floorplan-darter pdn-darter place-darter
+
+synth-darter:
+	@mkdir -p $(DARTER)
+	@$(STAGE) $(DARTER)/1_synth.stamp designs/darter.json $(darter_rtl) flow/darter/synth.tcl $(darter_lib) -- \
+		sh -c 'TMPDIR=/tmp yosys -c flow/darter/synth.tcl > $(DARTER)/1_synth.log 2>&1 || { tail -20 $(DARTER)/1_synth.log; exit 1; }'
+
+interim-darter: synth-darter
+	@$(STAGE) $(DARTER)/interim.stamp $(DARTER)/partition_ports.json flow/darter/interim_abstracts.tcl -- \
+		tclsh flow/darter/interim_abstracts.tcl $(DARTER)/partition_ports.json $(DARTER)/interim
+
+floorplan-darter: synth-darter $(if $(filter $(DARTER)/interim,$(SLC_VIEWS) $(REC_VIEWS)),interim-darter)
+	@$(STAGE) $(DARTER)/2_floorplan.stamp $(DARTER)/1_synth.v $(darter_view_files) $(darter_setup) \
+		flow/darter/floorplan.tcl flow/darter/scan_swap.tcl flow/darter/regions.tcl flow/darter/func.sdc -- \
+		sh -c '$(darter_openroad) flow/darter/floorplan.tcl > $(DARTER)/2_floorplan.log 2>&1 || { tail -20 $(DARTER)/2_floorplan.log; exit 1; }'
+
+pdn-darter: floorplan-darter
+	@$(STAGE) $(DARTER)/3_pdn.stamp $(DARTER)/2_floorplan.odb $(darter_setup) flow/darter/pdn.tcl -- \
+		sh -c '$(darter_openroad) flow/darter/pdn.tcl > $(DARTER)/3_pdn.log 2>&1 || { tail -20 $(DARTER)/3_pdn.log; exit 1; }'
+
+place-darter: pdn-darter
+	@$(STAGE) $(DARTER)/4_place.stamp $(DARTER)/3_pdn.odb $(darter_view_files) $(darter_setup) \
+		flow/darter/place.tcl flow/darter/scan_stitch.tcl flow/darter/func.sdc -- \
+		sh -c '$(darter_openroad) flow/darter/place.tcl > $(DARTER)/4_place.log 2>&1 || { tail -20 $(DARTER)/4_place.log; exit 1; }'
