@@ -57,35 +57,33 @@ module rec_log (
   logic [4:0]                tail;
   logic [5:0]                held;
   logic [5:0]                reserved;
+  logic [2:0]                written;
+  logic [2:0]                rebuilt_written;
 
-  logic [1:0]                port_rebuilt;
-  logic [1:0][2:0]           port_rebuilt_pool;
-  logic [1:0]                port_shared;
-  logic [1:0][2:0]           port_position;
-  logic [1:0][3:0]           port_source;
-  logic [1:0][2:0]           shared_pointer;
-  logic [1:0]                port_take;
-  logic [1:0]                port_write;
-  logic [1:0][2:0]           port_kind;
-  logic [1:0][9:0]           port_counter;
-  logic [1:0]                judged_lost;
+  logic [3:0]                port_rebuilt;
+  logic [3:0][2:0]           port_rebuilt_pool;
+  logic [3:0]                port_shared;
+  logic [3:0][1:0]           port_position;
+  logic [3:0][3:0]           port_source;
+  logic [3:0][1:0]           shared_pointer;
+  logic [3:0][2:0]           port_candidates;
+  logic [3:0]                port_take;
+  logic [3:0]                port_write;
+  logic [3:0][2:0]           port_kind;
+  logic [3:0][9:0]           port_counter;
+  logic [3:0]                judged_lost;
+  logic [3:0][4:0]           port_slot;
 
   logic                      pop_taken;
   logic [6:0]                places_base;
-  logic [4:0]                second_position;
-  logic [SOURCES+1:0]        lost;
-  logic [SOURCES+1:0]        lost_q;
+  logic [SOURCES+3:0]        lost;
+  logic [SOURCES+3:0]        lost_q;
   logic [3:0]                lost_count;
   logic [8:0]                overflow_sum;
   logic [7:0]                enabled;
 
-  // port 0 takes lanes 0 to 3 and the bank record in turn
-  function automatic logic [2:0] wrap5(logic [3:0] position);
-    return (position >= 4'd5) ? 3'(position - 4'd5) : 3'(position);
-  endfunction
-
-  function automatic logic [3:0] port0_source(logic [2:0] position);
-    return (position == 3'd4) ? 4'd8 : 4'(position);
+  function automatic logic [1:0] wrap3(logic [2:0] position);
+    return (position >= 3'd3) ? 2'(position - 3'd3) : 2'(position);
   endfunction
 
   // lane records
@@ -104,74 +102,66 @@ module rec_log (
   assign record_kind[8] = 3'd5;
   assign record_counter[8] = snapshot_counter;
 
-  // drain ports: port 0 serves slices 0 and 1 and the bank, port 1 slices 2 and 3
-  always_comb begin
-    port_rebuilt = '0;
-    port_rebuilt_pool = '0;
-    for (int i = 3; i >= 0; i--) begin
-      if (rebuilt_valid[i]) begin
-        port_rebuilt[0] = 1'b1;
-        port_rebuilt_pool[0] = 3'(i);
+  // drain ports, one per slice: its rebuilt records first, then its two lanes and a bank record in turn
+  for (genvar q = 0; q < 4; q++) begin : g_port
+    assign port_rebuilt[q] = rebuilt_valid[2*q] | rebuilt_valid[2*q+1];
+    assign port_rebuilt_pool[q] = rebuilt_valid[2*q] ? 3'(2*q) : 3'(2*q+1);
+    assign port_candidates[q] = {hold_valid[8] & (hold_counter[8][9:8] == 2'(q)), hold_valid[2*q+1], hold_valid[2*q]};
+
+    always_comb begin
+      port_shared[q] = 1'b0;
+      port_position[q] = '0;
+      for (int i = 2; i >= 0; i--) begin
+        if (port_candidates[q][wrap3(3'(shared_pointer[q]) + 3'(i))]) begin
+          port_shared[q] = ~port_rebuilt[q];
+          port_position[q] = wrap3(3'(shared_pointer[q]) + 3'(i));
+        end
       end
-      if (rebuilt_valid[i + 4]) begin
-        port_rebuilt[1] = 1'b1;
-        port_rebuilt_pool[1] = 3'(i + 4);
-      end
+    end
+
+    assign port_source[q] = (port_position[q] == 2'd2) ? 4'd8 : 4'(2*q + 32'(port_position[q]));
+    assign port_kind[q] = port_rebuilt[q] ? (rebuilt_from_zero[port_rebuilt_pool[q]] ? 3'd4 : 3'd3) : hold_kind[port_source[q]];
+    assign port_counter[q] = port_rebuilt[q] ? {port_rebuilt_pool[q], rebuilt_index[port_rebuilt_pool[q]]} : hold_counter[port_source[q]];
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        shared_pointer[q] <= '0;
+      else if (port_shared[q])
+        shared_pointer[q] <= wrap3(3'(port_position[q]) + 3'd1);
     end
   end
 
-  always_comb begin
-    port_shared = '0;
-    port_position = '0;
-    for (int i = 4; i >= 0; i--) begin
-      if (hold_valid[port0_source(wrap5(4'(shared_pointer[0]) + 4'(i)))]) begin
-        port_shared[0] = 1'b1;
-        port_position[0] = wrap5(4'(shared_pointer[0]) + 4'(i));
-      end
-    end
-    for (int i = 3; i >= 0; i--) begin
-      if (hold_valid[4 + 2'(shared_pointer[1] + 3'(i))]) begin
-        port_shared[1] = 1'b1;
-        port_position[1] = 3'(2'(shared_pointer[1] + 3'(i)));
-      end
-    end
-    port_shared &= ~port_rebuilt;
+  for (genvar i = 0; i < 8; i++) begin : g_taken
+    assign rebuilt_taken[i] = port_rebuilt[i / 2] & (port_rebuilt_pool[i / 2] == 3'(i));
   end
-
-  assign port_source[0] = port0_source(port_position[0]);
-  assign port_source[1] = 4'(4 + port_position[1]);
 
   // shared records never take the last eight places
   assign pop_taken = pop & (held != 6'd0);
   assign places_base = 7'(held) + 7'(reserved) - 7'(pop_taken) + 7'(reserve);
-  assign port_take[0] = port_shared[0] & (places_base < SHARED_LIMIT);
-  assign port_take[1] = port_shared[1] & ((places_base + 7'(port_take[0])) < SHARED_LIMIT);
-  assign judged_lost = port_shared & ~port_take;
-  assign port_write = port_rebuilt | port_take;
 
-  for (genvar q = 0; q < 2; q++) begin : g_port
-    assign port_kind[q] = port_rebuilt[q] ? (rebuilt_from_zero[port_rebuilt_pool[q]] ? 3'd4 : 3'd3) : hold_kind[port_source[q]];
-    assign port_counter[q] = port_rebuilt[q] ? {port_rebuilt_pool[q], rebuilt_index[port_rebuilt_pool[q]]} : hold_counter[port_source[q]];
-  end
-
-  for (genvar i = 0; i < 8; i++) begin : g_taken
-    assign rebuilt_taken[i] = port_rebuilt[i / 4] & (port_rebuilt_pool[i / 4] == 3'(i));
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      shared_pointer <= '0;
-    end else begin
-      if (port_shared[0])
-        shared_pointer[0] <= wrap5(4'(port_position[0]) + 4'd1);
-      if (port_shared[1])
-        shared_pointer[1] <= 3'(2'(port_position[1] + 3'd1));
+  always_comb begin
+    logic [6:0] places;
+    logic [4:0] slot;
+    places = places_base;
+    slot = tail;
+    for (int q = 0; q < 4; q++) begin
+      port_take[q] = port_shared[q] & (places < SHARED_LIMIT);
+      places = places + 7'(port_take[q]);
+      port_write[q] = port_rebuilt[q] | port_take[q];
+      port_slot[q] = slot;
+      slot = slot + 5'(port_write[q]);
     end
   end
 
+  assign judged_lost = port_shared & ~port_take;
+
   // hold registers, one record per source
   for (genvar i = 0; i < SOURCES; i++) begin : g_hold
-    assign hold_drained[i] = (port_shared[0] & (port_source[0] == 4'(i))) | (port_shared[1] & (port_source[1] == 4'(i)));
+    always_comb begin
+      hold_drained[i] = 1'b0;
+      for (int q = 0; q < 4; q++)
+        hold_drained[i] |= port_shared[q] & (port_source[q] == 4'(i));
+    end
     assign hold_load[i] = record_valid[i] & (~hold_valid[i] | hold_drained[i]);
     assign hold_lost[i] = record_valid[i] & hold_valid[i] & ~hold_drained[i];
 
@@ -193,22 +183,31 @@ module rec_log (
   end
 
   // log entries
-  assign second_position = tail + 5'(port_write[0]);
-
   for (genvar j = 0; j < 32; j++) begin : g_entry
-    logic       write_first;
-    logic       write_second;
+    logic [3:0] write_here;
     logic       entry_clock;
     logic [2:0] kind;
     logic [9:0] counter;
+    logic [2:0] kind_next;
+    logic [9:0] counter_next;
 
-    assign write_first = port_write[0] & (tail == 5'(j));
-    assign write_second = port_write[1] & (second_position == 5'(j));
+    for (genvar q = 0; q < 4; q++) begin : g_write
+      assign write_here[q] = port_write[q] & (port_slot[q] == 5'(j));
+    end
+
+    always_comb begin
+      kind_next = '0;
+      counter_next = '0;
+      for (int q = 0; q < 4; q++) begin
+        kind_next |= port_kind[q] & {3{write_here[q]}};
+        counter_next |= port_counter[q] & {10{write_here[q]}};
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (reset)
         entry_valid[j] <= 1'b0;
-      else if (write_first | write_second)
+      else if (|write_here)
         entry_valid[j] <= 1'b1;
       else if (pop_taken & (head == 5'(j)))
         entry_valid[j] <= 1'b0;
@@ -216,18 +215,27 @@ module rec_log (
 
     clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (write_first | write_second),
+      .enable    (|write_here),
       .scan_en   (scan_en),
       .gated_clk (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      kind <= write_first ? port_kind[0] : port_kind[1];
-      counter <= write_first ? port_counter[0] : port_counter[1];
+      kind <= kind_next;
+      counter <= counter_next;
     end
 
     assign entry_kind[j] = kind;
     assign entry_counter[j] = counter;
+  end
+
+  always_comb begin
+    written = '0;
+    rebuilt_written = '0;
+    for (int q = 0; q < 4; q++) begin
+      written += 3'(port_write[q]);
+      rebuilt_written += 3'(port_rebuilt[q]);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -238,9 +246,9 @@ module rec_log (
       reserved <= '0;
     end else begin
       head <= head + 5'(pop_taken);
-      tail <= tail + 5'(port_write[0]) + 5'(port_write[1]);
-      held <= held - 6'(pop_taken) + 6'(port_write[0]) + 6'(port_write[1]);
-      reserved <= reserved + 6'(reserve) - 6'(port_rebuilt[0]) - 6'(port_rebuilt[1]);
+      tail <= tail + 5'(written);
+      held <= held - 6'(pop_taken) + 6'(written);
+      reserved <= reserved + 6'(reserve) - 6'(rebuilt_written);
     end
   end
 
@@ -262,7 +270,7 @@ module rec_log (
 
   always_comb begin
     lost_count = '0;
-    for (int i = 0; i < SOURCES + 2; i++)
+    for (int i = 0; i < SOURCES + 4; i++)
       lost_count += 4'(lost_q[i]);
   end
 
