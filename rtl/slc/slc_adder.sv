@@ -8,6 +8,8 @@ module slc_adder #(
 
   localparam int LEVELS = $clog2(WIDTH);
 
+  // the carry levels are kept so that logic optimization cannot fold the tree back into a ripple chain
+  (* keep *)
   logic [WIDTH-1:0] carry_generate [LEVELS+1];
   logic [WIDTH-1:0] carry_propagate [LEVELS+1];
 

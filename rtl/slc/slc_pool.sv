@@ -166,7 +166,6 @@ module slc_pool #(
   logic [56:0]            p4_addend_byte;
   logic [56:0]            p4_addend_packet;
   logic                   p4_gate;
-  (* keep *)
   logic [FORWARD_COPIES-1:0] p4_forward;
   logic [113:0]           loop_base;
   logic [56:0]            loop_addend_byte;
@@ -505,7 +504,13 @@ module slc_pool #(
     p4_addend_byte <= addend_byte;
     p4_addend_packet <= addend_packet;
     p4_gate <= gate_addend;
-    p4_forward <= {FORWARD_COPIES{youngest[1] && !zero_base}};
+  end
+
+  // d = 1 select copies, kept apart by synthesis so that each drives about 29 selects
+  for (genvar c = 0; c < FORWARD_COPIES; c++) begin : g_forward
+    (* keep *)
+    always_ff @(posedge clk)
+      p4_forward[c] <= youngest[1] && !zero_base;
   end
 
   // P4 loop, each select copy drives one group of bits

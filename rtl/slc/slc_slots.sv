@@ -44,7 +44,11 @@ module slc_slots #(
 
   logic [DELTA_SLOTS-1:0] held;
   logic [DELTA_SLOTS-1:0] pending;
+  logic [DELTA_SLOTS-1:0] pending_next;
   logic [DELTA_SLOTS-1:0] rebuild_select;
+  logic [DELTA_SLOTS-1:0] next_select;
+  logic [SLOT_BITS-1:0]   next_slot;
+  logic [6:0]             next_index;
   logic [6:0]             held_index [DELTA_SLOTS];
   logic [56:0]            delta_byte [DELTA_SLOTS];
   logic [56:0]            delta_packet [DELTA_SLOTS];
@@ -70,13 +74,7 @@ module slc_slots #(
       if (allocate && allocate_slot == SLOT_BITS'(k))
         held_index[k] <= allocate_index;
 
-    always_ff @(posedge clk)
-      if (reset)
-        pending[k] <= 1'b0;
-      else if (rebuild_request && rebuild_request_slot == SLOT_BITS'(k))
-        pending[k] <= 1'b1;
-      else if (rebuild_taken && rebuild_select[k])
-        pending[k] <= 1'b0;
+    assign pending_next[k] = (rebuild_request && rebuild_request_slot == SLOT_BITS'(k)) || (pending[k] && !(rebuild_taken && rebuild_select[k]));
 
     clock_gate u_delta_gate (
       .clk       (clk),
@@ -127,24 +125,37 @@ module slc_slots #(
       end
   end
 
-  // lowest waiting rebuild
+  // next rebuild, registered to keep the slot search out of the read address path
   always_comb begin
-    rebuild_select = '0;
-    rebuild_slot = '0;
+    next_select = '0;
+    next_slot = '0;
     for (int k = DELTA_SLOTS - 1; k >= 0; k--)
-      if (pending[k]) begin
-        rebuild_select = '0;
-        rebuild_select[k] = 1'b1;
-        rebuild_slot = SLOT_BITS'(k);
+      if (pending_next[k]) begin
+        next_select = '0;
+        next_select[k] = 1'b1;
+        next_slot = SLOT_BITS'(k);
       end
   end
 
-  assign rebuild_waiting = |pending;
-
   always_comb begin
-    rebuild_index = '0;
+    next_index = '0;
     for (int k = 0; k < DELTA_SLOTS; k++)
-      rebuild_index |= held_index[k] & {7{rebuild_select[k]}};
+      next_index |= held_index[k] & {7{next_select[k]}};
+  end
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      pending <= '0;
+      rebuild_waiting <= 1'b0;
+    end else begin
+      pending <= pending_next;
+      rebuild_waiting <= |pending_next;
+    end
+
+  always_ff @(posedge clk) begin
+    rebuild_select <= next_select;
+    rebuild_slot <= next_slot;
+    rebuild_index <= next_index;
   end
 
   // rebuild value for the addend
