@@ -112,8 +112,8 @@ module slc_pool #(
   logic [SLOT_BITS-1:0]   free_slot;
   logic [56:0]            rebuild_byte;
   logic [56:0]            rebuild_packet;
-  outcome_t               ahead [4:1];
   logic [4:1]             ahead_source;
+  logic [4:1]             ahead_in_slot;
   logic [4:1]             ahead_update;
   logic [4:1]             ahead_cleared;
   logic [4:1]             ahead_injected;
@@ -354,17 +354,11 @@ module slc_pool #(
   );
 
   // operations ahead at d = 1 to 4
-  assign ahead[1] = p4_outcome;
-  assign ahead[2] = p5_outcome;
-  assign ahead[3] = h6_outcome;
-  assign ahead[4] = h7_outcome;
   assign ahead_source = {h7_source, h6_source, p5_source, p4_source};
-
-  for (genvar d = 1; d <= 4; d++) begin : g_ahead
-    assign ahead_update[d] = ahead[d].update;
-    assign ahead_cleared[d] = ahead[d].cleared;
-    assign ahead_injected[d] = ahead[d].injected;
-  end
+  assign ahead_in_slot = {h7_outcome.in_slot, h6_outcome.in_slot, p5_outcome.in_slot, p4_outcome.in_slot};
+  assign ahead_update = {h7_outcome.update, h6_outcome.update, p5_outcome.update, p4_outcome.update};
+  assign ahead_cleared = {h7_outcome.cleared, h6_outcome.cleared, p5_outcome.cleared, p4_outcome.cleared};
+  assign ahead_injected = {h7_outcome.injected, h6_outcome.injected, p5_outcome.injected, p4_outcome.injected};
 
   // youngest forwarding source, an operation dropped for lack of a slot is never one
   assign usable = p3_match & ahead_source;
@@ -374,15 +368,8 @@ module slc_pool #(
   assign youngest[4] = usable[4] && usable[3:1] == 3'b000;
   assign forwarded = |usable;
 
-  always_comb begin
-    forwarded_in_slot = 1'b0;
-    forwarded_slot = '0;
-    for (int d = 1; d <= 4; d++)
-      if (youngest[d]) begin
-        forwarded_in_slot = ahead[d].in_slot;
-        forwarded_slot = ahead[d].slot;
-      end
-  end
+  assign forwarded_in_slot = |(youngest & ahead_in_slot);
+  assign forwarded_slot = ({SLOT_BITS{youngest[1]}} & p4_outcome.slot) | ({SLOT_BITS{youngest[2]}} & p5_outcome.slot) | ({SLOT_BITS{youngest[3]}} & h6_outcome.slot) | ({SLOT_BITS{youngest[4]}} & h7_outcome.slot);
 
   assign forwarded_injected = |(youngest & ahead_injected);
 
