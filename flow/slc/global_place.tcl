@@ -1,0 +1,16 @@
+source flow/lib/settings.tcl
+source flow/lib/open.tcl
+source flow/lib/scan.tcl
+source flow/lib/spares.tcl
+source flow/slc/setup.tcl
+
+load_design slc 2_pdn SS
+apply_dont_use
+
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+# spares, then chains through every flop of each clock
+add_spares $spare_clusters clk $spare_radius
+stitch_chains $scan_chains
+
+write_db build/slc/3_gpl.odb

@@ -1,0 +1,30 @@
+source flow/lib/settings.tcl
+source flow/lib/open.tcl
+source flow/lib/report.tcl
+source flow/slc/setup.tcl
+
+load_design slc 3_gpl SS
+apply_dont_use
+estimate_parasitics -placement
+
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+repair_timing -setup -repair_tns 100 -max_passes 20
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+set reports build/slc/reports
+file mkdir $reports
+report_stages $timing_stages $reports/3_place.stages.txt
+report_stage_paths $timing_stages $reports/3_place.paths.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/3_place.worst.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place.electrical.txt
+write_metrics $reports/3_place.metrics [design_metrics]
+
+write_db build/slc/3_place.odb
+write_def build/slc/3_place.def
+write_verilog build/slc/3_place.v

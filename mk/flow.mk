@@ -1,0 +1,105 @@
+NUM_THREADS ?= 4
+OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
+FLOW_LIB := flow/lib/settings.tcl flow/lib/open.tcl
+
+.PHONY: FORCE
+FORCE:
+
+# A stamp holds the hash of its prerequisites and settings and is rewritten only when
+# that hash changes, so a stage reruns on a change of content, never of date alone.
+define stamp
+	@mkdir -p $(@D)
+	@hash=$$( { sha1sum $(filter-out FORCE,$^); echo "$(1)"; } | sha1sum | cut -c1-40 ); \
+	  [ -f $@ ] && [ "$$(cat $@)" = "$$hash" ] || echo "$$hash" > $@
+endef
+
+# openroad stage: block, script, log name, settings
+define openroad_stage
+	@mkdir -p build/$(1)/logs
+	@echo "$(1): $(3)"
+	@start=$$(date +%s); \
+	  BLOCK=$(1) $(4) $(OPENROAD) $(2) > build/$(1)/logs/$(3).log 2>&1 \
+	    || { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }; \
+	  echo "$(3) $$(( $$(date +%s) - start )) s" > build/$(1)/logs/$(3).time
+endef
+
+define block_rules
+build/$(1)/stamps/synth: designs/$(1).json $(wildcard rtl/common/*.sv rtl/$(1)/*.sv) \
+    flow/lib/synth.tcl flow/lib/settings.tcl flow/$(1)/setup.tcl FORCE
+	$$(call stamp,$(SYNTH_PARAMETERS))
+
+build/$(1)/1_synth.v: build/$(1)/stamps/synth
+	@mkdir -p build/$(1)/logs
+	@echo "$(1): 1_synth"
+	@start=$$$$(date +%s); \
+	  BLOCK=$(1) SYNTH_OUT=$$@ TMPDIR=/tmp yosys -q -l build/$(1)/logs/1_synth.log -c flow/lib/synth.tcl \
+	    || { tail -n 30 build/$(1)/logs/1_synth.log; exit 1; }; \
+	  echo "1_synth $$$$(( $$$$(date +%s) - start )) s" > build/$(1)/logs/1_synth.time
+
+build/$(1)/stamps/floorplan: build/$(1)/1_synth.v $(FLOW_LIB) flow/lib/floorplan.tcl flow/lib/scan.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl FORCE
+	$$(call stamp,$(NUM_THREADS))
+
+build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
+	$$(call openroad_stage,$(1),flow/$(1)/floorplan.tcl,2_floorplan)
+
+build/$(1)/stamps/pdn: build/$(1)/2_floorplan.odb $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/pdn.tcl FORCE
+	$$(call stamp,$(NUM_THREADS))
+
+build/$(1)/2_pdn.odb: build/$(1)/stamps/pdn
+	$$(call openroad_stage,$(1),flow/$(1)/pdn.tcl,2_pdn)
+
+build/$(1)/stamps/global_place: build/$(1)/2_pdn.odb $(FLOW_LIB) flow/lib/scan.tcl flow/lib/spares.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/global_place.tcl flow/$(1)/func.sdc FORCE
+	$$(call stamp,$(NUM_THREADS))
+
+build/$(1)/3_gpl.odb: build/$(1)/stamps/global_place
+	$$(call openroad_stage,$(1),flow/$(1)/global_place.tcl,3_gpl)
+
+build/$(1)/stamps/place: build/$(1)/3_gpl.odb $(FLOW_LIB) flow/lib/report.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/place.tcl flow/$(1)/func.sdc FORCE
+	$$(call stamp,$(NUM_THREADS))
+
+build/$(1)/3_place.odb: build/$(1)/stamps/place
+	$$(call openroad_stage,$(1),flow/$(1)/place.tcl,3_place)
+
+build/$(1)/stamps/abstract: build/$(1)/3_place.odb $(FLOW_LIB) flow/lib/abstract.tcl flow/$(1)/func.sdc FORCE
+	$$(call stamp,$(NUM_THREADS))
+
+# each view in a session of its own, since with several corners loaded every view
+# takes the slow corner's clock-to-output
+build/$(1)/$(1)_ss.lib: build/$(1)/stamps/abstract
+	$$(call openroad_stage,$(1),flow/lib/abstract.tcl,4_abstract_ss,CORNER=SS)
+
+build/$(1)/$(1)_tt.lib: build/$(1)/stamps/abstract
+	$$(call openroad_stage,$(1),flow/lib/abstract.tcl,4_abstract_tt,CORNER=TT)
+
+build/$(1)/$(1)_ff.lib: build/$(1)/stamps/abstract
+	$$(call openroad_stage,$(1),flow/lib/abstract.tcl,4_abstract_ff,CORNER=FF)
+
+build/$(1)/$(1).lef: build/$(1)/$(1)_ss.lib
+
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gpl-$(1) place-$(1) abstract-$(1) check-$(1)-gpl image-$(1)
+synth-$(1): build/$(1)/1_synth.v
+floorplan-$(1): build/$(1)/2_floorplan.odb
+pdn-$(1): build/$(1)/2_pdn.odb
+gpl-$(1): build/$(1)/3_gpl.odb
+place-$(1): build/$(1)/3_place.odb
+abstract-$(1): build/$(1)/$(1).lef build/$(1)/$(1)_ss.lib build/$(1)/$(1)_tt.lib build/$(1)/$(1)_ff.lib
+
+check-$(1)-gpl: build/$(1)/3_gpl.odb
+	@mkdir -p build/$(1)/logs
+	@for mode in func shift; do \
+	  BLOCK=$(1) STAGE=3_gpl MODE=$$$$mode $(OPENROAD) flow/lib/check.tcl > build/$(1)/logs/check_$$$$mode.log 2>&1; \
+	  status=$$$$?; grep -h "^FAULT\|^note:\|^check " build/$(1)/logs/check_$$$$mode.log; \
+	  [ $$$$status -eq 0 ] || exit 1; \
+	done
+
+image-$(1): build/$(1)/3_place.odb
+	@BLOCK=$(1) STAGE=3_place $(OPENROAD) flow/lib/picture.tcl | tail -n 1
+endef
+
+$(foreach block,slc rec,$(eval $(call block_rules,$(block))))
+
+.PHONY: slc-gpl
+slc-gpl: check-slc-gpl
