@@ -58,13 +58,13 @@ module darter (
   logic core_reset_synced_n;
   logic core_reset_stage1_n;
   logic core_reset_stage2_n;
+  logic core_reset_stage3_n;
   logic bus_enable;
   logic axi_reset_synced_n;
   logic axi_reset_stage1_n;
   logic axi_reset_stage2_n;
-  logic core_reset_early_aclk_n;
-  logic core_reset_aclk_n;
   logic axi_accept_enable;
+  logic axi_response_reset_n;
 
   // core reset
   sync_cell u_core_reset_sync (
@@ -79,6 +79,7 @@ module darter (
   always_ff @(posedge clk) begin
     core_reset_stage1_n <= core_reset_synced_n;
     core_reset_stage2_n <= core_reset_stage1_n;
+    core_reset_stage3_n <= core_reset_stage2_n;
     bus_enable <= core_reset_synced_n & core_reset_stage1_n & core_reset_stage2_n;
   end
 
@@ -89,19 +90,22 @@ module darter (
     .q   (axi_reset_synced_n)
   );
 
-  // axi_reset_stage2_n and core_reset_aclk_n repeat the rec's reset port register and its aclk
-  // sample of the core reset, so the register slice opens at the same aclk edge as the rec's
-  // slave. The earlier taps close it one aclk cycle before the slave, so that a transfer taken
-  // in the last open cycle still reaches the slave before its reset.
+  // The rec takes aresetn straight from the synchronizer, because its slave settles for two
+  // more aclk edges before its ready outputs rise. The stage registers repeat the rec's reset
+  // port registers, its stretched core reset and the settled flag, so the register slice opens
+  // at the same aclk edge as the slave. The earlier taps close it one aclk cycle before the
+  // slave, so that a transfer taken in the last open cycle still reaches the slave in time.
   always_ff @(posedge aclk) begin
     axi_reset_stage1_n <= axi_reset_synced_n;
     axi_reset_stage2_n <= axi_reset_stage1_n;
-    core_reset_early_aclk_n <= core_reset_synced_n;
-    core_reset_aclk_n <= core_reset_stage2_n;
   end
 
-  assign axi_accept_enable = axi_reset_stage1_n & axi_reset_stage2_n & core_reset_early_aclk_n
-                             & core_reset_aclk_n;
+  assign axi_accept_enable = axi_reset_synced_n & axi_reset_stage1_n & axi_reset_stage2_n
+                             & core_reset_synced_n & core_reset_stage1_n
+                             & core_reset_stage2_n & core_reset_stage3_n;
+
+  // responses from before an axi reset are dropped until the slave has cleared its own
+  assign axi_response_reset_n = axi_reset_synced_n & axi_reset_stage1_n;
 
   // event lanes
   logic [7:0]       pin_valid;
@@ -377,43 +381,44 @@ module darter (
   logic [1:0]  rec_rresp;
 
   axi_register_slice u_axi_slice (
-    .aclk          (aclk),
-    .reset_n       (axi_reset_stage2_n),
-    .accept_enable (axi_accept_enable),
-    .s_awvalid      (axi_awvalid),
-    .s_awready      (axi_awready),
-    .s_awaddr       (axi_awaddr),
-    .s_wvalid       (axi_wvalid),
-    .s_wready       (axi_wready),
-    .s_wdata        (axi_wdata),
-    .s_wstrb        (axi_wstrb),
-    .s_bvalid       (axi_bvalid),
-    .s_bready       (axi_bready),
-    .s_bresp        (axi_bresp),
-    .s_arvalid      (axi_arvalid),
-    .s_arready      (axi_arready),
-    .s_araddr       (axi_araddr),
-    .s_rvalid       (axi_rvalid),
-    .s_rready       (axi_rready),
-    .s_rdata        (axi_rdata),
-    .s_rresp        (axi_rresp),
-    .m_awvalid      (rec_awvalid),
-    .m_awready      (rec_awready),
-    .m_awaddr       (rec_awaddr),
-    .m_wvalid       (rec_wvalid),
-    .m_wready       (rec_wready),
-    .m_wdata        (rec_wdata),
-    .m_wstrb        (rec_wstrb),
-    .m_bvalid       (rec_bvalid),
-    .m_bready       (rec_bready),
-    .m_bresp        (rec_bresp),
-    .m_arvalid      (rec_arvalid),
-    .m_arready      (rec_arready),
-    .m_araddr       (rec_araddr),
-    .m_rvalid       (rec_rvalid),
-    .m_rready       (rec_rready),
-    .m_rdata        (rec_rdata),
-    .m_rresp        (rec_rresp)
+    .aclk             (aclk),
+    .request_reset_n  (axi_reset_synced_n),
+    .response_reset_n (axi_response_reset_n),
+    .accept_enable    (axi_accept_enable),
+    .s_awvalid        (axi_awvalid),
+    .s_awready        (axi_awready),
+    .s_awaddr         (axi_awaddr),
+    .s_wvalid         (axi_wvalid),
+    .s_wready         (axi_wready),
+    .s_wdata          (axi_wdata),
+    .s_wstrb          (axi_wstrb),
+    .s_bvalid         (axi_bvalid),
+    .s_bready         (axi_bready),
+    .s_bresp          (axi_bresp),
+    .s_arvalid        (axi_arvalid),
+    .s_arready        (axi_arready),
+    .s_araddr         (axi_araddr),
+    .s_rvalid         (axi_rvalid),
+    .s_rready         (axi_rready),
+    .s_rdata          (axi_rdata),
+    .s_rresp          (axi_rresp),
+    .m_awvalid        (rec_awvalid),
+    .m_awready        (rec_awready),
+    .m_awaddr         (rec_awaddr),
+    .m_wvalid         (rec_wvalid),
+    .m_wready         (rec_wready),
+    .m_wdata          (rec_wdata),
+    .m_wstrb          (rec_wstrb),
+    .m_bvalid         (rec_bvalid),
+    .m_bready         (rec_bready),
+    .m_bresp          (rec_bresp),
+    .m_arvalid        (rec_arvalid),
+    .m_arready        (rec_arready),
+    .m_araddr         (rec_araddr),
+    .m_rvalid         (rec_rvalid),
+    .m_rready         (rec_rready),
+    .m_rdata          (rec_rdata),
+    .m_rresp          (rec_rresp)
   );
 
   // recovery partition
@@ -423,7 +428,7 @@ module darter (
     .clk             (clk),
     .aclk            (aclk),
     .rst_n           (core_reset_stage1_n),
-    .aresetn         (axi_reset_stage1_n),
+    .aresetn         (axi_reset_synced_n),
     .s0_req_valid    (rec_req_valid[0]),
     .s0_req_op       (rec_req_op[0]),
     .s0_req_pool     (rec_req_pool[0]),

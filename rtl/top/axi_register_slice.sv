@@ -1,6 +1,7 @@
 module axi_register_slice (
   input  logic        aclk,
-  input  logic        reset_n,
+  input  logic        request_reset_n,
+  input  logic        response_reset_n,
   input  logic        accept_enable,
 
   input  logic        s_awvalid,
@@ -43,12 +44,19 @@ module axi_register_slice (
   // Each channel holds one transfer behind a registered ready, so it passes at most one transfer
   // in two cycles. The slave behind it takes one read and one write at a time, which is slower.
 
+  // The ready outputs fall only once the synchronizer has seen aresetn, so after an axi reset
+  // of one cycle a master can still be accepted in the first cycle after it. A request taken
+  // while request_reset_n is low is therefore kept and offered once the slave is out of reset.
+
   logic aw_take;
-  logic aw_full;
+  logic aw_held;
+  logic aw_hold;
   logic w_take;
-  logic w_full;
+  logic w_held;
+  logic w_hold;
   logic ar_take;
-  logic ar_full;
+  logic ar_held;
+  logic ar_hold;
   logic b_take;
   logic b_full;
   logic r_take;
@@ -56,22 +64,24 @@ module axi_register_slice (
 
   // write address
   assign aw_take = s_awvalid & s_awready;
-  assign aw_full = reset_n & (aw_take | (m_awvalid & ~m_awready));
+  assign aw_hold = aw_take | (request_reset_n & aw_held & ~(m_awvalid & m_awready));
 
   always_ff @(posedge aclk) begin
-    m_awvalid <= aw_full;
-    s_awready <= accept_enable & ~aw_full;
+    aw_held <= aw_hold;
+    m_awvalid <= request_reset_n & aw_hold;
+    s_awready <= accept_enable & ~aw_hold;
     if (aw_take)
       m_awaddr <= s_awaddr;
   end
 
   // write data
   assign w_take = s_wvalid & s_wready;
-  assign w_full = reset_n & (w_take | (m_wvalid & ~m_wready));
+  assign w_hold = w_take | (request_reset_n & w_held & ~(m_wvalid & m_wready));
 
   always_ff @(posedge aclk) begin
-    m_wvalid <= w_full;
-    s_wready <= accept_enable & ~w_full;
+    w_held <= w_hold;
+    m_wvalid <= request_reset_n & w_hold;
+    s_wready <= accept_enable & ~w_hold;
     if (w_take) begin
       m_wdata <= s_wdata;
       m_wstrb <= s_wstrb;
@@ -80,18 +90,19 @@ module axi_register_slice (
 
   // read address
   assign ar_take = s_arvalid & s_arready;
-  assign ar_full = reset_n & (ar_take | (m_arvalid & ~m_arready));
+  assign ar_hold = ar_take | (request_reset_n & ar_held & ~(m_arvalid & m_arready));
 
   always_ff @(posedge aclk) begin
-    m_arvalid <= ar_full;
-    s_arready <= accept_enable & ~ar_full;
+    ar_held <= ar_hold;
+    m_arvalid <= request_reset_n & ar_hold;
+    s_arready <= accept_enable & ~ar_hold;
     if (ar_take)
       m_araddr <= s_araddr;
   end
 
   // write response
   assign b_take = m_bvalid & m_bready;
-  assign b_full = reset_n & (b_take | (s_bvalid & ~s_bready));
+  assign b_full = response_reset_n & (b_take | (s_bvalid & ~s_bready));
 
   always_ff @(posedge aclk) begin
     s_bvalid <= b_full;
@@ -102,7 +113,7 @@ module axi_register_slice (
 
   // read response
   assign r_take = m_rvalid & m_rready;
-  assign r_full = reset_n & (r_take | (s_rvalid & ~s_rready));
+  assign r_full = response_reset_n & (r_take | (s_rvalid & ~s_rready));
 
   always_ff @(posedge aclk) begin
     s_rvalid <= r_full;
