@@ -89,7 +89,6 @@ module slc_pool #(
   logic                   p2_valid;
   operation_t             p2;
   logic [4:1]             p2_match;
-  logic                   p2_written;
   logic [DELTA_SLOTS-1:0] lookup_hit;
 
   // P3
@@ -257,11 +256,9 @@ module slc_pool #(
       p3_valid <= p2_valid;
     end
 
-  // the written bit is sampled with the macro read, so a write on the same edge is not seen
   always_ff @(posedge clk) begin
     p2 <= p1;
     p2_match <= p1_match;
-    p2_written <= written[p1.index];
   end
 
   always_ff @(posedge clk)
@@ -291,11 +288,11 @@ module slc_pool #(
     .write_word    (packet_word)
   );
 
-  // P2 slot lookup
+  // P2 slot lookup and written bit. The written bit is read a cycle after the macro, which can add only the d = 4 write, and that operation is then a forwarding source, so the bit is unused.
   always_ff @(posedge clk) begin
     p3 <= p2;
     p3_match <= p2_match;
-    p3_written <= p2_written;
+    p3_written <= written[p2.index];
     p3_hit <= lookup_hit;
   end
 
