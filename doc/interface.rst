@@ -495,12 +495,13 @@ and a register access with a side effect (a pop of ``LOG_DATA``, a command
 write) that the core side has already performed is not undone.
 
 Let m be the first rising edge of ``aclk`` at which ``aresetn`` is sampled 1
-after being 0. The ready outputs are 1 again no later than edge m+4, unless
-the core side still has an open request from before the reset, in which case
-they stay 0 until it has been discarded. An access that the master presents
-in the first cycle after the reset ends is accepted at the first edge with
-ready at 1 and served, and its response never carries the answer of an
-older request.
+after being 0. The ready outputs are 1 again no later than edge m+4. The
+top's register slice may then take one transfer on each channel while the
+core side still discards an open request from before the reset, and that
+transfer waits in the register slice until the core side is idle. An access
+that the master presents in the first cycle after the reset ends is accepted
+at the first edge with ready at 1 and served, and its response never carries
+the answer of an older request.
 
 Scan
 ----
