@@ -95,8 +95,8 @@ module rec_bank (
   assign flip_write = stage[2] & (operation == OP_INJECT);
   assign repair_write = stage[3] & (operation != OP_INJECT) & decoded_single;
 
-  // encoder
-  assign encode_data = scrape_write ? scrape_data : decoded_data;
+  // encoder, its input chosen by the stage register because a scrape write never meets a repair
+  assign encode_data = stage[3] ? decoded_data : scrape_data;
 
   ecc_encode #(
     .DATA_BITS (115)
@@ -160,6 +160,10 @@ module rec_bank (
     .write_data (memory_data),
     .read_data  (read_word)
   );
+
+  always_ff @(posedge clk)
+    if (~reset)
+      assert (~(scrape_write & (locked | sweeping)));
 
   // sweep after core reset
   always_ff @(posedge clk) begin

@@ -75,7 +75,9 @@ module rec_log (
   logic [3:0][4:0]           port_slot;
 
   logic                      pop_taken;
-  logic [6:0]                places_base;
+  logic [6:0]                shared_limit;
+  logic [5:0]                places;
+  logic [2:0]                taken;
   logic [SOURCES+3:0]        lost;
   logic [SOURCES+3:0]        lost_q;
   logic [3:0]                lost_count;
@@ -135,18 +137,25 @@ module rec_log (
     assign rebuilt_taken[i] = port_rebuilt[i / 2] & (port_rebuilt_pool[i / 2] == 3'(i));
   end
 
-  // shared records never take the last eight places
+  // shared records never take the last eight places, judged on a registered count of taken places
   assign pop_taken = pop & (held != 6'd0);
-  assign places_base = 7'(held) + 7'(reserved) - 7'(pop_taken) + 7'(reserve);
 
   always_comb begin
-    logic [6:0] places;
+    case ({reserve, pop_taken})
+      2'b01:   shared_limit = SHARED_LIMIT + 7'd1;
+      2'b10:   shared_limit = SHARED_LIMIT - 7'd1;
+      default: shared_limit = SHARED_LIMIT;
+    endcase
+  end
+
+  always_comb begin
+    logic [2:0] ahead;
     logic [4:0] slot;
-    places = places_base;
+    ahead = '0;
     slot = tail;
     for (int q = 0; q < 4; q++) begin
-      port_take[q] = port_shared[q] & (places < SHARED_LIMIT);
-      places = places + 7'(port_take[q]);
+      port_take[q] = port_shared[q] & ((7'(places) + 7'(ahead)) < shared_limit);
+      ahead = ahead + 3'(port_shared[q]);
       port_write[q] = port_rebuilt[q] | port_take[q];
       port_slot[q] = slot;
       slot = slot + 5'(port_write[q]);
@@ -232,9 +241,11 @@ module rec_log (
   always_comb begin
     written = '0;
     rebuilt_written = '0;
+    taken = '0;
     for (int q = 0; q < 4; q++) begin
       written += 3'(port_write[q]);
       rebuilt_written += 3'(port_rebuilt[q]);
+      taken += 3'(port_take[q]);
     end
   end
 
@@ -244,16 +255,18 @@ module rec_log (
       tail <= '0;
       held <= '0;
       reserved <= '0;
+      places <= '0;
     end else begin
       head <= head + 5'(pop_taken);
       tail <= tail + 5'(written);
       held <= held - 6'(pop_taken) + 6'(written);
       reserved <= reserved + 6'(reserve) - 6'(rebuilt_written);
+      places <= places + 6'(reserve) + 6'(taken) - 6'(pop_taken);
     end
   end
 
   assign count = held;
-  assign place_free = (7'(held) + 7'(reserved)) < 7'd32;
+  assign place_free = places < 6'd32;
   assign head_valid = held != 6'd0;
   assign head_kind = entry_kind[head];
   assign head_counter = entry_counter[head];

@@ -52,6 +52,7 @@ module rec_rebuild #(
   logic [7:0]                 pool_from_zero;
   logic [7:0][6:0]            pool_index;
 
+  logic                       choosing;
   logic                       reading;
   logic [2:0]                 current_pool;
   logic [SLOT_BITS-1:0]       current_slot;
@@ -61,6 +62,8 @@ module rec_rebuild #(
   logic [7:0]                 eligible;
   logic                       any_eligible;
   logic [2:0]                 pick_pool;
+  logic [DELTA_SLOTS-1:0]     pool_rows;
+  logic [DELTA_SLOTS-1:0][6:0] pool_indexes;
   logic [SLOT_BITS-1:0]       pick_slot;
   logic [6:0]                 pick_index;
   logic                       start;
@@ -144,35 +147,47 @@ module rec_rebuild #(
         pick_pool = 3'(pointer + 3'(i));
   end
 
+  // the slot of the chosen pool is picked in the following cycle
+  assign pool_rows = row_valid[current_pool];
+  assign pool_indexes = row_index[current_pool];
+
   always_comb begin
     pick_slot = '0;
     for (int k = DELTA_SLOTS - 1; k >= 0; k--)
-      if (row_valid[pick_pool][k])
+      if (pool_rows[k])
         pick_slot = SLOT_BITS'(k);
   end
 
-  assign pick_index = row_index[pick_pool][pick_slot];
+  assign pick_index = pool_indexes[pick_slot];
 
-  // a place in the log is reserved before the snapshot read
-  assign start = ~reading & any_eligible & place_free;
-  assign reserve = start;
-  assign rebuild_waiting = ~reading & any_eligible & ~place_free;
+  // a place in the log is reserved before the snapshot read, from a register to keep the pick off the log
+  assign start = ~choosing & ~reading & any_eligible & place_free;
+  assign reserve = choosing;
+  assign rebuild_waiting = ~choosing & ~reading & any_eligible & ~place_free;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      choosing <= 1'b0;
       reading <= 1'b0;
       pointer <= '0;
     end else if (start) begin
-      reading <= 1'b1;
+      choosing <= 1'b1;
       pointer <= pick_pool + 3'd1;
+    end else if (choosing) begin
+      choosing <= 1'b0;
+      reading <= 1'b1;
     end else if (result_valid) begin
       reading <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (start)
       current_pool <= pick_pool;
+  end
+
+  always_ff @(posedge clk) begin
+    if (choosing) begin
       current_slot <= pick_slot;
       current_index <= pick_index;
     end

@@ -102,6 +102,7 @@ module rec_registers #(
   logic          noslot_write;
 
   logic          read_register;
+  logic          read_pops;
   logic          read_window;
   logic [3:0]    read_select;
   logic [1:0]    read_word;
@@ -355,7 +356,11 @@ module rec_registers #(
 
   assign read_open = read_state != READ_IDLE;
   assign read_done = read_state == READ_DONE;
-  assign log_pop = (read_state == READ_EXECUTE) & read_register & (read_select == REG_LOG_DATA);
+  // the pop is decoded a cycle early to keep the address decode off the log update
+  always_ff @(posedge clk)
+    read_pops <= read_register & (read_select == REG_LOG_DATA);
+
+  assign log_pop = (read_state == READ_EXECUTE) & read_pops;
 
   for (genvar s = 0; s < 4; s++) begin : g_window
     assign window_request[s] = (read_state == READ_WINDOW) & (read_counter[9:8] == 2'(s));

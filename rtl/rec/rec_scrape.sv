@@ -50,6 +50,7 @@ module rec_scrape #(
   logic [9:0]            low;
   logic [9:0]            high;
   logic                  answer;
+  logic [3:0]            flags;
   logic                  recovering;
   logic                  slot_valid;
   logic [DELTA_SLOTS-1:0] pool_slots;
@@ -63,8 +64,9 @@ module rec_scrape #(
 
   // answer of the outstanding scrape
   assign answer = (state == WAIT) & answer_valid[pointer[7]];
-  assign recovering = answer_flags[pointer[7]][0];
-  assign slot_valid = answer_flags[pointer[7]][2];
+  assign flags = answer_flags[pointer[7]];
+  assign recovering = flags[0];
+  assign slot_valid = flags[2];
 
   assign write = answer & ~recovering;
   assign write_address = pointer;
