@@ -43,12 +43,6 @@ module rec_host (
   logic        settled;
   logic        allowed;
 
-  logic        awvalid_in;
-  logic        wvalid_in;
-  logic        arvalid_in;
-  logic        aw_offered;
-  logic        w_offered;
-  logic        ar_offered;
   logic        aw_fire;
   logic        w_fire;
   logic        ar_fire;
@@ -70,7 +64,7 @@ module rec_host (
   logic        r_clock;
 
   // after an AXI reset the slave waits until the core side has closed every old request
-  assign allowed = settled & ~host_reset;
+  assign allowed = (settled | (~write_open & ~read_open)) & ~host_reset;
 
   always_ff @(posedge aclk) begin
     if (axi_reset)
@@ -112,34 +106,22 @@ module rec_host (
   always_ff @(posedge ar_clock)
     read_address <= axi_araddr;
 
-  // a ready is high for single cycles, because the registered valid shows the transfer one cycle late
+  // a handshake is seen in its own cycle, so each valid input feeds the next state of its ready
+  assign aw_fire = axi_awvalid & axi_awready;
+  assign w_fire = axi_wvalid & axi_wready;
+  assign ar_fire = axi_arvalid & axi_arready;
+
   always_ff @(posedge aclk) begin
     if (axi_reset) begin
-      awvalid_in <= 1'b0;
-      wvalid_in <= 1'b0;
-      arvalid_in <= 1'b0;
-      aw_offered <= 1'b0;
-      w_offered <= 1'b0;
-      ar_offered <= 1'b0;
       axi_awready <= 1'b0;
       axi_wready <= 1'b0;
       axi_arready <= 1'b0;
     end else begin
-      awvalid_in <= axi_awvalid;
-      wvalid_in <= axi_wvalid;
-      arvalid_in <= axi_arvalid;
-      aw_offered <= axi_awready;
-      w_offered <= axi_wready;
-      ar_offered <= axi_arready;
-      axi_awready <= allowed & ~axi_awready & ~aw_fire & ~aw_held & ~axi_bvalid;
-      axi_wready <= allowed & ~axi_wready & ~w_fire & ~w_held & ~axi_bvalid;
-      axi_arready <= allowed & ~axi_arready & ~ar_fire & ~ar_held & ~axi_rvalid;
+      axi_awready <= allowed & ~aw_fire & ~aw_held & ~axi_bvalid;
+      axi_wready <= allowed & ~w_fire & ~w_held & ~axi_bvalid;
+      axi_arready <= allowed & ~ar_fire & ~ar_held & ~axi_rvalid;
     end
   end
-
-  assign aw_fire = awvalid_in & aw_offered;
-  assign w_fire = wvalid_in & w_offered;
-  assign ar_fire = arvalid_in & ar_offered;
 
   // write
   always_comb begin
