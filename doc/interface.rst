@@ -394,6 +394,13 @@ A write of ``INJECT_CMD`` starts one injection. It gets SLVERR while
 
 ``inject_busy`` falls when the flipped word has been written.
 
+An injection is an operation of its own in the pool. An operation one to four
+slots behind it on the same entry does not read the flipped word, so it takes
+the injected error over and reports it as if it had read that word (a CE for
+one flipped bit, a UE for two). An injection into an entry that is held in a
+delta slot, or whose word is uncorrectable, flips nothing. A single-bit error
+that the injection itself corrects is not logged.
+
 Snapshot window
 ~~~~~~~~~~~~~~~
 
@@ -628,7 +635,8 @@ Parameter ``DELTA_SLOTS`` (4 to 16) has its default set at synthesis, and
      - scan chains
 
 The REC keeps at most one scrape and one injection outstanding per slice, and
-at most one rebuild write per held slot, so the slice accepts every request.
+at most one rebuild write outstanding per pool (until its rebuild done), so
+the slice accepts every request and holds one rebuild value per pool.
 A request is answered by exactly one message on the lane of its pool: a scrape
 answer, an inject done or a rebuild done. An event or scrub step sends at most
 one message (CE, UE or no-slot). A scrape answer with ``recovering`` set

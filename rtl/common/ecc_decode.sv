@@ -33,8 +33,9 @@ module ecc_decode
       syndrome ^= terms[j];
   end
 
-  // an odd flip count whose syndrome names no bit of the word is three flips or more
-  assign single_error = parity_error & ((syndrome == '0) | $onehot(syndrome) | (|flip));
+  // an odd flip count whose syndrome names no bit of the word is three flips or more;
+  // a zero or one-hot syndrome with odd parity is a flip of a check or parity bit
+  assign single_error = parity_error & (((syndrome & (syndrome - 1'b1)) == '0) | (|flip));
   assign double_error = ((|syndrome) | parity_error) & ~single_error;
 
 endmodule

@@ -1,5 +1,5 @@
 module slc #(
-  parameter int DELTA_SLOTS = 8,
+  parameter int DELTA_SLOTS = 16,
   parameter int SLOT_BITS = 4
 ) (
   input  logic                 clk,

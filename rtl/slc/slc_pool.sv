@@ -326,7 +326,6 @@ module slc_pool #(
     .rebuild_slot         (rebuild_slot),
     .rebuild_index        (rebuild_index),
     .rebuild_taken        (choose_rebuild),
-    .addend_slot          (p3.slot),
     .addend_byte          (rebuild_byte),
     .addend_packet        (rebuild_packet)
   );

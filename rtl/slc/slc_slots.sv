@@ -37,7 +37,6 @@ module slc_slots #(
   output logic [6:0]             rebuild_index,
   input  logic                   rebuild_taken,
 
-  input  logic [SLOT_BITS-1:0]   addend_slot,
   output logic [56:0]            addend_byte,
   output logic [56:0]            addend_packet
 );
@@ -52,15 +51,14 @@ module slc_slots #(
   logic [6:0]             held_index [DELTA_SLOTS];
   logic [56:0]            delta_byte [DELTA_SLOTS];
   logic [56:0]            delta_packet [DELTA_SLOTS];
-  logic [113:0]           rebuild_value [DELTA_SLOTS];
+  logic                   value_clock;
+  logic [113:0]           rebuild_value;
 
   // slot state
   for (genvar k = 0; k < DELTA_SLOTS; k++) begin : g_slot
     logic        delta_clock;
-    logic        value_clock;
     logic [56:0] byte_delta;
     logic [56:0] packet_delta;
-    logic [113:0] value;
 
     always_ff @(posedge clk)
       if (reset)
@@ -88,19 +86,8 @@ module slc_slots #(
       packet_delta <= write_packet;
     end
 
-    clock_gate u_value_gate (
-      .clk       (clk),
-      .enable    (rebuild_request && rebuild_request_slot == SLOT_BITS'(k)),
-      .scan_en   (scan_en),
-      .gated_clk (value_clock)
-    );
-
-    always_ff @(posedge value_clock)
-      value <= rebuild_request_data;
-
     assign delta_byte[k] = byte_delta;
     assign delta_packet[k] = packet_delta;
-    assign rebuild_value[k] = value;
     assign lookup_hit[k] = held[k] && held_index[k] == lookup_index;
   end
 
@@ -158,15 +145,18 @@ module slc_slots #(
     rebuild_index <= next_index;
   end
 
-  // rebuild value for the addend
-  always_comb begin
-    addend_byte = '0;
-    addend_packet = '0;
-    for (int k = 0; k < DELTA_SLOTS; k++)
-      if (addend_slot == SLOT_BITS'(k)) begin
-        addend_byte = rebuild_value[k][56:0];
-        addend_packet = rebuild_value[k][113:57];
-      end
-  end
+  // rebuild value, one per pool because the REC keeps one rebuild write outstanding a pool
+  clock_gate u_value_gate (
+    .clk       (clk),
+    .enable    (rebuild_request),
+    .scan_en   (scan_en),
+    .gated_clk (value_clock)
+  );
+
+  always_ff @(posedge value_clock)
+    rebuild_value <= rebuild_request_data;
+
+  assign addend_byte = rebuild_value[56:0];
+  assign addend_packet = rebuild_value[113:57];
 
 endmodule
