@@ -137,16 +137,10 @@ module rec_log (
     assign rebuilt_taken[i] = port_rebuilt[i / 2] & (port_rebuilt_pool[i / 2] == 3'(i));
   end
 
-  // shared records never take the last eight places, judged on a registered count of taken places
+  // shared records never take the last eight places. They are judged on the records held, which is safe
+  // because at most eight places are reserved, one for each pool.
   assign pop_taken = pop & (held != 6'd0);
-
-  always_comb begin
-    case ({reserve, pop_taken})
-      2'b01:   shared_limit = SHARED_LIMIT + 7'd1;
-      2'b10:   shared_limit = SHARED_LIMIT - 7'd1;
-      default: shared_limit = SHARED_LIMIT;
-    endcase
-  end
+  assign shared_limit = pop_taken ? SHARED_LIMIT + 7'd1 : SHARED_LIMIT;
 
   always_comb begin
     logic [2:0] ahead;
@@ -154,7 +148,7 @@ module rec_log (
     ahead = '0;
     slot = tail;
     for (int q = 0; q < 4; q++) begin
-      port_take[q] = port_shared[q] & ((7'(places) + 7'(ahead)) < shared_limit);
+      port_take[q] = port_shared[q] & ((7'(held) + 7'(ahead)) < shared_limit);
       ahead = ahead + 3'(port_shared[q]);
       port_write[q] = port_rebuilt[q] | port_take[q];
       port_slot[q] = slot;
