@@ -9,6 +9,10 @@ apply_dont_use
 
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
+# synthesis leaves one tie cell for each constant, so each load gets a tie cell of its own
+repair_tie_fanout [get_lib_pins */[lindex $tie_lo 0]/[lindex $tie_lo 1]]
+repair_tie_fanout [get_lib_pins */[lindex $tie_hi 0]/[lindex $tie_hi 1]]
+
 # spares, then chains through every flop of each clock
 add_spares $spare_clusters clk $spare_radius
 stitch_chains $scan_chains

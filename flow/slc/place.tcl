@@ -7,11 +7,18 @@ load_design slc 3_gpl SS
 apply_dont_use
 estimate_parasitics -placement
 
+# repair_design takes a net under case analysis as a constant and leaves it unbuffered,
+# so the scan enable tree is built with the case lifted
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100 -max_passes 20
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -10,8 +10,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # variation
-set_timing_derate -early 0.95 -cell_delay -net_delay
-set_timing_derate -late 1.05 -cell_delay -net_delay
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
 # the register file has a typical view only
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
@@ -20,6 +22,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_max_transition 320 [current_design]
 set_max_fanout 32 [current_design]
 set_load 10 [all_outputs]
+# views are written without the driver, which write_timing_model would count into every arc
 if {![info exists ::timing_view]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
