@@ -19,20 +19,23 @@ set slice_height [from_dbu [$slc_master getHeight]]
 set rec_width [from_dbu [$rec_master getWidth]]
 set rec_height [from_dbu [$rec_master getHeight]]
 
-set die_width [expr {2 * $slice_width + $rec_width + 2 * $channel}]
+set blocks_width [expr {2 * $slice_width + $rec_width + 2 * $channel}]
 set die_height [expr {max(2 * $slice_height, $rec_height) + $channel}]
-set die_height [expr {max($die_height, $die_width / 2.0)}]
+set die_height [expr {max($die_height, $blocks_width / 2.0)}]
 
-# The core is whole rows and the blocks must lie inside it, so the height goes up to a whole row count.
+# The core is whole rows and the blocks must lie inside it, so the height goes up to a whole row count. Width
+# that the 2:1 outline leaves over is split between the west and east edges, so that the channels between the
+# blocks stay as planned.
 set rows [expr {int(ceil($die_height / $row_height - 1e-6))}]
 set die_height [expr {$rows * $row_height}]
 set die_width [expr {2 * $die_height}]
-set vertical_channel [expr {($die_width - 2 * $slice_width - $rec_width) / 2.0}]
+set edge_margin [expr {($die_width - $blocks_width) / 2.0}]
+set vertical_channel $channel
 set centre_channel [expr {$die_height - 2 * $slice_height}]
 set north_channel [expr {$die_height - $rec_height}]
-puts [format "outline %.3f x %.3f um, channels: vertical %.3f, centre %.3f, north %.3f" \
-    $die_width $die_height $vertical_channel $centre_channel $north_channel]
-foreach width [list $vertical_channel $centre_channel $north_channel] {
+puts [format "outline %.3f x %.3f um, channels: vertical %.3f, centre %.3f, north %.3f, edges %.3f" \
+    $die_width $die_height $vertical_channel $centre_channel $north_channel $edge_margin]
+foreach width [list $vertical_channel $centre_channel $north_channel $edge_margin] {
     if {$width > $channel_limit + 1e-6} {
         error "a channel of $width um is wider than $channel_limit um"
     }
@@ -43,11 +46,12 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $platform/openRoad/make_tracks.tcl
 
 # blocks
-set east_x [expr {$die_width - $slice_width}]
+set west_x [expr {$edge_margin + $slice_width}]
+set east_x [expr {$die_width - $edge_margin - $slice_width}]
 set north_y [expr {$die_height - $slice_height}]
 set rec_x [expr {($die_width - $rec_width) / 2.0}]
-set blocks [list u_slc0 [list 0 $north_y] R0 u_slc1 [list $east_x $north_y] MY u_slc2 {0 0} MX \
-    u_slc3 [list $east_x 0] R180 u_rec [list $rec_x 0] R0]
+set blocks [list u_slc0 [list $edge_margin $north_y] R0 u_slc1 [list $east_x $north_y] MY \
+    u_slc2 [list $edge_margin 0] MX u_slc3 [list $east_x 0] R180 u_rec [list $rec_x 0] R0]
 
 # place_macro moves a block onto the tracks of its pins, which can push it past the die edge; it is then set
 # back by the overshoot, rounded up to a track.
@@ -74,9 +78,11 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x $block_halo -halo_width_y $block_halo
 
-# The south rail of a row on the die edge can take no via from above, so the channels start one row up.
+# The south rail of a row on the die edge can take no via from above, so the channels start one row up. The
+# strips along the west and east edges get no rows, since no strap pair of the grid stands over them.
 foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] == 0} {
+    set box [$row getBBox]
+    if {[$box yMin] == 0 || [$box xMax] <= [um $edge_margin] || [$box xMin] >= [um [expr {$die_width - $edge_margin}]]} {
         odb::dbRow_destroy $row
     }
 }
@@ -137,8 +143,8 @@ set east_scan {}
 foreach chain {0 1 4 5 8} { lappend west_scan "scan_in\[$chain\]" "scan_out\[$chain\]" }
 foreach chain {2 3 6 7 9} { lappend east_scan "scan_in\[$chain\]" "scan_out\[$chain\]" }
 set scan_pitch 0.384
-foreach names [list $west_scan $east_scan] mouth [list [expr {$slice_width + $vertical_channel / 2.0}] \
-        [expr {$die_width - $slice_width - $vertical_channel / 2.0}]] {
+foreach names [list $west_scan $east_scan] mouth [list [expr {$west_x + $vertical_channel / 2.0}] \
+        [expr {$east_x - $vertical_channel / 2.0}]] {
     place_row $names M5 0.25 [expr {$mouth - ([llength $names] - 1) * $scan_pitch / 2.0}] $scan_pitch
 }
 

@@ -64,7 +64,23 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n aresetn}]
 set_false_path -hold -from [get_ports {rst_n aresetn}]
 
 # scan
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_input_delay {*}$core_clock -max 3000 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 3000 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$axi_clock -max 3000 [get_ports {scan_in[9]}]
+set_input_delay {*}$axi_clock -min 0 [get_ports {scan_in[9]}]
+set_output_delay {*}$axi_clock -max 3000 [get_ports {scan_out[9]}]
+set_output_delay {*}$axi_clock -min 0 [get_ports {scan_out[9]}]
+
 # With scan_en at 0 the scan inputs reach no D input and the tester never observes the scan outputs, so neither
 # path is functional. The shift mode times both.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
+
+# For the same reason the partitions' scan inputs are never read in this mode, and their scan outputs reach
+# only scan inputs and the tail registers, whose outputs are the scan outputs.
+set_false_path -to [get_pins {u_slc*/scan_in[*] u_rec/scan_in[*]}]
+set_false_path -through [get_pins {u_slc*/scan_out[*] u_rec/scan_out[*]}]

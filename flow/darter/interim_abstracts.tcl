@@ -82,7 +82,8 @@ lappend plan(slc) {*}[place_row [dict get $groups clock] south M5 [expr {$width 
 set control [dict get $groups control]
 lappend plan(slc) {*}[place_row $control south M5 [expr {$width - 2.0 - [llength $control] * $event_pitch}] $event_pitch]
 
-# recovery: AXI, clocks, resets and scan north; slice buses on the side edges above the bank row
+# recovery: AXI, clocks, resets and scan north, in the order of the top's own pins above them; slice buses
+# on the side edges above the bank row
 set module rec
 lassign $outline(rec) width height
 set groups [dict create north {} s0 {} s1 {} s2 {} s3 {}]
@@ -92,11 +93,32 @@ foreach pin [port_bits rec] {
         dict lappend groups s$slice $pin
     } else {
         dict lappend groups north $pin
+        dict set north_pin [lindex $pin 0] $pin
     }
 }
+proc ordered {names} {
+    set pins {}
+    foreach base $names {
+        set bits [lsort -decreasing -dictionary [dict keys [dict filter $::north_pin key "$base\\\[*"]]]
+        if {[dict exists $::north_pin $base]} { set bits [list $base] }
+        foreach name $bits {
+            lappend pins [dict get $::north_pin $name]
+            dict unset ::north_pin $name
+        }
+    }
+    return $pins
+}
 set bus_pitch 0.096
-set north [dict get $groups north]
-set plan(rec) [place_row $north north M5 [centred_start [llength $north] 0.384 [expr {$width / 2.0}]] 0.384]
+set north_pitch 0.384
+set write [ordered {axi_awvalid axi_awready axi_awaddr axi_wvalid axi_wready axi_wdata axi_wstrb axi_bvalid axi_bready axi_bresp}]
+set centre [ordered {aresetn aclk clk rst_n irq}]
+set read [ordered {axi_arvalid axi_arready axi_araddr axi_rvalid axi_rready axi_rdata axi_rresp}]
+set rest [dict values $north_pin]
+set centre_start [expr {$width / 2.0 - 2 * $north_pitch}]
+set plan(rec) [place_row $centre north M5 $centre_start $north_pitch]
+lappend plan(rec) {*}[place_row [lreverse $write] north M5 \
+    [expr {$centre_start - ([llength $write] + 1) * $north_pitch}] $north_pitch]
+lappend plan(rec) {*}[place_row [concat $read $rest] north M5 [expr {$centre_start + 7 * $north_pitch}] $north_pitch]
 set lower_start 88.0
 set upper_start [expr {$lower_start + [llength [dict get $groups s2]] * $bus_pitch + 3.0}]
 lappend plan(rec) {*}[place_row [dict get $groups s2] west M4 $lower_start $bus_pitch]

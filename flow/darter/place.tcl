@@ -7,14 +7,29 @@ apply_dont_use
 
 # global placement
 global_placement -density 0.6 -skip_io
+
+# The fences have placed the register groups; repair and legalization may then use every row.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 source flow/darter/scan_stitch.tcl
 
-# repair
+# Repair puts buffers on the straight line between pins, over the blocks as well, so legalization has to
+# carry them up to half a block to the nearest channel row before timing is repaired.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_last_gasp
+detailed_placement -max_displacement {160 90}
 
-# detailed placement
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
 detailed_placement
 check_placement -verbose
 write_db $out_dir/4_place.odb
