@@ -115,5 +115,6 @@ proc design_metrics {} {
     lvt_pct [format %.1f [expr {100.0 * [dict get $counts L] / max($total, 1)}]] \
     wns_ps [format %.1f [expr {min(0.0, $worst)}]] \
     tns_ps [format %.1f [total_negative_slack -max]] \
-    worst_slack_ps [format %.1f $worst]]
+    worst_slack_ps [format %.1f $worst] \
+    hold_slack_ps [format %.1f [worst_slack -min]]]
 }
