@@ -14,7 +14,7 @@ darter_view_files := $(foreach file,slc.lef slc_ss.lib slc_tt.lib slc_ff.lib,$(S
 
 darter_rtl := $(sort $(wildcard rtl/common/*.sv rtl/slc/*.sv rtl/rec/*.sv rtl/top/*.sv)) rtl/darter.sv
 darter_lib := flow/lib/settings.tcl flow/lib/open.tcl
-darter_setup := flow/darter/setup.tcl $(darter_lib)
+darter_setup := flow/darter/setup.tcl flow/darter/settings.tcl $(darter_lib)
 darter_openroad = env $(darter_views) NUM_THREADS=$(NUM_THREADS) openroad -threads $(NUM_THREADS) -no_init -exit
 
 .PHONY: synth-darter interim-darter floorplan-darter pdn-darter place-darter
@@ -30,7 +30,7 @@ interim-darter: synth-darter
 
 floorplan-darter: synth-darter $(if $(filter $(DARTER)/interim,$(SLC_VIEWS) $(REC_VIEWS)),interim-darter)
 	@$(STAGE) $(DARTER)/2_floorplan.stamp $(DARTER)/1_synth.v $(darter_view_files) $(darter_setup) \
-		flow/darter/floorplan.tcl flow/darter/scan_swap.tcl flow/darter/regions.tcl flow/darter/func.sdc -- \
+		flow/darter/floorplan.tcl flow/darter/regions.tcl flow/lib/scan.tcl flow/darter/func.sdc -- \
 		sh -c '$(darter_openroad) flow/darter/floorplan.tcl > $(DARTER)/2_floorplan.log 2>&1 || { tail -20 $(DARTER)/2_floorplan.log; exit 1; }'
 
 pdn-darter: floorplan-darter
@@ -39,5 +39,21 @@ pdn-darter: floorplan-darter
 
 place-darter: pdn-darter
 	@$(STAGE) $(DARTER)/4_place.stamp $(DARTER)/3_pdn.odb $(darter_view_files) $(darter_setup) \
-		flow/darter/place.tcl flow/darter/scan_stitch.tcl flow/darter/func.sdc -- \
+		flow/darter/place.tcl flow/darter/scan_stitch.tcl flow/lib/scan.tcl flow/darter/func.sdc -- \
 		sh -c '$(darter_openroad) flow/darter/place.tcl > $(DARTER)/4_place.log 2>&1 || { tail -20 $(DARTER)/4_place.log; exit 1; }'
+
+.PHONY: check-floorplan check-floorplan-bad
+
+check-floorplan:
+	openroad -no_init -exit tests/check_floorplan.tcl
+
+# The check must fail on a settings file that routes the top on M8.
+check-floorplan-bad:
+	@FLOORPLAN_LEVELS=darter FLOORPLAN_SETTINGS_darter=tests/cases/darter_layer_m8.tcl \
+		openroad -no_init -exit tests/check_floorplan.tcl > $(DARTER)/check_floorplan_bad.log 2>&1; \
+	status=$$?; grep '^FAULT' $(DARTER)/check_floorplan_bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAULT darter: routing reaches M8' $(DARTER)/check_floorplan_bad.log; then \
+		echo "check-floorplan-bad: the check failed as it must"; \
+	else \
+		echo "check-floorplan-bad: the check passed a top routed on M8"; exit 1; \
+	fi

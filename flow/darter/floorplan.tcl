@@ -50,12 +50,13 @@ set west_x [expr {$edge_margin + $slice_width}]
 set east_x [expr {$die_width - $edge_margin - $slice_width}]
 set north_y [expr {$die_height - $slice_height}]
 set rec_x [expr {($die_width - $rec_width) / 2.0}]
-set blocks [list u_slc0 [list $edge_margin $north_y] R0 u_slc1 [list $east_x $north_y] MY \
-    u_slc2 [list $edge_margin 0] MX u_slc3 [list $east_x 0] R180 u_rec [list $rec_x 0] R0]
+set blocks [list u_slc0 [list $edge_margin $north_y] u_slc1 [list $east_x $north_y] \
+    u_slc2 [list $edge_margin 0] u_slc3 [list $east_x 0] u_rec [list $rec_x 0]]
 
 # place_macro moves a block onto the tracks of its pins, which can push it past the die edge; it is then set
 # back by the overshoot, rounded up to a track.
-foreach {name location orient} $blocks {
+foreach {name location} $blocks {
+    set orient [dict get $block_orient $name]
     place_macro -macro_name $name -location $location -orientation $orient
     set box [[$block findInst $name] getBBox]
     set overshoot_x [expr {max(0, [$box xMax] - [um $die_width])}]
@@ -155,7 +156,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # scan flops
-source flow/darter/scan_swap.tcl
+source flow/lib/scan.tcl
+swap_scan_flops
 
 # regions of the top's own registers
 source flow/darter/regions.tcl

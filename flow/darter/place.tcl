@@ -5,6 +5,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 apply_dont_use
 
+# Every flop stays the scan flop of the plan, so repair may not size one up.
+set_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
+
 # global placement
 global_placement -density 0.6 -skip_io
 
@@ -20,6 +23,7 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+source flow/lib/scan.tcl
 source flow/darter/scan_stitch.tcl
 
 # Repair puts buffers on the straight line between pins, over the blocks as well, so legalization has to

@@ -9,24 +9,6 @@ proc driver_of {net} {
     return NULL
 }
 
-# the clock port behind a flop, through the buffers that synthesis or repair put on the clock net
-proc clock_port {flop} {
-    set net [[$flop findITerm CLK] getNet]
-    while {$net ne "NULL"} {
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} { return "" }
-        set net NULL
-        foreach iterm [[$driver getInst] getITerms] {
-            if {[$iterm isInputSignal]} {
-                set net [$iterm getNet]
-                break
-            }
-        }
-    }
-    return ""
-}
-
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -51,7 +33,7 @@ foreach inst [$block getInsts] {
     } elseif {$from_partition} {
         dict set rec_tail [[$driver getMTerm] getName] $inst
     } else {
-        dict lappend own [clock_port $inst] $inst
+        dict lappend own [clock_root [$inst findITerm CLK]] $inst
     }
 }
 puts "scan: $heads heads, [llength $tails] slice tails"

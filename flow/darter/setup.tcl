@@ -11,17 +11,7 @@ set out_dir build/darter
 set threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
 set_thread_count $threads
 
-# floorplan
-set channel 8.0
-set channel_limit 10.0
-set block_halo 1.0
-set max_layer M7
-set slice_orient {u_slc0 R0 u_slc1 MY u_slc2 MX u_slc3 R180}
-
-# power grid
-set grid_pitch 10.8
-set bump_pitch 50.0
-set bump_pad 16.0
+source flow/darter/settings.tcl
 
 proc read_views {} {
     global tech_lef cell_lefs partition_lef

@@ -1,0 +1,11 @@
+# floorplan
+set channel 8.0
+set channel_limit 10.0
+set block_halo 1.0
+set max_layer M7
+set block_orient {u_slc0 R0 u_slc1 MY u_slc2 MX u_slc3 R180 u_rec R0}
+
+# power grid
+set grid_pitch 10.8
+set bump_pitch 50.0
+set bump_pad 16.0
