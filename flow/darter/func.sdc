@@ -79,8 +79,3 @@ set_output_delay {*}$axi_clock -min 0 [get_ports {scan_out[9]}]
 # path is functional. The shift mode times both.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
-
-# For the same reason the partitions' scan inputs are never read in this mode, and their scan outputs reach
-# only scan inputs and the tail registers, whose outputs are the scan outputs.
-set_false_path -to [get_pins {u_slc*/scan_in[*] u_rec/scan_in[*]}]
-set_false_path -through [get_pins {u_slc*/scan_out[*] u_rec/scan_out[*]}]
