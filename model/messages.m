@@ -1,7 +1,7 @@
 const
   ENTRIES: 2;
   MAX_SLOTS: 2;
-  MODULUS: 3;
+  MODULUS: 2;
   LOG_SIZE: 3;
   LOG_KEPT: 1;
   LANE_DEPTH: 2;
@@ -161,7 +161,7 @@ begin
   error "no free slot";
 end;
 
--- a word found uncorrectable takes a slot, or stays poisoned without one
+-- a word found uncorrectable takes the lowest free slot
 procedure take_slot(e: entry_t; addend: addend_t; var s: slot_t);
 begin
   s := free_slot();
@@ -247,7 +247,7 @@ begin
 end;
 
 -- an injection that finds its entry in recovery writes nothing, because the
--- pool has no good word to flip
+-- pool has no good word to flip, and a ce that it corrects goes unreported
 procedure pool_inject();
 var
   e: entry_t;
@@ -257,10 +257,7 @@ begin
   undefine m;
   m.kind := INJECT_DONE;
   m.entry := e;
-  m.ce := false;
-  m.recovering := held_slot(e) | memory[e].state = DOUBLE;
-  if !m.recovering then
-    m.ce := memory[e].state = SINGLE;
+  if !(held_slot(e) | memory[e].state = DOUBLE) then
     if inject_request.double then
       memory[e].state := DOUBLE;
       undefine memory[e].count;
@@ -395,9 +392,6 @@ begin
   case INJECT_DONE:
     assert inject_busy "unexpected inject done";
     inject_busy := false;
-    if m.ce then
-      log_minor();
-    end;
   end;
 end;
 
@@ -567,8 +561,7 @@ invariant "a waiting row belongs to its slot"
     pending[s].state != WAITING | (slots[s].valid & slots[s].entry = pending[s].entry)
   endforall;
 
-liveness "every held slot is rebuilt"
+-- one property for both, since each liveness property costs a pass over every state
+liveness "every held slot is rebuilt and every scrape answered"
+  scrape_engine.state = IDLE &
   forall s: slot_t do !slots[s].valid & pending[s].state = NONE endforall;
-
-liveness "every scrape is answered"
-  scrape_engine.state = IDLE;

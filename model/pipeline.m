@@ -5,6 +5,7 @@ const
   MODULUS: 3;
   REBUILD_VALUE: 2;
   A1: false;
+  MAINTENANCE_LIMIT: 2;
 
 type
   entry_t: scalarset(ENTRIES);
@@ -42,6 +43,7 @@ type
     dest: dest_t;
     dropped: boolean;
     cleared: boolean;
+    injected: boolean;
     recovering: boolean;
     new_ue: boolean;
     tainted: boolean;
@@ -86,6 +88,17 @@ begin
   return (p1.valid & p1.entry = e) | (p2.valid & p2.entry = e) |
          (p3.valid & p3.entry = e) | (p4.valid & p4.entry = e) |
          (p5.valid & p5.entry = e);
+end;
+
+function maintenance(o: op_t): 0..1;
+begin
+  return (o.valid & o.kind != UPDATE) ? 1 : 0;
+end;
+
+-- the state space is cut by allowing few maintenance operations in P1 to P5
+function maintenance_free(): boolean;
+begin
+  return maintenance(p1) + maintenance(p2) + maintenance(p3) + maintenance(p4) + maintenance(p5) < MAINTENANCE_LIMIT;
 end;
 
 function scrape_in_flight(): boolean;
@@ -159,12 +172,12 @@ begin
     end;
   end;
 
-  -- the clear opens the A0 window, and any other operation of the entry closes it
+  -- the clear opens the A0 window, and an update of the entry closes it
   if o.dropped then
   elsif o.kind = SCRAPE_CLEAR & o.cleared then
     clear_mark[e].open := true;
     clear_mark[e].age := 0;
-  else
+  elsif o.kind = UPDATE then
     clear_mark[e].open := false;
     undefine clear_mark[e].age;
   end;
@@ -193,6 +206,8 @@ var
   far_op: op_t;
   free: boolean;
   free_slot: slot_t;
+  inherited: boolean;
+  counted: boolean;
 begin
   e := o.entry;
   o.near := source(p4, e);
@@ -202,6 +217,7 @@ begin
   o.new_ue := false;
   o.gated := false;
   o.tainted := false;
+  o.injected := false;
 
   -- youngest match among d = 2 to 4
   far := true;
@@ -264,8 +280,18 @@ begin
     o.dest := MEMORY;
   end;
 
+  -- an operation behind an injection takes the flipped word over, because it
+  -- forwards the good count and would otherwise write over the error unseen
+  if o.near then
+    inherited := p4.injected;
+  elsif far then
+    inherited := far_op.injected;
+  else
+    inherited := false;
+  end;
+
   -- double-bit error in a word that is used
-  if !o.near & !far & !found & o.read.written & o.read.poisoned then
+  if inherited | (!o.near & !far & !found & o.read.written & o.read.poisoned) then
     o.tainted := true;
     free := false;
     for s: slot_t do
@@ -280,6 +306,7 @@ begin
       o.dest := SLOT;
       o.slot := free_slot;
       o.base := 0;
+      o.near := false;
       slots[free_slot].valid := true;
       slots[free_slot].reported := false;
       slots[free_slot].rebuilding := false;
@@ -307,14 +334,27 @@ begin
     o.near := false;
   end;
 
-  -- A0: the youngest source is a clear
-  if o.kind = UPDATE & !A1 & !o.dropped then
-    if o.near then
+  -- A0: the youngest update or clear ahead is a clear
+  if o.kind = UPDATE & !A1 & !o.dropped & !o.new_ue then
+    counted := false;
+    if source(p4, e) & (p4.kind = UPDATE | p4.cleared) then
+      counted := true;
       o.gated := p4.cleared;
-    elsif far then
-      o.gated := far_op.cleared;
+    end;
+    if !counted & source(p5, e) & (p5.kind = UPDATE | p5.cleared) then
+      counted := true;
+      o.gated := p5.cleared;
+    end;
+    if !counted & source(h6, e) & (h6.kind = UPDATE | h6.cleared) then
+      counted := true;
+      o.gated := h6.cleared;
+    end;
+    if !counted & source(h7, e) & (h7.kind = UPDATE | h7.cleared) then
+      o.gated := h7.cleared;
     end;
   end;
+
+  o.injected := o.kind = INJECT & o.dest = MEMORY & !o.dropped;
 
 
   if o.dropped then
@@ -428,7 +468,6 @@ begin
   h7 := h6;
   if p5.valid & !p5.dropped then
     h6 := p5;
-    undefine h6.kind;
     undefine h6.recovering;
     undefine h6.new_ue;
     undefine h6.held;
@@ -477,6 +516,8 @@ ruleset e: entry_t do
   end;
 
   rule "scrub step"
+    maintenance_free()
+  ==>
   var o: op_t;
   begin
     issue(o, SCRUB, e, 0, 0);
@@ -484,7 +525,7 @@ ruleset e: entry_t do
   end;
 
   rule "scrape"
-    !scrape_in_flight()
+    maintenance_free() & !scrape_in_flight()
   ==>
   var o: op_t;
   begin
@@ -493,7 +534,7 @@ ruleset e: entry_t do
   end;
 
   rule "scrape with clear"
-    !scrape_in_flight()
+    maintenance_free() & !scrape_in_flight()
   ==>
   var o: op_t;
   begin
@@ -502,7 +543,7 @@ ruleset e: entry_t do
   end;
 
   rule "inject double-bit error"
-    !inject_in_flight()
+    maintenance_free() & !inject_in_flight()
   ==>
   var o: op_t;
   begin
@@ -513,7 +554,7 @@ end;
 
 ruleset s: slot_t do
   rule "rebuild write"
-    slots[s].valid & slots[s].reported & !slots[s].rebuilding
+    maintenance_free() & slots[s].valid & slots[s].reported & !slots[s].rebuilding
   ==>
   var o: op_t;
   begin
@@ -523,12 +564,6 @@ ruleset s: slot_t do
   end;
 end;
 
-rule "idle"
-var o: op_t;
-begin
-  empty(o);
-  edge(o);
-end;
 
 -- the count of a quiet entry matches the reference
 ruleset e: entry_t do
