@@ -210,8 +210,9 @@ entries cannot hold more rows than the kept place while a third entry
 reports a CE. At three entries, two slots and counts modulo 1 it fails in
 19 steps (1,943,422 states, 11 s): two entries take both slots and both
 rebuilds reserve a place, and two no-slot records from the third entry
-then fill the log past its size. Decision M-12 counts the reserved places,
-and the two-entry model was run with it.
+then fill the log past its size. Decision M-12 either bounds the reserved
+places by the kept ones or counts them, and the two-entry model was run
+with the second form.
 
 With the REC repeating a no-slot scrape only at the rebuild-done of a
 named slot, the liveness check failed (795,680 states, 18 s at counts
@@ -302,8 +303,10 @@ The pool control and the REC should follow them.
      - repeated scrape
      - After a RECOVERING answer with slot valid, the REC repeats the scrape
        when the rebuild-done of that slot arrives. With slot valid clear it
-       repeats it at the next rebuild-done of the same pool. Every slot was
-       held when the scrape ran, so one such message always follows.
+       repeats it at the next rebuild-done of the same pool, which is the
+       same as waiting until the pending table shows a free slot in that
+       pool. Every slot was held when the scrape ran, and their UE reports
+       came first on the lane, so one such message always follows.
    * - M-11
      - pending row from a scrape
      - The REC opens a pending row from a scrape answer only when both new UE
@@ -312,10 +315,12 @@ The pool control and the REC should follow them.
        sent earlier on the same lane.
    * - M-12
      - log room for CE and no-slot
-     - A CE, no-slot or snapshot-CE record is taken only while the records
-       held plus the places reserved for rebuilds are fewer than 24. Counting
-       held records alone lets the FIFO overflow (23 held, nine rebuilds
-       reserved, one CE).
+     - A CE, no-slot or snapshot-CE record may be judged on the records held
+       (fewer than 24) only while at most eight places are reserved at once,
+       one rebuild in flight per pool. If more rebuilds can hold a place, the
+       rule must count held records plus reserved places, or the FIFO
+       overflows (23 held, nine reserved, one CE). The message model, which
+       lets every pending row reserve a place, uses the second form.
    * - M-13
      - H8
      - With the window of four the P3 select reads P5 (d = 2), H6 (d = 3)
