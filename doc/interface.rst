@@ -173,7 +173,8 @@ Revision A0 keeps the present clear-on-read rule: the first update of an
 entry whose slot lies 1 to 4 slots after a scrape with clear of the same
 entry is dropped (it adds nothing), and every later update of the entry is
 added. An update is not dropped when another update of the entry lies between
-the clear and it. Revision A1 drops nothing: an update behind a clear is added
+the clear and it. A scrape, scrub step or injection of the entry between them
+does not stop the drop. Revision A1 drops nothing: an update behind a clear is added
 to the zeroed value.
 
 .. list-table:: Update U to entry E, d slots after an earlier operation O to E
@@ -453,7 +454,9 @@ CE, no-slot and snapshot-CE records are taken only while the log holds fewer
 than 24 records, so the last eight places are kept for rebuilt records. A
 record that is not taken is counted in the overflow count and sets
 ``log_overflow``. A rebuild is started only when a place is reserved for its
-record, so no rebuilt record is ever lost. While it waits,
+record, so no rebuilt record is ever lost. At most eight places are reserved
+at once, one for each pool, so the 24 records that other kinds may fill and
+the reserved places never exceed 32. While it waits,
 ``rebuild_waiting`` is set and the slot goes on absorbing updates.
 
 A pop and a push in the same cycle are both performed. The pop takes the
@@ -620,7 +623,8 @@ Parameter ``DELTA_SLOTS`` (4 to 16) has its default set at synthesis, and
    * - ``ret0_flags``, ``ret1_flags``
      - out
      - 4
-     - scrape answer: [0] recovering, [1] new UE, [2] slot valid, [3] CE
+     - scrape answer: [0] recovering, [1] new UE, [2] slot valid, [3] CE.
+       Other messages carry zero
    * - ``ret_data``
      - out
      - 114
