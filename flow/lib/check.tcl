@@ -159,6 +159,13 @@ if {$mode eq "func"} {
     }
   }
 
+  # every scan flop on a chain
+  foreach inst [$db_block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] eq "NULL"} {
+      lappend faults "scan flop [$inst getName] is on no chain"
+    }
+  }
+
   # every supply pin on a supply net, every supply net on the grid and at the block pins
   foreach inst [$db_block getInsts] {
     foreach iterm [$inst getITerms] {

@@ -79,12 +79,16 @@ proc stitch_chains {chains {band 5.4}} {
   set units [$block getDbUnitsPerMicron]
   set band [expr {round($band * $units)}]
 
+  # timing-driven placement may have sized some scan flops up already
   set flops {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::scan_flop} {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
     set root [clock_root [$inst findITerm CLK]]
+    if {$root eq ""} {
+      error "scan: [$inst getName] has no clock port"
+    }
     dict lappend flops $root $inst
   }
 

@@ -10,7 +10,10 @@ read_verilog build/rec/1_synth.v
 link_design rec
 swap_scan_flops
 
-# outline
+# outline, twice the slice height so that the REC spans both slice rows at the top
+set die_width 97.2
+set die_height 172.8
+set core_margin 1.08
 set core_top [expr {$die_height - $core_margin}]
 set core_right [expr {$die_width - $core_margin}]
 initialize_floorplan -site $site \
@@ -18,8 +21,10 @@ initialize_floorplan -site $site \
   -core_area [list $core_margin $core_margin $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 
-# bank row on the south edge: outer banks flush with the side edges, the channels share
-# what is left between the pairs
+# bank row on the south edge, by bank and orientation from west to east: banks 0 and 2
+# face across the west channel, 3 and 1 across the east one, the inner two stand back to
+# back, and the outer two are flush with the side edges
+set bank_columns {0 MY 2 R0 3 MY 1 R0}
 set master [[ord::get_db] findMaster fakeram_256x128]
 set width [expr {[$master getWidth] / 1000.0}]
 set channel [snap_down [expr {($core_right - $core_margin - 4 * $width) / 2}] $site_width]
@@ -37,6 +42,8 @@ foreach {bank orientation} $bank_columns {
 set bank_top [expr {$core_margin + [$master getHeight] / 1000.0}]
 
 # rows cut around the banks keep the halo above them and the keepout along the pin edges
+set macro_halo 2.0
+set pin_keepout 1.0
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $pin_keepout -halo_width_y $macro_halo
 

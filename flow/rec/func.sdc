@@ -13,8 +13,9 @@ set_clock_uncertainty -setup 70 -from [get_clocks aclk] -to [get_clocks clk]
 set_clock_uncertainty -hold 50 -from [get_clocks clk] -to [get_clocks aclk]
 set_clock_uncertainty -hold 50 -from [get_clocks aclk] -to [get_clocks clk]
 
-# mode
+# scan shift is held off in functional operation
 set_case_analysis 0 [get_ports scan_en]
+# test mode is held off, so the partition reset is live
 set_case_analysis 0 [get_ports test_mode]
 
 # variation

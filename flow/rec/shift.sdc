@@ -13,8 +13,9 @@ set_clock_uncertainty -setup 70 -from [get_clocks aclk] -to [get_clocks clk]
 set_clock_uncertainty -hold 50 -from [get_clocks clk] -to [get_clocks aclk]
 set_clock_uncertainty -hold 50 -from [get_clocks aclk] -to [get_clocks clk]
 
-# mode
+# every flop shifts, its SI selected by the held scan enable
 set_case_analysis 1 [get_ports scan_en]
+# test mode holds the partition reset released while shifting
 set_case_analysis 1 [get_ports test_mode]
 
 # variation

@@ -11,6 +11,9 @@ link_design slc
 swap_scan_flops
 
 # outline
+set die_width 120.096
+set die_height 86.4
+set core_margin 1.08
 set core_top [expr {$die_height - $core_margin}]
 set core_right [expr {$die_width - $core_margin}]
 initialize_floorplan -site $site \
@@ -18,7 +21,10 @@ initialize_floorplan -site $site \
   -core_area [list $core_margin $core_margin $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 
-# pool macros: the byte macro of each pair is mirrored so that both pin edges face the channel
+# pool macros: each pair faces across its pin channel, flush with the north edge, and the
+# byte macro of each pair is mirrored so that both pin edges face the channel
+set pool_x {0.0 56.0}
+set pin_channel 19.98
 foreach {pool names} [macro_groups fakeregfile_128x64 {g_pool\\?\[(\d+)}] {
   set master [[ord::get_db] findMaster fakeregfile_128x64]
   set width [expr {[$master getWidth] / 1000.0}]
@@ -33,6 +39,8 @@ foreach {pool names} [macro_groups fakeregfile_128x64 {g_pool\\?\[(\d+)}] {
 }
 
 # rows cut around the macros keep the halo, and the pin keepout on both sides of each channel
+set macro_halo 2.0
+set pin_keepout 1.0
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $pin_keepout -halo_width_y $macro_halo
 

@@ -5,8 +5,9 @@ create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# mode
+# scan shift is held off in functional operation
 set_case_analysis 0 [get_ports scan_en]
+# test mode is held off, so the partition reset is live
 set_case_analysis 0 [get_ports test_mode]
 
 # variation

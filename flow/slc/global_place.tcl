@@ -7,14 +7,23 @@ source flow/slc/setup.tcl
 load_design slc 2_pdn SS
 apply_dont_use
 
+set place_density 0.62
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 # synthesis leaves one tie cell for each constant, so each load gets a tie cell of its own
 repair_tie_fanout [get_lib_pins */[lindex $tie_lo 0]/[lindex $tie_lo 1]]
 repair_tie_fanout [get_lib_pins */[lindex $tie_hi 0]/[lindex $tie_hi 1]]
 
-# spares, then chains through every flop of each clock
+# spare clusters at each pool's adder stage
+set spare_clusters {
+  pool0 {g_pool[0].u_pool.p4_* g_pool[0].u_pool.p5_byte* g_pool[0].u_pool.p5_packet*} 0.25
+  pool1 {g_pool[1].u_pool.p4_* g_pool[1].u_pool.p5_byte* g_pool[1].u_pool.p5_packet*} 0.25
+}
+set spare_radius 15.0
 add_spares $spare_clusters clk $spare_radius
+
+# chains through every flop of each clock, by index and clock
+set scan_chains {0 clk 1 clk}
 stitch_chains $scan_chains
 
 write_db build/slc/3_gpl.odb

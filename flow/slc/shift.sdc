@@ -5,8 +5,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
-# mode
+# every flop shifts, its SI selected by the held scan enable
 set_case_analysis 1 [get_ports scan_en]
+# test mode holds the partition reset released while shifting
 set_case_analysis 1 [get_ports test_mode]
 
 # variation
