@@ -1,4 +1,5 @@
 run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
-slc-place-1,slc,place,0.000,0.000,-0.008,,,4281.8,8a69dce
-rec-place-1,rec,place,0.000,0.000,-0.007,,,3345.9,8a69dce
+slc-place-1,slc,place,0.000,0.000,-0.008,42,,4281.8,8a69dce
+rec-place-1,rec,place,0.000,0.000,-0.007,0,,3345.9,8a69dce
 slc-place-0,slc,place,0.000,0.000,,,,4098.5,
+slc-place-2,slc,place,0.000,0.000,-0.008,0,,4280.4,ca69a3a
