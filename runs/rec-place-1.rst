@@ -88,7 +88,7 @@ Results
    * - spare cells
      - 58 kits, 17 beside the status and read-data registers
    * - scan chains
-     - 4,215 flops on ``clk``, 106 on ``aclk``
+     - 4,216 flops on ``clk``, 106 on ``aclk``
 
 The two tight groups are select fan-out in the RTL. In the rebuild pick,
 ``u_rebuild.current_pool[1]`` reaches about 150 mux selects through six

@@ -31,16 +31,6 @@ proc macro_groups {master pattern} {
   return $sorted
 }
 
-proc macro_box {name} {
-  set box [[[ord::get_db_block] findInst $name] getBBox]
-  set units [[ord::get_db_block] getDbUnitsPerMicron]
-  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($units)}}]
-}
-
-proc hard_blockage {x1 y1 x2 y2} {
-  odb::dbBlockage_create [ord::get_db_block] [um $x1] [um $y1] [um $x2] [um $y2]
-}
-
 proc ports_like {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {

@@ -11,9 +11,6 @@ foreach tag {R L SL} {
   lappend cell_lefs $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 
-# corners, named as the kit's Liberty files end
-set corners {SS TT FF}
-
 # every flavour is read, so that the timer can swap to one that synthesis did not use
 proc cell_libs {corner {tags {R L SL}}} {
   global lib_dir vt_names
