@@ -52,8 +52,7 @@
   "flow": {
     "config": "mk/flow.mk",
     "sdc": [
-      "flow/rec/func.sdc",
-      "flow/rec/shift.sdc"
+      "flow/rec/func.sdc"
     ]
   },
   "goal": {

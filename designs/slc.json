@@ -47,8 +47,7 @@
   "flow": {
     "config": "mk/flow.mk",
     "sdc": [
-      "flow/slc/func.sdc",
-      "flow/slc/shift.sdc"
+      "flow/slc/func.sdc"
     ]
   },
   "goal": {

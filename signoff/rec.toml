@@ -17,7 +17,6 @@ sdc = ["flow/rec/shift.sdc"]
 
 [[timing.port]]
 name = "*"
-modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
