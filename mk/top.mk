@@ -57,3 +57,9 @@ check-floorplan-bad:
 	else \
 		echo "check-floorplan-bad: the check passed a top routed on M8"; exit 1; \
 	fi
+
+.PHONY: groute-darter
+groute-darter: place-darter
+	@$(STAGE) $(DARTER)/5_groute.stamp $(DARTER)/4_place.odb $(darter_view_files) $(darter_setup) \
+		flow/darter/groute.tcl flow/darter/func.sdc -- \
+		sh -c '$(darter_openroad) flow/darter/groute.tcl > $(DARTER)/5_groute.log 2>&1 || { tail -20 $(DARTER)/5_groute.log; exit 1; }'

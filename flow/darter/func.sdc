@@ -75,7 +75,8 @@ set_input_delay {*}$axi_clock -min 0 [get_ports {scan_in[9]}]
 set_output_delay {*}$axi_clock -max 3000 [get_ports {scan_out[9]}]
 set_output_delay {*}$axi_clock -min 0 [get_ports {scan_out[9]}]
 
-# With scan_en at 0 the scan inputs reach no D input and the tester never observes the scan outputs, so neither
-# path is functional. The shift mode times both.
+# In this mode the scan inputs feed only the head registers, whose outputs reach only the partitions' scan
+# inputs, which scan_en at 0 leaves unread. The scan outputs come from the tail registers, which the tester
+# reads only while shifting. The shift mode times both.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
