@@ -3,3 +3,7 @@ slc-place-1,slc,place,0.000,0.000,-0.008,42,,4281.8,8a69dce
 rec-place-1,rec,place,0.000,0.000,-0.007,0,,3345.9,8a69dce
 slc-place-0,slc,place,0.000,0.000,,,,4098.5,
 slc-place-2,slc,place,0.000,0.000,-0.008,0,,4280.4,ca69a3a
+darter-place-1,darter,place,-0.314,-4.588,0.008,,,,
+darter-place-2,darter,place,0.000,0.000,0.023,,,765.4,6dc082c
+darter-groute-1,darter,groute,,,,351,,765.4,
+darter-groute-2,darter,groute,0.000,0.000,0.021,0,,765.4,6dc082c
