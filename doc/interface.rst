@@ -235,9 +235,12 @@ Host interface
 --------------
 
 The host reaches the block through a 32-bit AXI4-Lite slave on ``aclk``. The
-slave holds one read and one write at a time. The write address and write data
-channels are independent, and a write is performed once both have been
-accepted. Responses are OKAY (0) or SLVERR (2).
+slave in the REC holds one read and one write at a time, and the top's
+register slice in front of it holds one more transfer on each channel, so up
+to two reads and two writes can be accepted at the ports before the first
+response. Responses come back in the order of acceptance. The write address
+and write data channels are independent, and a write is performed once both
+have been accepted. Responses are OKAY (0) or SLVERR (2).
 
 A write gets SLVERR and changes nothing if its address is not a writable
 register, if ``axi_wstrb`` is not ``4'hF``, or if the register rejects it (a
