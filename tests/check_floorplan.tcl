@@ -1,6 +1,5 @@
-# Run with: openroad -no_init -exit tests/check_floorplan.tcl
-# FLOORPLAN_LEVELS names the levels (default slc rec darter). FLOORPLAN_SETTINGS_<level> and FLOORPLAN_DB_<level>
-# replace a level's settings file or database, as the cases in tests/cases/ do.
+# The cases in tests/cases/ replace a level's settings or database through FLOORPLAN_SETTINGS_<level> and
+# FLOORPLAN_DB_<level>, and FLOORPLAN_LEVELS narrows the levels checked.
 set faults {}
 proc fault {level text} {
     lappend ::faults "$level: $text"
@@ -19,19 +18,38 @@ set scan_flop SDFHx1_ASAP7_75t_R
 set edge_tolerance 0.01
 set clock_corner_distance 10.0
 
+# The top keeps its settings in one file, which is read by a Tcl interpreter of its own. The partitions set
+# theirs beside the steps that use them, so their plain settings are read from the setup and floorplan scripts.
 proc settings_of {level} {
-    set file flow/$level/[expr {$level eq "darter" ? "settings.tcl" : "setup.tcl"}]
+    if {$level eq "darter"} {
+        set files [list flow/darter/settings.tcl]
+    } else {
+        set files [list flow/$level/setup.tcl flow/$level/floorplan.tcl]
+    }
     if {[info exists ::env(FLOORPLAN_SETTINGS_$level)]} {
-        set file $::env(FLOORPLAN_SETTINGS_$level)
+        set files [list $::env(FLOORPLAN_SETTINGS_$level)]
     }
-    set reader [interp create]
-    $reader eval [list source $file]
     set values {}
-    foreach name [$reader eval {info globals}] {
-        if {[$reader eval [list array exists $name]]} continue
-        dict set values $name [$reader eval [list set $name]]
+    if {$level eq "darter"} {
+        set reader [interp create]
+        $reader eval [list source [lindex $files 0]]
+        foreach name [$reader eval {info globals}] {
+            if {![$reader eval [list array exists $name]]} {
+                dict set values $name [$reader eval [list set $name]]
+            }
+        }
+        interp delete $reader
+        return $values
     }
-    interp delete $reader
+    foreach file $files {
+        set handle [open $file]
+        foreach line [split [read $handle] \n] {
+            if {[regexp {^set (\w+) ([^\s\[\]$]+)$} $line -> name value]} {
+                dict set values $name $value
+            }
+        }
+        close $handle
+    }
     return $values
 }
 
@@ -269,14 +287,11 @@ proc check_rec {settings} {
         }
         dict set column $index [list $x1 [$inst getOrient]]
     }
-    foreach {west east} {0 2 3 1} {
-        lassign [dict get $column $west] west_x west_orient
-        lassign [dict get $column $east] east_x east_orient
-        if {$west_x > $east_x} { lassign [list $west $east] east west }
-        lassign [dict get $column $west] west_x west_orient
-        lassign [dict get $column $east] east_x east_orient
-        if {$west_orient ne "MY" || $east_orient ne "R0"} {
-            fault rec "banks $west and $east ($west_orient, $east_orient) do not face each other across their channel"
+    foreach pair {{0 2} {1 3}} {
+        set ordered [lsort -real -index 1 [lmap bank $pair {list $bank {*}[dict get $column $bank]}]]
+        lassign $ordered west east
+        if {[lindex $west 2] ne "MY" || [lindex $east 2] ne "R0"} {
+            fault rec "banks [lindex $west 0] and [lindex $east 0] ([lindex $west 2], [lindex $east 2]) do not face each other across their channel"
         }
     }
     expect_keepout rec [dict get $settings pin_keepout] [dict get $settings macro_halo]

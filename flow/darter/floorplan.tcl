@@ -88,8 +88,7 @@ foreach row [$block getRows] {
     }
 }
 
-# Every row segment in a channel ends in a tap, since the endcaps are taps; a channel row is never longer than
-# the tap distance.
+# The end caps are taps, so every row segment of a channel, however short, has a tap at each end.
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 
 # pins

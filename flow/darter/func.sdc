@@ -7,7 +7,8 @@ create_clock -name aclk -period 2000 -waveform {0 1000} [get_ports aclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# clk and aclk may arrive 40 ps apart at the pins, which the chain checks; the crossings carry it on top
+# The specification allows 40 ps of skew between the clk and aclk pins, which is checked at chip level, so the
+# crossings carry it on top of their own uncertainty.
 set_clock_uncertainty -setup 70 -from [get_clocks clk] -to [get_clocks aclk]
 set_clock_uncertainty -setup 70 -from [get_clocks aclk] -to [get_clocks clk]
 set_clock_uncertainty -hold 50 -from [get_clocks clk] -to [get_clocks aclk]

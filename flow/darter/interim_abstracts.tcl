@@ -1,6 +1,5 @@
-# Writes a LEF and Liberty of each partition at its planned outline, for floorplanning the top before the partitions'
-# own abstracts exist. Usage: tclsh interim_abstracts.tcl PORTS.json OUT_DIR
-# The timing is the partitions' port budget: inputs are needed 500 ps before the edge and outputs leave 400 ps after it.
+# The timing of these outlines is the partitions' port budget: an input is needed 500 ps before the edge, and an
+# output leaves 400 ps after it.
 package require json
 
 lassign $argv ports_file out_dir

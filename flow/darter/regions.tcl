@@ -9,9 +9,9 @@ set regions [dict create \
     bus_east [list [expr {$east_x - $vertical_channel}] $margin $east_x [expr {$rec_height - $margin}]] \
     north [list [expr {$west_x + $vertical_channel}] $rec_height [expr {$east_x - $vertical_channel}] $die_height]]
 
-# Lanes 2, 3, 6 and 7 feed the east slices. Their slice stage sits in the east centre channel, and their pin
-# stage at the top of the west vertical channel (below), so that each half of the route is an L that the north
-# channel carries past the rec.
+# Lanes 2, 3, 6 and 7 feed the east slices. Their slice stage sits in the east centre channel and their pin
+# stage at the top of the west vertical channel, so that each half of the route is an L that the north channel
+# carries past the rec.
 set members {
     lanes_west {{g_lane\[[0145]\].u_lane.*}}
     lanes_east {{g_lane\[[2367]\].u_lane.out_*}}
