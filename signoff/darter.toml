@@ -1,6 +1,7 @@
 include = "signoff/darter.limits.toml"
 design = "designs/darter.json"
 patience = 4
+related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/darter/1_synth.v"
@@ -14,6 +15,27 @@ sdc = ["flow/darter/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/darter/shift.sdc"]
+
+# ports that the specification gives no budget: clocks, resets, scan controls, and every
+# port in the mode where its own entry does not apply
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "the resets come from outside the block with no timing, and each is sampled by two stages on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "in shift mode test_mode holds the partitions out of reset and the synchronizers only shift"
 
 [[macro]]
 name = "slc"

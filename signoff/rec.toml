@@ -1,6 +1,7 @@
 include = "signoff/rec.limits.toml"
 design = "designs/rec.json"
 patience = 2
+related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/rec/1_synth.v"

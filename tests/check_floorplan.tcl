@@ -14,7 +14,8 @@ if {[info exists ::env(FLOORPLAN_LEVELS)]} {
 # tree and hold buffers that come later
 set utilization_target 56.0
 set utilization_tolerance 4.0
-set scan_flop SDFHx1_ASAP7_75t_R
+# repair may size a scan flop up, so any drive of the scan flop passes
+set scan_flop_family SDFHx*_ASAP7_75t_*
 set edge_tolerance 0.01
 set clock_corner_distance 10.0
 
@@ -165,9 +166,9 @@ proc check_common {level settings} {
     set plain 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[regexp {^(DFF|SDF|DHL|DLL)} $master] && $master ne $::scan_flop} {
+        if {[regexp {^(DFF|SDF|DHL|DLL)} $master] && ![string match $::scan_flop_family $master]} {
             if {[incr plain] <= 5} {
-                fault $level "[$inst getName] is a $master, not a $::scan_flop"
+                fault $level "[$inst getName] is a $master, not a scan flop"
             }
         }
     }
