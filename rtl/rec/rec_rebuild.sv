@@ -62,8 +62,8 @@ module rec_rebuild #(
   logic [7:0]                 eligible;
   logic                       any_eligible;
   logic [2:0]                 pick_pool;
-  logic [DELTA_SLOTS-1:0]     pool_rows;
-  logic [DELTA_SLOTS-1:0][6:0] pool_indexes;
+  logic [7:0][SLOT_BITS-1:0]  first_slot;
+  logic [7:0][6:0]            first_index;
   logic [SLOT_BITS-1:0]       pick_slot;
   logic [6:0]                 pick_index;
   logic                       start;
@@ -147,18 +147,21 @@ module rec_rebuild #(
         pick_pool = 3'(pointer + 3'(i));
   end
 
-  // the slot of the chosen pool is picked in the following cycle
-  assign pool_rows = row_valid[current_pool];
-  assign pool_indexes = row_index[current_pool];
+  // The slot of the chosen pool is picked in the following cycle. Every pool finds its first held slot
+  // from its own rows, so the registered pool only selects among eight results.
+  for (genvar p = 0; p < 8; p++) begin : g_first
+    always_comb begin
+      first_slot[p] = '0;
+      for (int k = DELTA_SLOTS - 1; k >= 0; k--)
+        if (row_valid[p][k])
+          first_slot[p] = SLOT_BITS'(k);
+    end
 
-  always_comb begin
-    pick_slot = '0;
-    for (int k = DELTA_SLOTS - 1; k >= 0; k--)
-      if (pool_rows[k])
-        pick_slot = SLOT_BITS'(k);
+    assign first_index[p] = row_index[p][first_slot[p]];
   end
 
-  assign pick_index = pool_indexes[pick_slot];
+  assign pick_slot = first_slot[current_pool];
+  assign pick_index = first_index[current_pool];
 
   // a place in the log is reserved before the snapshot read, from a register to keep the pick off the log
   assign start = ~choosing & ~reading & any_eligible & place_free;
