@@ -36,11 +36,15 @@ module rec_bank (
   localparam logic [1:0] OP_WINDOW  = 2'd1;
   localparam logic [1:0] OP_INJECT  = 2'd2;
   localparam logic [1:0] OP_SCRUB   = 2'd3;
+  localparam int DATA_BITS = 115;
+  localparam int ENCODE_COPIES = 8;
+  localparam int COPY_BITS = (DATA_BITS + ENCODE_COPIES - 1) / ENCODE_COPIES;
 
   logic         sweeping;
   logic [7:0]   sweep_address;
   logic [7:0]   scrub_address;
   logic [3:0]   stage;
+  logic [ENCODE_COPIES-1:0] encode_repair;
 
   logic         start_allowed;
   logic         start_read;
@@ -95,11 +99,13 @@ module rec_bank (
   assign flip_write = stage[2] & (operation == OP_INJECT);
   assign repair_write = stage[3] & (operation != OP_INJECT) & decoded_single;
 
-  // encoder, its input chosen by the stage register because a scrape write never meets a repair
-  assign encode_data = stage[3] ? decoded_data : scrape_data;
+  // encoder, its input chosen by copies of stage[3] because a scrape write never meets a repair
+  for (genvar i = 0; i < DATA_BITS; i++) begin : g_encode_data
+    assign encode_data[i] = encode_repair[i / COPY_BITS] ? decoded_data[i] : scrape_data[i];
+  end
 
   ecc_encode #(
-    .DATA_BITS (115)
+    .DATA_BITS (DATA_BITS)
   ) u_encode (
     .data (encode_data),
     .word (encoded_word)
@@ -188,6 +194,17 @@ module rec_bank (
       stage <= {stage[2:0], start_read};
       if (start_read & (start_operation == OP_SCRUB))
         scrub_address <= scrub_address + 8'd1;
+    end
+  end
+
+  // stage[3] copies for the encoder select, kept apart by synthesis so that each drives 15 selects
+  for (genvar c = 0; c < ENCODE_COPIES; c++) begin : g_encode_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset)
+        encode_repair[c] <= 1'b0;
+      else
+        encode_repair[c] <= stage[2];
     end
   end
 
