@@ -185,6 +185,9 @@ module slc_pool #(
   logic [63:0]            byte_word;
   logic [63:0]            packet_word;
   logic [63:0]            flip_mask;
+  logic                   flip_clock;
+  logic [63:0]            p5_byte_flips;
+  logic [63:0]            p5_packet_flips;
   logic                   write_memory;
   logic                   h6_source;
   outcome_t               h6_outcome;
@@ -526,6 +529,22 @@ module slc_pool #(
     .sum (sum_packet)
   );
 
+  // Injection masks are decoded and registered as the injection enters P5, and cleared behind it, so
+  // P5 only adds an XOR after the encoder. The flips are held from the request until the injection is done.
+  assign flip_mask = ({64{inject_flips[6]}} & (64'd1 << inject_flips[5:0])) ^ ({64{inject_flips[13]}} & (64'd1 << inject_flips[12:7]));
+
+  clock_gate u_flip_gate (
+    .clk       (clk),
+    .enable    (reset || p4_outcome.injected || p5_outcome.injected),
+    .scan_en   (scan_en),
+    .gated_clk (flip_clock)
+  );
+
+  always_ff @(posedge flip_clock) begin
+    p5_byte_flips <= flip_mask & {64{p4_outcome.injected && inject_flips[14]}};
+    p5_packet_flips <= flip_mask & {64{p4_outcome.injected && inject_flips[15]}};
+  end
+
   // P4 to P5 registers
   always_ff @(posedge clk)
     if (reset) begin
@@ -559,9 +578,8 @@ module slc_pool #(
     .word (packet_word_clean)
   );
 
-  assign flip_mask = ({64{inject_flips[6]}} & (64'd1 << inject_flips[5:0])) ^ ({64{inject_flips[13]}} & (64'd1 << inject_flips[12:7]));
-  assign byte_word = byte_word_clean ^ (flip_mask & {64{p5_outcome.injected && inject_flips[14]}});
-  assign packet_word = packet_word_clean ^ (flip_mask & {64{p5_outcome.injected && inject_flips[15]}});
+  assign byte_word = byte_word_clean ^ p5_byte_flips;
+  assign packet_word = packet_word_clean ^ p5_packet_flips;
   assign write_memory = p5_source && !p5_outcome.in_slot;
 
   // history H6 and H7
