@@ -32,7 +32,8 @@ module rec_log (
 );
 
   localparam int SOURCES = 9;
-  localparam logic [6:0] SHARED_LIMIT = 7'd24;
+  localparam int PORTS = SOURCES + 1;
+  localparam logic [5:0] SHARED_LIMIT = 6'd24;
 
   localparam logic [2:0] KIND_SCRAPE = 3'd0;
   localparam logic [2:0] KIND_CE     = 3'd1;
@@ -42,13 +43,20 @@ module rec_log (
   logic [SOURCES-1:0]        record_valid;
   logic [SOURCES-1:0][2:0]   record_kind;
   logic [SOURCES-1:0][9:0]   record_counter;
+  logic [SOURCES-1:0][3:0]   record_ahead;
+  logic [3:0]                record_total;
+  logic                      rebuilt_offer;
+  logic [2:0]                rebuilt_pool;
 
-  logic [SOURCES-1:0]        hold_valid;
-  logic [SOURCES-1:0][2:0]   hold_kind;
-  logic [SOURCES-1:0][9:0]   hold_counter;
-  logic [SOURCES-1:0]        hold_drained;
-  logic [SOURCES-1:0]        hold_load;
-  logic [SOURCES-1:0]        hold_lost;
+  // arrival registers, written into the log in the next cycle
+  logic [SOURCES-1:0]        arrived_valid;
+  logic [SOURCES-1:0][2:0]   arrived_kind;
+  logic [SOURCES-1:0][9:0]   arrived_counter;
+  logic [SOURCES-1:0][3:0]   arrived_ahead;
+  logic [3:0]                arrived_total;
+  logic                      arrived_rebuilt;
+  logic [2:0]                arrived_rebuilt_kind;
+  logic [9:0]                arrived_rebuilt_counter;
 
   logic [31:0]               entry_valid;
   logic [31:0][2:0]          entry_kind;
@@ -56,37 +64,27 @@ module rec_log (
   logic [4:0]                head;
   logic [4:0]                tail;
   logic [5:0]                held;
-  logic [5:0]                reserved;
-  logic [2:0]                written;
-  logic [2:0]                rebuilt_written;
-
-  logic [3:0]                port_rebuilt;
-  logic [3:0][2:0]           port_rebuilt_pool;
-  logic [3:0]                port_shared;
-  logic [3:0][1:0]           port_position;
-  logic [3:0][3:0]           port_source;
-  logic [3:0][1:0]           shared_pointer;
-  logic [3:0][2:0]           port_candidates;
-  logic [3:0]                port_take;
-  logic [3:0]                port_write;
-  logic [3:0][2:0]           port_kind;
-  logic [3:0][9:0]           port_counter;
-  logic [3:0]                judged_lost;
-  logic [3:0][4:0]           port_slot;
+  logic [5:0]                places;
 
   logic                      pop_taken;
-  logic [6:0]                shared_limit;
-  logic [5:0]                places;
-  logic [2:0]                taken;
-  logic [SOURCES+3:0]        lost;
-  logic [SOURCES+3:0]        lost_q;
+  logic [5:0]                room;
+  logic [5:0]                room_after_pop;
+  logic [SOURCES-1:0]        take;
+  logic [3:0]                taken;
+  logic [4:0]                written;
+  logic [PORTS-1:0]          port_valid;
+  logic [PORTS-1:0]          port_write;
+  logic [PORTS-1:0][4:0]     port_slot;
+  logic [PORTS-1:0][2:0]     port_kind;
+  logic [PORTS-1:0][9:0]     port_counter;
+  logic [15:0][2:0]          column_kind;
+  logic [15:0][9:0]          column_counter;
+
+  logic [SOURCES-1:0]        lost;
+  logic [SOURCES-1:0]        lost_q;
   logic [3:0]                lost_count;
   logic [8:0]                overflow_sum;
   logic [7:0]                enabled;
-
-  function automatic logic [1:0] wrap3(logic [2:0] position);
-    return (position >= 3'd3) ? 2'(position - 3'd3) : 2'(position);
-  endfunction
 
   // lane records
   for (genvar l = 0; l < 8; l++) begin : g_lane
@@ -104,107 +102,124 @@ module rec_log (
   assign record_kind[8] = 3'd5;
   assign record_counter[8] = snapshot_counter;
 
-  // drain ports, one per slice: its rebuilt records first, then its two lanes and a bank record in turn
-  for (genvar q = 0; q < 4; q++) begin : g_port
-    assign port_rebuilt[q] = rebuilt_valid[2*q] | rebuilt_valid[2*q+1];
-    assign port_rebuilt_pool[q] = rebuilt_valid[2*q] ? 3'(2*q) : 3'(2*q+1);
-    assign port_candidates[q] = {hold_valid[8] & (hold_counter[8][9:8] == 2'(q)), hold_valid[2*q+1], hold_valid[2*q]};
-
-    always_comb begin
-      port_shared[q] = 1'b0;
-      port_position[q] = '0;
-      for (int i = 2; i >= 0; i--) begin
-        if (port_candidates[q][wrap3(3'(shared_pointer[q]) + 3'(i))]) begin
-          port_shared[q] = ~port_rebuilt[q];
-          port_position[q] = wrap3(3'(shared_pointer[q]) + 3'(i));
-        end
-      end
+  // records of the same cycle ahead of each source
+  always_comb begin
+    logic [3:0] ahead;
+    ahead = '0;
+    for (int i = 0; i < SOURCES; i++) begin
+      record_ahead[i] = ahead;
+      ahead = ahead + 4'(record_valid[i]);
     end
+    record_total = ahead;
+  end
 
-    assign port_source[q] = (port_position[q] == 2'd2) ? 4'd8 : 4'(2*q + 32'(port_position[q]));
-    assign port_kind[q] = port_rebuilt[q] ? (rebuilt_from_zero[port_rebuilt_pool[q]] ? 3'd4 : 3'd3) : hold_kind[port_source[q]];
-    assign port_counter[q] = port_rebuilt[q] ? {port_rebuilt_pool[q], rebuilt_index[port_rebuilt_pool[q]]} : hold_counter[port_source[q]];
+  always_ff @(posedge clk) begin
+    if (reset)
+      arrived_valid <= '0;
+    else
+      arrived_valid <= record_valid;
+  end
 
+  always_ff @(posedge clk) begin
+    arrived_ahead <= record_ahead;
+    arrived_total <= record_total;
+  end
+
+  for (genvar i = 0; i < SOURCES; i++) begin : g_arrival
     always_ff @(posedge clk) begin
-      if (reset)
-        shared_pointer[q] <= '0;
-      else if (port_shared[q])
-        shared_pointer[q] <= wrap3(3'(port_position[q]) + 3'd1);
+      if (record_valid[i]) begin
+        arrived_kind[i] <= record_kind[i];
+        arrived_counter[i] <= record_counter[i];
+      end
     end
   end
 
+  // one rebuilt record per cycle, lowest pool first
+  always_comb begin
+    rebuilt_pool = '0;
+    for (int i = 7; i >= 0; i--)
+      if (rebuilt_valid[i])
+        rebuilt_pool = 3'(i);
+  end
+
+  assign rebuilt_offer = |rebuilt_valid;
+
   for (genvar i = 0; i < 8; i++) begin : g_taken
-    assign rebuilt_taken[i] = port_rebuilt[i / 2] & (port_rebuilt_pool[i / 2] == 3'(i));
+    assign rebuilt_taken[i] = rebuilt_offer & (rebuilt_pool == 3'(i));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      arrived_rebuilt <= 1'b0;
+    else
+      arrived_rebuilt <= rebuilt_offer;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rebuilt_offer) begin
+      arrived_rebuilt_kind <= rebuilt_from_zero[rebuilt_pool] ? 3'd4 : 3'd3;
+      arrived_rebuilt_counter <= {rebuilt_pool, rebuilt_index[rebuilt_pool]};
+    end
   end
 
   // shared records never take the last eight places. They are judged on the records held, which is safe
   // because at most eight places are reserved, one for each pool.
   assign pop_taken = pop & (held != 6'd0);
-  assign shared_limit = pop_taken ? SHARED_LIMIT + 7'd1 : SHARED_LIMIT;
+  assign room = (held < SHARED_LIMIT) ? SHARED_LIMIT - held : 6'd0;
+  assign room_after_pop = (held < SHARED_LIMIT + 6'd1) ? SHARED_LIMIT + 6'd1 - held : 6'd0;
 
-  always_comb begin
-    logic [2:0] ahead;
-    logic [4:0] slot;
-    ahead = '0;
-    slot = tail;
-    for (int q = 0; q < 4; q++) begin
-      port_take[q] = port_shared[q] & ((7'(held) + 7'(ahead)) < shared_limit);
-      ahead = ahead + 3'(port_shared[q]);
-      port_write[q] = port_rebuilt[q] | port_take[q];
-      port_slot[q] = slot;
-      slot = slot + 5'(port_write[q]);
-    end
+  // The records taken are the first ones of the cycle, so each lands at the tail plus the records ahead of it.
+  for (genvar i = 0; i < SOURCES; i++) begin : g_take
+    assign take[i] = arrived_valid[i] & (pop_taken ? (6'(arrived_ahead[i]) < room_after_pop) : (6'(arrived_ahead[i]) < room));
   end
 
-  assign judged_lost = port_shared & ~port_take;
+  always_comb begin
+    if (pop_taken)
+      taken = (6'(arrived_total) < room_after_pop) ? arrived_total : 4'(room_after_pop);
+    else
+      taken = (6'(arrived_total) < room) ? arrived_total : 4'(room);
+  end
 
-  // hold registers, one record per source
-  for (genvar i = 0; i < SOURCES; i++) begin : g_hold
+  assign port_valid = {arrived_valid, arrived_rebuilt};
+  assign port_write = {take, arrived_rebuilt};
+  assign port_kind[0] = arrived_rebuilt_kind;
+  assign port_counter[0] = arrived_rebuilt_counter;
+  assign port_slot[0] = tail;
+
+  for (genvar i = 0; i < SOURCES; i++) begin : g_port
+    assign port_kind[i+1] = arrived_kind[i];
+    assign port_counter[i+1] = arrived_counter[i];
+    assign port_slot[i+1] = tail + 5'(arrived_rebuilt) + 5'(arrived_ahead[i]);
+  end
+
+  // The records of a cycle sit at ten or fewer consecutive places, so entries j and j + 16 share one select,
+  // and the data is steered by the arrivals alone. Only the entry enables wait for the judgement.
+  for (genvar c = 0; c < 16; c++) begin : g_column
+    logic [PORTS-1:0] select;
+
+    for (genvar p = 0; p < PORTS; p++) begin : g_select
+      assign select[p] = port_valid[p] & (port_slot[p][3:0] == 4'(c));
+    end
+
     always_comb begin
-      hold_drained[i] = 1'b0;
-      for (int q = 0; q < 4; q++)
-        hold_drained[i] |= port_shared[q] & (port_source[q] == 4'(i));
-    end
-    assign hold_load[i] = record_valid[i] & (~hold_valid[i] | hold_drained[i]);
-    assign hold_lost[i] = record_valid[i] & hold_valid[i] & ~hold_drained[i];
-
-    always_ff @(posedge clk) begin
-      if (reset)
-        hold_valid[i] <= 1'b0;
-      else if (hold_load[i])
-        hold_valid[i] <= 1'b1;
-      else if (hold_drained[i])
-        hold_valid[i] <= 1'b0;
-    end
-
-    always_ff @(posedge clk) begin
-      if (hold_load[i]) begin
-        hold_kind[i] <= record_kind[i];
-        hold_counter[i] <= record_counter[i];
+      column_kind[c] = '0;
+      column_counter[c] = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        column_kind[c] |= port_kind[p] & {3{select[p]}};
+        column_counter[c] |= port_counter[p] & {10{select[p]}};
       end
     end
   end
 
   // log entries
   for (genvar j = 0; j < 32; j++) begin : g_entry
-    logic [3:0] write_here;
-    logic       entry_clock;
-    logic [2:0] kind;
-    logic [9:0] counter;
-    logic [2:0] kind_next;
-    logic [9:0] counter_next;
+    logic [PORTS-1:0] write_here;
+    logic             entry_clock;
+    logic [2:0]       kind;
+    logic [9:0]       counter;
 
-    for (genvar q = 0; q < 4; q++) begin : g_write
-      assign write_here[q] = port_write[q] & (port_slot[q] == 5'(j));
-    end
-
-    always_comb begin
-      kind_next = '0;
-      counter_next = '0;
-      for (int q = 0; q < 4; q++) begin
-        kind_next |= port_kind[q] & {3{write_here[q]}};
-        counter_next |= port_counter[q] & {10{write_here[q]}};
-      end
+    for (genvar p = 0; p < PORTS; p++) begin : g_write
+      assign write_here[p] = port_write[p] & (port_slot[p] == 5'(j));
     end
 
     always_ff @(posedge clk) begin
@@ -224,37 +239,26 @@ module rec_log (
     );
 
     always_ff @(posedge entry_clock) begin
-      kind <= kind_next;
-      counter <= counter_next;
+      kind <= column_kind[j % 16];
+      counter <= column_counter[j % 16];
     end
 
     assign entry_kind[j] = kind;
     assign entry_counter[j] = counter;
   end
 
-  always_comb begin
-    written = '0;
-    rebuilt_written = '0;
-    taken = '0;
-    for (int q = 0; q < 4; q++) begin
-      written += 3'(port_write[q]);
-      rebuilt_written += 3'(port_rebuilt[q]);
-      taken += 3'(port_take[q]);
-    end
-  end
+  assign written = 5'(taken) + 5'(arrived_rebuilt);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       head <= '0;
       tail <= '0;
       held <= '0;
-      reserved <= '0;
       places <= '0;
     end else begin
       head <= head + 5'(pop_taken);
-      tail <= tail + 5'(written);
+      tail <= tail + written;
       held <= held - 6'(pop_taken) + 6'(written);
-      reserved <= reserved + 6'(reserve) - 6'(rebuilt_written);
       places <= places + 6'(reserve) + 6'(taken) - 6'(pop_taken);
     end
   end
@@ -266,7 +270,7 @@ module rec_log (
   assign head_counter = entry_counter[head];
 
   // overflow count, one cycle behind the losses
-  assign lost = {judged_lost, hold_lost};
+  assign lost = arrived_valid & ~take;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -277,7 +281,7 @@ module rec_log (
 
   always_comb begin
     lost_count = '0;
-    for (int i = 0; i < SOURCES + 4; i++)
+    for (int i = 0; i < SOURCES; i++)
       lost_count += 4'(lost_q[i]);
   end
 
