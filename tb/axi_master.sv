@@ -111,20 +111,20 @@ module axi_master (
         data_open--;
       end
       if (arvalid && arready) begin
-        if (reads_open != 0)
-          fail("axi: a second read was accepted while one was held");
+        if (reads_open >= 2)
+          fail("axi: a third read was accepted while two were held");
         reads_open++;
         read_handshakes++;
       end
       if (awvalid && awready) begin
-        if (addresses_open != 0)
-          fail("axi: a second write address was accepted while one was held");
+        if (addresses_open >= 2)
+          fail("axi: a third write address was accepted while two were held");
         addresses_open++;
         address_handshakes++;
       end
       if (wvalid && wready) begin
-        if (data_open != 0)
-          fail("axi: a second write data beat was accepted while one was held");
+        if (data_open >= 2)
+          fail("axi: a third write data beat was accepted while two were held");
         data_open++;
       end
       held_rvalid = rvalid && !rready;
@@ -329,43 +329,96 @@ module axi_master (
     end
   endtask
 
-  // a second read address presented right behind the first one
-  task automatic read_pair(input bit [15:0] first, input bit [15:0] second,
-                           output bit [31:0] data [2], output bit [1:0] response [2]);
+  // read addresses presented back to back, each as soon as the one before is accepted
+  task automatic read_run(input bit [15:0] address [$], output bit [31:0] data [$], output bit [1:0] response [$],
+                          output int accepted [$]);
     int wait_count = 0;
-    int answered = 0;
     int sent = 0;
+    data.delete();
+    response.delete();
+    accepted.delete();
     drive_edge();
     arvalid = 1;
-    araddr = first;
+    araddr = address[0];
     rready = 1;
-    while (answered < 2) begin
+    while (data.size() < address.size()) begin
       bit address_now;
       @(sampled);
       address_now = arvalid && sample_arready;
+      if (address_now)
+        accepted.push_back(now());
       if (sample_rvalid && rready) begin
-        data[answered] = sample_rdata;
-        response[answered] = sample_rresp;
-        answered++;
+        data.push_back(sample_rdata);
+        response.push_back(sample_rresp);
       end
-      if (address_now || answered == 2) begin
+      if (address_now || data.size() == address.size()) begin
         drive_edge();
         if (address_now) begin
           sent++;
-          if (sent == 1)
-            araddr = second;
+          if (sent < address.size())
+            araddr = address[sent];
           else
             arvalid = 0;
         end
-        if (answered == 2)
+        if (data.size() == address.size())
           rready = 0;
       end
       wait_count++;
       if (wait_count > timeout) begin
-        fail("axi: read pair never completed");
+        fail("axi: reads presented back to back never completed");
         drive_edge();
         arvalid = 0;
         rready = 0;
+        return;
+      end
+    end
+  endtask
+
+  // writes presented back to back on both channels
+  task automatic write_run(input bit [15:0] address [$], input bit [31:0] value [$],
+                           output bit [1:0] response [$]);
+    int wait_count = 0;
+    int address_sent = 0;
+    int data_sent = 0;
+    response.delete();
+    drive_edge();
+    awvalid = 1;
+    awaddr = address[0];
+    wvalid = 1;
+    wdata = value[0];
+    wstrb = 4'hf;
+    bready = 1;
+    while (response.size() < address.size()) begin
+      bit address_now;
+      bit data_now;
+      @(sampled);
+      address_now = awvalid && sample_awready;
+      data_now = wvalid && sample_wready;
+      if (sample_bvalid && bready)
+        response.push_back(sample_bresp);
+      drive_edge();
+      if (address_now) begin
+        address_sent++;
+        if (address_sent < address.size())
+          awaddr = address[address_sent];
+        else
+          awvalid = 0;
+      end
+      if (data_now) begin
+        data_sent++;
+        if (data_sent < address.size())
+          wdata = value[data_sent];
+        else
+          wvalid = 0;
+      end
+      if (response.size() == address.size())
+        bready = 0;
+      wait_count++;
+      if (wait_count > timeout) begin
+        fail("axi: writes presented back to back never completed");
+        awvalid = 0;
+        wvalid = 0;
+        bready = 0;
         return;
       end
     end

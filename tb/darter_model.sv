@@ -45,7 +45,6 @@ package darter_model_pkg;
     count_t bytes;
     count_t packets;
     bit     clear_pending;
-    bit     clear_loose;
     int     clear_first;
     int     clear_last;
     bit     taken;
@@ -96,7 +95,7 @@ package darter_model_pkg;
     int          last_update [1024];
     bit          snap_bad [1024];
     bit          snap_bad_old [1024];
-    bit          dropping [1024];
+    int          drop_before [1024];
 
     function new();
       clear_all();
@@ -111,7 +110,7 @@ package darter_model_pkg;
         last_update[c] = -1000;
         snap_bad[c] = 0;
         snap_bad_old[c] = 0;
-        dropping[c] = 0;
+        drop_before[c] = -1;
       end
     endfunction
 
@@ -148,19 +147,12 @@ package darter_model_pkg;
       return 1;
     endfunction
 
-    function bit free_between(int pool, int low, int high);
-      int first, last;
-      if (high < low)
-        return 0;
-      return free_span(pool, low, high, first, last);
-    endfunction
-
     function longint unsigned digest(hypothesis_t h);
       longint unsigned d = 64'(h.bytes) * 64'h9e37_79b9_7f4a_7c15;
       d ^= 64'(h.packets) * 64'hc2b2_ae3d_27d4_eb4f;
       d ^= 64'(h.snap_bytes) * 64'h1656_67b1_9e37_79f9;
       d ^= 64'(h.snap_packets) ^ 64'(h.clear_first) << 20 ^ 64'(h.clear_last) << 40;
-      d ^= {59'd0, h.clear_pending, h.clear_loose, h.taken, h.snap_cleared, 1'b0};
+      d ^= {60'd0, h.clear_pending, h.taken, h.snap_cleared, 1'b0};
       return d;
     endfunction
 
@@ -201,42 +193,28 @@ package darter_model_pkg;
         t.bytes = 0;
         t.packets = 0;
         t.clear_pending = 1;
-        t.clear_loose = 0;
         t.clear_first = first;
         t.clear_last = last;
-      end else if (h.clear_pending) begin
-        t.clear_loose = 1;
       end
       return t;
     endfunction
 
-    // An A0 drop is certain only when the clear sits in one known slot within four slots and
-    // no free slot lies between, because a scrub step of the entry there would end the rule.
-    function void apply(hypothesis_t h, int length, int slot, int pool, ref hypothesis_t out [$]);
+    // the first update of the entry within four slots of its clear is dropped in A0,
+    // whatever maintenance operations lie between them
+    function void apply(hypothesis_t h, int length, int slot, ref hypothesis_t out [$]);
       hypothesis_t added = h;
       hypothesis_t dropped = h;
-      bit can_drop;
-      bit must_drop;
       added.bytes = h.bytes + count_t'(length);
       added.packets = h.packets + 1;
       added.clear_pending = 0;
-      added.clear_loose = 0;
       dropped.clear_pending = 0;
-      dropped.clear_loose = 0;
-      if (!h.clear_pending || rule_a1) begin
+      if (!h.clear_pending || rule_a1 || slot - h.clear_last > 4)
         out.push_back(added);
-        return;
-      end
-      can_drop = slot - h.clear_last <= 4;
-      must_drop = slot - h.clear_first <= 4 && h.clear_first == h.clear_last && !h.clear_loose
-                  && !free_between(pool, h.clear_first + 1, slot - 1);
-      if (must_drop) begin
+      else if (slot - h.clear_first <= 4)
         out.push_back(dropped);
-      end else if (can_drop) begin
+      else begin
         out.push_back(added);
         out.push_back(dropped);
-      end else begin
-        out.push_back(added);
       end
     endfunction
 
@@ -245,7 +223,7 @@ package darter_model_pkg;
       int first, last;
       bit gap = 0;
       hypothesis_t next [$];
-      if (dropping[c])
+      if (slot < drop_before[c])
         return;
       if (!scrape_open[c] && hyp[c].size() == 1 && !hyp[c][0].clear_pending) begin
         hyp[c][0].bytes += count_t'(length);
@@ -258,8 +236,8 @@ package darter_model_pkg;
                         slot - 1, first, last);
       foreach (hyp[c][i]) begin
         if (scrape_open[c] && !hyp[c][i].taken && gap)
-          apply(take(hyp[c][i], c, first, last), length, slot, pool, next);
-        apply(hyp[c][i], length, slot, pool, next);
+          apply(take(hyp[c][i], c, first, last), length, slot, next);
+        apply(hyp[c][i], length, slot, next);
       end
       last_update[c] = slot;
       store(c, next);
@@ -394,7 +372,6 @@ package darter_model_pkg;
           h.packets = h.snap_packets;
         end
         h.clear_pending = 0;
-        h.clear_loose = 0;
         next.push_back(h);
       end
       store(c, next);

@@ -979,16 +979,39 @@ module darter_tb;
     log.expect_record(1, counter, 1, 1, droppable, group, due > 0 ? now() + due : 0);
   endtask
 
-  // snapshot bits 8 to 114 lie inside the code word for any placement of the five unused bits
   task automatic inject_snapshot(int counter, bit uncorrectable, int due = 0);
-    int a = random_range(8, 114);
-    int b = (a - 8 + random_range(1, 105)) % 107 + 8;
+    int a = random_range(0, 122);
+    int b = (a + random_range(1, 122)) % 123;
     inject_start(counter, 1, flip(a, uncorrectable ? b : -1, random_range(0, 1), random_range(0, 1)));
     inject_finish();
     if (uncorrectable)
       model.snap_bad[counter] = 1;
     else
       log.expect_record(5, counter, 1, 1, 0, group, due > 0 ? now() + due : 0);
+  endtask
+
+  // The lane carries an event in every cycle, so the injection waits in the pool until the
+  // one idle edge planned here, and it takes the free slot two cycles later.
+  task automatic inject_in_slot(int counter, bit [31:0] bits, int distance [$], output int slot);
+    int lane = counter >> 7;
+    int at;
+    blocked[counter] = 1;
+    lane_every(lane, 0, 119);
+    wait_cycles(4);
+    inject_start(counter, 0, bits);
+    wait_cycles(40);
+    at = now() + 6;
+    plan_idle(at, lane);
+    foreach (distance[i])
+      plan_event(at + distance[i], lane, counter & 127);
+    slot = at + 2;
+    wait_until(at);
+    if (bits[15])
+      model.inject_ue(counter);
+    wait_cycles(8);
+    lane_random(lane, 12, 0, 119);
+    inject_finish();
+    blocked[counter] = 0;
   endtask
 
   task automatic log_drain(int limit = 40);
@@ -1214,6 +1237,18 @@ module darter_tb;
         lane_table[lane][(a + round) % 5 + 1] = base_entry + a;
       end
     end
+    if (round == 6) begin
+      lane_table[lane][1] = -2;
+      lane_table[lane][2] = base_entry;
+      lane_table[lane][3] = base_entry;
+      lane_table[lane][4] = base_entry + 1;
+      lane_table[lane][6] = base_entry + 1;
+      lane_table[lane][5] = base_entry + 2;
+      lane_table[lane][14] = base_entry + 3;
+      lane_table[lane][15] = base_entry + 3;
+      lane_table[lane][12] = base_entry + 4;
+      lane_table[lane][13] = base_entry + 4;
+    end
     if (round == 5) begin
       lane_table[lane][1] = base_entry;
       lane_table[lane][2] = base_entry;
@@ -1233,16 +1268,18 @@ module darter_tb;
       lane_phase[lane] = random_range(0, 15);
       lane_full(lane, lane_phase[lane], 16, 122);
     end
-    for (int round = 0; round < 6; round++) begin
-      if (round < 5)
+    for (int round = 0; round < 7; round++) begin
+      if (round == 6)
+        case_name("models M-1 clear-on-read: two free slots, so a scrub step may lie between clear and update");
+      else if (round < 5)
         case_name($sformatf("DR-1 clear-on-read: updates %0s before the clear and after it at d = %0d..%0d by entry",
                             "1 to 5", round + 1, round + 5));
       else
         case_name("DR-1 clear-on-read: a second update behind the dropped one is added");
       clear_pattern(0, 123, round);
       clear_pattern(1, 0, round);
-      clear_pattern(6, 123, (round + 2) % 6);
-      clear_pattern(7, 0, (round + 2) % 6);
+      clear_pattern(6, 123, round == 6 ? 6 : (round + 2) % 6);
+      clear_pattern(7, 0, round == 6 ? 6 : (round + 2) % 6);
       wait_cycles(40);
       scrape_and_check(123, 132, 1, 4'b1101);
       scrape_and_check(123, 132, 0);
@@ -1322,7 +1359,7 @@ module darter_tb;
     expect_overflow_bit = EITHER;
     case_name("DR-4 slots exhausted: back-to-back updates to a further poisoned entry");
     inject_ue(extra);
-    model.dropping[extra] = 1;
+    model.drop_before[extra] = 1 << 30;
     begin
       int at = now() + 4;
       plan_event(at, pool_lane, extra & 127);
@@ -1358,7 +1395,7 @@ module darter_tb;
     expect_recovering = EITHER;
     expect_scrape_busy = EITHER;
     log_drain(80);
-    model.dropping[extra] = 0;
+    model.drop_before[extra] = -1;
     scrape_finish();
     wait_recovered();
     log_drain(80);
@@ -1454,6 +1491,11 @@ module darter_tb;
     wait_cycles(100);
     expect_status(0, 0, 1, 1);
     irq_set(1, now() + 5);
+    case_name("models M-9: injections into an entry held in a delta slot change nothing");
+    inject_start(waiting[1], 0, flip(12, -1, 1, 0));
+    inject_finish();
+    inject_start(waiting[1], 0, flip(12, 30, 1, 1));
+    inject_finish();
     case_name("DR-8 scrape of an entry whose rebuild waits");
     scrape_start(waiting[0], waiting[0], 1);
     for (int k = 0; k < 4; k++) begin
@@ -1527,10 +1569,11 @@ module darter_tb;
     end
   endtask
 
+  // ready that rises at the stated edge is first seen by the master one aclk edge later
   task automatic check_ready_after(int release_edge, int accepted, string what);
     int bound = release_edge + 1;
     int count = 0;
-    while (count < 4) begin
+    while (count < 5) begin
       bound++;
       if (bound % 2 == 0)
         count++;
@@ -1610,6 +1653,13 @@ module darter_tb;
         end
       join
     end
+    case_name("models M-7: a double-bit injection into an entry unwritten since the reset");
+    begin
+      int slot;
+      int spacing [$] = '{3};
+      inject_in_slot(128 * 4 + 110, flip(7, 50, 1, 1), spacing, slot);
+      log.expect_record(3, 128 * 4 + 110, 1, 1, 0, -1, now() + 3000);
+    end
     read(IRQ_ENABLE);
     write(IRQ_ENABLE, 0);
     read(SCRAPE_RANGE);
@@ -1629,6 +1679,9 @@ module darter_tb;
     case_name("DR-6 core reset: which events were counted");
     for (int lane = 0; lane < 8; lane++)
       scrape_and_check(128 * lane + 8, 128 * lane + 23, 0);
+    scrape_and_check(128 * 4 + 110, 128 * 4 + 110, 0, 4'b1111);
+    log_drain();
+    log.check_complete();
     for (int i = 0; i < 8; i++) begin
       int c = random_range(0, 1023);
       scrape_and_check(c, c, 0);
@@ -1655,7 +1708,6 @@ module darter_tb;
     int answered;
     bit lost;
     bit taken;
-    int release_edge;
     reserve_quiet(120, 127);
     for (int lane = 0; lane < 8; lane++)
       lane_full(lane, random_range(0, 15));
@@ -1669,10 +1721,9 @@ module darter_tb;
     if (!taken)
       fail("write address not accepted");
     axi_reset(8);
-    release_edge = axi_release_at;
     raw_read(IRQ_ENABLE, data, response, accepted, answered, lost);
-    if (accepted > now() + 1 && accepted > release_edge + 8)
-      fail($sformatf("read after the AXI reset accepted at %0d, release at %0d", accepted, release_edge));
+    if (accepted > axi_release_at + 10)
+      fail($sformatf("read after the AXI reset accepted at %0d, release at %0d", accepted, axi_release_at));
     check_read(IRQ_ENABLE, data, response, accepted, answered);
     read(SCRAPE_RANGE);
     read(INJECT_BITS);
@@ -1731,8 +1782,11 @@ module darter_tb;
       fail("window read across the AXI reset was answered");
     expect_inject_busy = 1;
     raw_read(STATUS, data, response, accepted, answered, lost);
-    if (accepted < core_release_at + SWEEP - 16)
-      fail($sformatf("read accepted at %0d while the window read from before the AXI reset was open", accepted));
+    if (accepted > axi_release_at + 10)
+      fail($sformatf("read after the AXI reset accepted at %0d, release at %0d", accepted, axi_release_at));
+    if (answered < core_release_at + SWEEP)
+      fail($sformatf("read answered at %0d before the window read from before the AXI reset was discarded",
+                     answered));
     check_read(STATUS, data, response, accepted, answered);
     read(ID);
     lane_full(6, 5, 0, 119);
@@ -1776,6 +1830,37 @@ module darter_tb;
     scrape_and_check(128 * 3, 128 * 3 + 40, 1);
     scrape_and_check(128 * 3, 128 * 3 + 40, 0);
     log_drain();
+    case_name("models M-8: events one to five slots behind a double-bit injection");
+    for (int d = 1; d <= 5; d++) begin
+      int slot;
+      int spacing [$];
+      counter = 128 * 5 + 100 + d;
+      spacing = '{d, d + 1, d + 3};
+      scrape_and_check(counter, counter, 0, 4'b0101);
+      for (int k = 0; k < 3; k++)
+        plan_event(now() + 3 + 2 * k, 5, counter & 127);
+      wait_cycles(10);
+      inject_in_slot(counter, flip(d, 40 + d, 1, d % 2), spacing, slot);
+      log.expect_record(3, counter, 1, 1, 0, -1, now() + 2000);
+      wait_until_seen(counter);
+      scrape_and_check(counter, counter, 0, 4'b1111);
+    end
+    case_name("models M-8: an event one slot behind a single-bit injection");
+    begin
+      int slot;
+      int spacing [$] = '{1, 2};
+      counter = 128 * 5 + 110;
+      inject_in_slot(counter, flip(33, -1, 0, 1), spacing, slot);
+      log.expect_record(1, counter, 1, 1, 0, -1, now() + 2000);
+      wait_until_seen(counter);
+      scrape_and_check(counter, counter, 0, 4'b1111);
+    end
+    case_name("DR-16 snapshot bits 123 to 127 are unused");
+    counter = 128 * 2 + 70;
+    scrape_and_check(counter, counter, 0, 4'b1111);
+    inject_start(counter, 1, flip(123 + random_range(0, 1), 125 + random_range(0, 2), 0, 0));
+    inject_finish();
+    window_check(counter, 4'b1111);
     case_name("DR-16 snapshot CE corrected and logged as kind 5");
     counter = 128 * 4 + 33;
     scrape_and_check(counter, counter, 0, 4'b1111);
@@ -1873,8 +1958,6 @@ module darter_tb;
     int counter = 128 + 9;
     int other = 128 * 3 + 17;
     bit [31:0] data;
-    bit [31:0] pair_data [2];
-    bit [1:0] pair_response [2];
     bit [1:0] response;
     int answered;
     int accepted;
@@ -1989,11 +2072,24 @@ module darter_tb;
         note($sformatf("read beside a write returned the %s value", data == old_value ? "old" : "new"));
       read(address);
     end
-    case_name("axi: a second read address while one is held");
-    axi.read_pair(ID, CONFIG, pair_data, pair_response);
-    if (pair_response[0] != OKAY || pair_data[0] != 32'h4441_5254 || pair_response[1] != OKAY
-        || pair_data[1] != delta_slots)
-      fail("read pair answered wrongly");
+    case_name("axi: three reads and two writes presented back to back");
+    begin
+      bit [15:0] addresses [$] = '{ID, CONFIG, IRQ_ENABLE};
+      bit [31:0] values [$] = '{32'h4, 32'h20};
+      bit [31:0] run_data [$];
+      bit [1:0] run_response [$];
+      int run_accepted [$];
+      axi.read_run(addresses, run_data, run_response, run_accepted);
+      if (run_data.size() != 3 || run_response[0] != OKAY || run_data[0] != 32'h4441_5254
+          || run_response[1] != OKAY || run_data[1] != delta_slots || run_data[2] != reg_irq_enable)
+        fail("reads presented back to back answered wrongly or out of order");
+      addresses = '{IRQ_ENABLE, IRQ_ENABLE};
+      axi.write_run(addresses, values, run_response);
+      if (run_response.size() != 2 || run_response[0] != OKAY || run_response[1] != OKAY)
+        fail("writes presented back to back answered wrongly");
+      reg_irq_enable = 32'h20;
+      read(IRQ_ENABLE);
+    end
     case_name("axi: responses held under backpressure");
     axi.ready_delay = 6;
     for (int k = 0; k < 16; k++) begin
