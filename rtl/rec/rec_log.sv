@@ -43,7 +43,7 @@ module rec_log (
   logic [SOURCES-1:0]        record_valid;
   logic [SOURCES-1:0][2:0]   record_kind;
   logic [SOURCES-1:0][9:0]   record_counter;
-  logic [SOURCES-1:0][3:0]   record_ahead;
+  logic [SOURCES-1:0][3:0]   record_offset;
   logic [3:0]                record_total;
   logic                      rebuilt_offer;
   logic [2:0]                rebuilt_pool;
@@ -52,7 +52,7 @@ module rec_log (
   logic [SOURCES-1:0]        arrived_valid;
   logic [SOURCES-1:0][2:0]   arrived_kind;
   logic [SOURCES-1:0][9:0]   arrived_counter;
-  logic [SOURCES-1:0][3:0]   arrived_ahead;
+  logic [SOURCES-1:0][3:0]   arrived_offset;
   logic [3:0]                arrived_total;
   logic                      arrived_rebuilt;
   logic [2:0]                arrived_rebuilt_kind;
@@ -69,6 +69,8 @@ module rec_log (
   logic                      pop_taken;
   logic [5:0]                room;
   logic [5:0]                room_after_pop;
+  logic [5:0]                limit;
+  logic [5:0]                limit_after_pop;
   logic [SOURCES-1:0]        take;
   logic [3:0]                taken;
   logic [4:0]                written;
@@ -102,12 +104,12 @@ module rec_log (
   assign record_kind[8] = 3'd5;
   assign record_counter[8] = snapshot_counter;
 
-  // records of the same cycle ahead of each source
+  // records of the same cycle ahead of each source, a rebuilt record first
   always_comb begin
     logic [3:0] ahead;
     ahead = '0;
     for (int i = 0; i < SOURCES; i++) begin
-      record_ahead[i] = ahead;
+      record_offset[i] = ahead + 4'(rebuilt_offer);
       ahead = ahead + 4'(record_valid[i]);
     end
     record_total = ahead;
@@ -121,7 +123,7 @@ module rec_log (
   end
 
   always_ff @(posedge clk) begin
-    arrived_ahead <= record_ahead;
+    arrived_offset <= record_offset;
     arrived_total <= record_total;
   end
 
@@ -169,8 +171,11 @@ module rec_log (
   assign room_after_pop = (held < SHARED_LIMIT + 6'd1) ? SHARED_LIMIT + 6'd1 - held : 6'd0;
 
   // The records taken are the first ones of the cycle, so each lands at the tail plus the records ahead of it.
+  assign limit = room + 6'(arrived_rebuilt);
+  assign limit_after_pop = room_after_pop + 6'(arrived_rebuilt);
+
   for (genvar i = 0; i < SOURCES; i++) begin : g_take
-    assign take[i] = arrived_valid[i] & (pop_taken ? (6'(arrived_ahead[i]) < room_after_pop) : (6'(arrived_ahead[i]) < room));
+    assign take[i] = arrived_valid[i] & (pop_taken ? (6'(arrived_offset[i]) < limit_after_pop) : (6'(arrived_offset[i]) < limit));
   end
 
   always_comb begin
@@ -189,7 +194,7 @@ module rec_log (
   for (genvar i = 0; i < SOURCES; i++) begin : g_port
     assign port_kind[i+1] = arrived_kind[i];
     assign port_counter[i+1] = arrived_counter[i];
-    assign port_slot[i+1] = tail + 5'(arrived_rebuilt) + 5'(arrived_ahead[i]);
+    assign port_slot[i+1] = tail + 5'(arrived_offset[i]);
   end
 
   // The records of a cycle sit at ten or fewer consecutive places, so entries j and j + 16 share one select,
