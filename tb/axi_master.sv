@@ -375,7 +375,7 @@ module axi_master (
   endtask
 
   // writes presented back to back on both channels
-  task automatic write_run(input bit [15:0] address [$], input bit [31:0] value [$],
+  task automatic write_run(input bit [15:0] address [$], input bit [31:0] value [$], input bit [3:0] strobe [$],
                            output bit [1:0] response [$]);
     int wait_count = 0;
     int address_sent = 0;
@@ -386,7 +386,7 @@ module axi_master (
     awaddr = address[0];
     wvalid = 1;
     wdata = value[0];
-    wstrb = 4'hf;
+    wstrb = strobe[0];
     bready = 1;
     while (response.size() < address.size()) begin
       bit address_now;
@@ -406,9 +406,10 @@ module axi_master (
       end
       if (data_now) begin
         data_sent++;
-        if (data_sent < address.size())
+        if (data_sent < address.size()) begin
           wdata = value[data_sent];
-        else
+          wstrb = strobe[data_sent];
+        end else
           wvalid = 0;
       end
       if (response.size() == address.size())

@@ -974,7 +974,8 @@ module darter_tb;
 
   task automatic inject_ce(int counter, int due = 0, bit droppable = 0);
     int a = random_range(0, 63);
-    inject_start(counter, 0, flip(a, -1, random_range(0, 1), 0) ^ 32'h30000);
+    bit byte_word = random_range(0, 1);
+    inject_start(counter, 0, flip(a, -1, byte_word, !byte_word));
     inject_finish();
     log.expect_record(1, counter, 1, 1, droppable, group, due > 0 ? now() + due : 0);
   endtask
@@ -1091,6 +1092,15 @@ module darter_tb;
     end while (data[12]);
   endtask
 
+  // quiet entries whose numbers set and clear every index bit, so the scrub must visit all halves
+  int quiet_entry [4] = '{9, 50, 83, 124};
+
+  function automatic void reserve_spread();
+    for (int lane = 0; lane < 8; lane++)
+      foreach (quiet_entry[i])
+        reserved[128 * lane + quiet_entry[i]] = 1;
+  endfunction
+
   function automatic void reserve_quiet(int first_entry, int last_entry);
     for (int lane = 0; lane < 8; lane++)
       for (int e = first_entry; e <= last_entry; e++)
@@ -1102,11 +1112,9 @@ module darter_tb;
   task automatic test_workload();
     int chunk;
     int ue_target;
-    int ce_lane = 0;
-    int ce_entry = 124;
     bit clear;
     case_name("workload: full rate on every lane, scrapes, scrubs and injections");
-    reserve_quiet(124, 127);
+    reserve_spread();
     for (int lane = 0; lane < 8; lane++)
       lane_full(lane, random_range(0, 15));
     axi.ready_delay = 1;
@@ -1114,21 +1122,25 @@ module darter_tb;
     figure_from = now() + 1;
     for (int lane = 0; lane < 8; lane++)
       figure_events[lane] = 0;
-    clear = 1;
-    scrape_start(0, 127, clear);
+    scrape_start(0, 127, 1);
     for (chunk = 0; chunk < 8; chunk++) begin
       scrape_finish();
       if (chunk < 7)
         scrape_start(128 * (chunk + 1), 128 * (chunk + 1) + 127, random_range(0, 1));
-      do
-        ue_target = random_range(0, 1023);
-      while (reserved[ue_target] || (chunk < 7 && ue_target >> 7 == chunk + 1));
-      inject_ue(ue_target, -1, -1, random_range(1, 3), now() + 2 * SCRUB_BOUND);
-      if (ce_lane != chunk + 1) begin
-        inject_ce(128 * ce_lane + ce_entry, SCRUB_BOUND + 1024);
-        ce_entry = ce_entry == 127 ? 124 : ce_entry + 1;
+      for (int k = 0; k < 2; k++) begin
+        int lane = (chunk + 3 * k + 2) % 8;
+        if (chunk < 7 && lane == chunk + 1)
+          lane = (lane + 1) % 8;
+        do
+          ue_target = 128 * lane + random_range(0, 127);
+        while (reserved[ue_target]);
+        inject_ue(ue_target, -1, -1, k + 1, now() + 2 * SCRUB_BOUND);
+        if (lane != chunk + 1 || chunk == 7) begin
+          int c = 128 * lane + quiet_entry[(chunk + k) % 4];
+          if (!log.pending(c))
+            inject_ce(c, SCRUB_BOUND + 1024);
+        end
       end
-      ce_lane = (ce_lane + 3) % 8;
       for (int c = 128 * chunk; c < 128 * chunk + 128; c++) begin
         window_check(c, c % 8 == 0 ? 4'b1111 : c % 8 == 4 ? 4'b0101 : 4'b0001);
         if (c % 43 == 0)
@@ -1309,31 +1321,35 @@ module darter_tb;
   // DR-4: every delta slot taken, then a further poisoned entry
 
   task automatic test_slots();
-    int pool_lane = 2;
-    int slot_entry [$];
-    int extra;
-    bit [31:0] data;
+    int pools [2] = '{2, 3};
+    int slot_entry [2][$];
+    int extra [2];
     int answered;
-    int lanes [$] = '{0, 1, 3, 4};
+    int lanes [$] = '{0, 1, 4, 5};
     bit [1:0] response;
     read(CONFIG);
     reserve_quiet(100, 127);
-    for (int i = 0; i < delta_slots; i++)
-      slot_entry.push_back(128 * pool_lane + 20 + i);
-    extra = 128 * pool_lane + 60;
     lane_random(5, 8, 0, 99);
     lane_random(6, 12, 0, 99);
-    case_name("DR-4 slots exhausted: snapshots of the entries");
-    foreach (slot_entry[i])
-      for (int k = 0; k < 3; k++)
-        plan_event(now() + 4 + 8 * i + k, pool_lane, slot_entry[i] & 127);
-    plan_event(now() + 2, pool_lane, extra & 127);
-    plan_event(now() + 3, pool_lane, extra & 127);
+    case_name("DR-4 slots exhausted: snapshots of the entries, half of them taken with clear");
+    foreach (pools[p]) begin
+      for (int i = 0; i < delta_slots; i++)
+        slot_entry[p].push_back(128 * pools[p] + 20 + i);
+      extra[p] = 128 * pools[p] + 60;
+      foreach (slot_entry[p][i])
+        for (int k = 0; k < 3; k++)
+          plan_event(now() + 4 + 8 * i + k, pools[p], slot_entry[p][i] & 127);
+      plan_event(now() + 2, pools[p], extra[p] & 127);
+      plan_event(now() + 3, pools[p], extra[p] & 127);
+    end
     wait_cycles(200);
-    scrape(slot_entry[0], extra, 0);
-    foreach (slot_entry[i])
-      window_check(slot_entry[i], 4'b0101);
-    window_check(extra, 4'b1111);
+    foreach (pools[p]) begin
+      scrape(slot_entry[p][0], extra[p], 0);
+      scrape(slot_entry[p][0], slot_entry[p][delta_slots / 2 - 1], 1);
+      foreach (slot_entry[p][i])
+        window_check(slot_entry[p][i], 4'b1001);
+      window_check(extra[p], 4'b1111);
+    end
     quiet_log = 0;
     group = 0;
     fill_log_with_ce(24, lanes);
@@ -1345,12 +1361,13 @@ module darter_tb;
     wait_recovered();
     expect_status(0, 0, 0, 0);
     group = 2;
-    case_name($sformatf("DR-4 slots exhausted: %0d UEs take every slot of pool %0d", delta_slots, pool_lane));
+    case_name($sformatf("DR-4 slots exhausted: %0d UEs take every slot of pools 2 and 3", delta_slots));
     irq_set(EITHER, 0);
-    foreach (slot_entry[i]) begin
-      inject_ue(slot_entry[i]);
-      plan_event(now() + 2, pool_lane, slot_entry[i] & 127);
-    end
+    foreach (pools[p])
+      foreach (slot_entry[p][i]) begin
+        inject_ue(slot_entry[p][i], -1, -1, i % 3 + 1);
+        plan_event(now() + 2, pools[p], slot_entry[p][i] & 127);
+      end
     wait_cycles(100);
     expect_status(0, 0, 1, 1);
     irq_set(1, now() + 5);
@@ -1358,47 +1375,50 @@ module darter_tb;
     noslot_high = 65535;
     expect_overflow_bit = EITHER;
     case_name("DR-4 slots exhausted: back-to-back updates to a further poisoned entry");
-    inject_ue(extra);
-    model.drop_before[extra] = 1 << 30;
-    begin
-      int at = now() + 4;
-      plan_event(at, pool_lane, extra & 127);
-      plan_event(at + 1, pool_lane, extra & 127);
-      plan_event(at + 2, pool_lane, extra & 127);
-      plan_event(at + 4, pool_lane, extra & 127);
-      foreach (slot_entry[i])
-        plan_event(at + 8 + 2 * i, pool_lane, slot_entry[i] & 127);
+    foreach (pools[p]) begin
+      int at;
+      inject_ue(extra[p]);
+      model.drop_before[extra[p]] = 1 << 30;
+      at = now() + 4;
+      plan_event(at, pools[p], extra[p] & 127);
+      plan_event(at + 1, pools[p], extra[p] & 127);
+      plan_event(at + 2, pools[p], extra[p] & 127);
+      plan_event(at + 4, pools[p], extra[p] & 127);
+      foreach (slot_entry[p][i])
+        plan_event(at + 8 + 2 * i, pools[p], slot_entry[p][i] & 127);
+      wait_cycles(60);
     end
-    wait_cycles(60);
     read(NOSLOT_COUNT);
-    if (noslot_low < 4)
-      fail($sformatf("NOSLOT_COUNT is %0d after four updates found no slot", noslot_low));
+    if (noslot_low < 8)
+      fail($sformatf("NOSLOT_COUNT is %0d after eight updates found no slot", noslot_low));
     read(LOG_COUNT);
-    if (overflow_low < 4)
-      fail($sformatf("overflow count is %0d after four no-slot reports with the log full", overflow_low));
+    if (overflow_low < 8)
+      fail($sformatf("overflow count is %0d after eight no-slot reports with the log full", overflow_low));
     read(STATUS);
     case_name("DR-4 slots exhausted: a scrape of the poisoned entry creates no recovery");
-    scrape_start(extra, extra, 1);
+    scrape_start(extra[0], extra[0], 1);
     wait_cycles(400);
     expect_status(1, 0, 1, 1);
     reg_write(NOSLOT_COUNT, 0, 4'h7, 0, response, answered);
     read(NOSLOT_COUNT);
-    if (noslot_low < 5)
+    if (noslot_low < 9)
       fail($sformatf("NOSLOT_COUNT is %0d with a scrape waiting for a slot", noslot_low));
     reg_write(LOG_COUNT, 0, 4'h3, 0, response, answered);
     read(LOG_COUNT);
     wait_cycles(300);
     case_name("DR-4 slots exhausted: late drain, every recovery completes");
-    log.expect_record(2, extra, 0, 100000, 1, -1);
+    foreach (pools[p])
+      log.expect_record(2, extra[p], 0, 100000, 1, -1);
     irq_set(EITHER, 0);
     expect_rebuild_waiting = EITHER;
     expect_recovering = EITHER;
     expect_scrape_busy = EITHER;
-    log_drain(80);
-    model.drop_before[extra] = -1;
+    foreach (pools[p])
+      model.drop_before[extra[p]] = -1;
+    log_drain(120);
     scrape_finish();
     wait_recovered();
-    log_drain(80);
+    log_drain(120);
     log.check_complete();
     write(LOG_COUNT, 0);
     write(STATUS, 0);
@@ -1411,14 +1431,20 @@ module darter_tb;
     read(LOG_COUNT);
     expect_status(0, 0, 0, 0);
     irq_set(0, now() + 5);
-    window_check(extra, 4'b1111);
-    scrape_and_check(slot_entry[0], slot_entry[delta_slots - 1], 0, 4'b1111);
+    window_check(extra[0], 4'b1111);
+    case_name("DR-4 slots exhausted: the entry that found no slot counts again");
+    foreach (pools[p]) begin
+      plan_event(now() + 2, pools[p], extra[p] & 127);
+      plan_event(now() + 3, pools[p], extra[p] & 127);
+    end
+    wait_cycles(10);
+    foreach (pools[p]) begin
+      scrape_and_check(slot_entry[p][0], slot_entry[p][delta_slots - 1], 0, 4'b1111);
+      scrape_and_check(extra[p], extra[p], 0, 4'b1111);
+    end
     scrape_and_check(896 + 30, 896 + 37, 0);
-    scrape_and_check(extra, extra, 0, 4'b1111);
     wait_cycles(20);
   endtask
-
-  // DR-5: full log, rebuilds waiting for a place, and err_irq
 
   // err_irq may move while a write that changes its cause is in flight
   task automatic irq_write(bit [15:0] address, bit [31:0] value, int after);
@@ -1830,27 +1856,31 @@ module darter_tb;
     scrape_and_check(128 * 3, 128 * 3 + 40, 1);
     scrape_and_check(128 * 3, 128 * 3 + 40, 0);
     log_drain();
-    case_name("models M-8: events one to five slots behind a double-bit injection");
-    for (int d = 1; d <= 5; d++) begin
+    case_name("models M-8: events one to five slots behind a double-bit injection, on every pool");
+    for (int lane = 0; lane < 8; lane++) begin
       int slot;
+      int d = lane % 5 + 1;
       int spacing [$];
-      counter = 128 * 5 + 100 + d;
+      counter = 128 * lane + 100 + d;
       spacing = '{d, d + 1, d + 3};
-      scrape_and_check(counter, counter, 0, 4'b0101);
+      scrape_and_check(counter, counter, lane % 2, 4'b0101);
       for (int k = 0; k < 3; k++)
-        plan_event(now() + 3 + 2 * k, 5, counter & 127);
+        plan_event(now() + 3 + 2 * k, lane, counter & 127);
       wait_cycles(10);
-      inject_in_slot(counter, flip(d, 40 + d, 1, d % 2), spacing, slot);
+      inject_in_slot(counter, flip(d, 40 + d, lane % 3 != 2, lane % 3 != 1), spacing, slot);
       log.expect_record(3, counter, 1, 1, 0, -1, now() + 2000);
       wait_until_seen(counter);
+      wait_recovered();
+      expect_status(0, 0, 0, 0);
       scrape_and_check(counter, counter, 0, 4'b1111);
     end
     case_name("models M-8: an event one slot behind a single-bit injection");
-    begin
+    for (int lane = 1; lane < 8; lane += 2) begin
       int slot;
-      int spacing [$] = '{1, 2};
-      counter = 128 * 5 + 110;
-      inject_in_slot(counter, flip(33, -1, 0, 1), spacing, slot);
+      int spacing [$];
+      spacing = '{lane % 4 + 1, lane % 4 + 2};
+      counter = 128 * lane + 110;
+      inject_in_slot(counter, flip(33 - lane, -1, lane % 4 == 1, lane % 4 == 3), spacing, slot);
       log.expect_record(1, counter, 1, 1, 0, -1, now() + 2000);
       wait_until_seen(counter);
       scrape_and_check(counter, counter, 0, 4'b1111);
@@ -1861,19 +1891,16 @@ module darter_tb;
     inject_start(counter, 1, flip(123 + random_range(0, 1), 125 + random_range(0, 2), 0, 0));
     inject_finish();
     window_check(counter, 4'b1111);
-    case_name("DR-16 snapshot CE corrected and logged as kind 5");
-    counter = 128 * 4 + 33;
-    scrape_and_check(counter, counter, 0, 4'b1111);
-    inject_snapshot(counter, 0);
-    wait_until_seen(counter);
-    window_check(counter, 4'b1111);
-    counter = 128 * 1 + 77;
-    scrape_and_check(counter, counter, 1, 4'b1111);
-    inject_snapshot(counter, 0);
-    wait_until_seen(counter);
-    window_check(counter, 4'b1111);
+    case_name("DR-16 snapshot CE corrected and logged as kind 5, in every bank");
+    for (int bank = 0; bank < 4; bank++) begin
+      counter = 256 * bank + 128 * (bank % 2) + 33 + 11 * bank;
+      scrape_and_check(counter, counter, bank % 2, 4'b1111);
+      inject_snapshot(counter, 0);
+      wait_until_seen(counter);
+      window_check(counter, 4'b1111);
+    end
     case_name("DR-16 snapshot UE, then a UE in the counter, rebuilt from zero and logged as kind 4");
-    counter = 128 * 4 + 33;
+    counter = 256 * 2 + 33 + 22;
     inject_snapshot(counter, 1);
     window_check(counter, 4'b1111);
     wait_cycles(400);
@@ -1914,31 +1941,33 @@ module darter_tb;
   // DR-10: scrub progress under continuous scrapes
 
   task automatic test_scrub();
-    int injected = 0;
+    int spread [10] = '{1, 6, 11, 21, 26, 37, 42, 52, 60, 63};
+    int targets [$];
     int next_injection;
     int next_drain;
     int stop;
     bit done;
+    reserve_spread();
+    foreach (spread[i]) begin
+      reserved[spread[i]] = 1;
+      targets.push_back(spread[i]);
+    end
+    for (int lane = 1; lane < 8; lane++)
+      targets.push_back(128 * lane + quiet_entry[lane % 4]);
     for (int lane = 0; lane < 8; lane++)
-      for (int e = 120; e < 128; e++)
-        reserved[128 * lane + e] = 1;
-    for (int lane = 0; lane < 8; lane++)
-      lane_full(lane, random_range(0, 15), 0, 119);
+      lane_full(lane, random_range(0, 15));
     case_name("DR-10 scrub: CE in entries never scraped, continuous scrapes at the full event rate");
     next_injection = now() + 100;
     next_drain = now() + 512;
-    stop = now() + 300 + 8 * 400 + SCRUB_BOUND + 800;
-    scrape_start(0, 119, 0);
+    stop = now() + 200 + 250 * targets.size() + SCRUB_BOUND + 800;
+    scrape_start(64, 127, 0);
     while (now() < stop) begin
       scrape_poll(done);
       if (done)
-        scrape_start(0, 119, 0);
-      if (injected < 12 && now() >= next_injection) begin
-        int lane = injected < 8 ? 0 : injected - 7;
-        int entry = injected < 8 ? 120 + injected : 121;
-        inject_ce(128 * lane + entry, SCRUB_BOUND + 600);
-        injected++;
-        next_injection = now() + 400;
+        scrape_start(64, 127, 0);
+      if (targets.size() != 0 && now() >= next_injection) begin
+        inject_ce(targets.pop_front(), SCRUB_BOUND + 600);
+        next_injection = now() + 250;
       end
       if (now() >= next_drain) begin
         log_drain();
@@ -1948,11 +1977,9 @@ module darter_tb;
     scrape_finish();
     log_drain();
     log.check_complete();
-    for (int c = 0; c < 120; c++)
-      window_check(c, 4'b0101);
+    for (int c = 64; c < 128; c++)
+      window_check(c, 4'b0001);
   endtask
-
-  // DR-11 and the AXI protocol cases
 
   task automatic test_window();
     int counter = 128 + 9;
@@ -2074,21 +2101,35 @@ module darter_tb;
     end
     case_name("axi: three reads and two writes presented back to back");
     begin
-      bit [15:0] addresses [$] = '{ID, CONFIG, IRQ_ENABLE};
+      bit [15:0] addresses [$];
       bit [31:0] values [$] = '{32'h4, 32'h20};
       bit [31:0] run_data [$];
       bit [1:0] run_response [$];
       int run_accepted [$];
+      bit [3:0] strobes [$];
+      addresses = '{ID, CONFIG, IRQ_ENABLE};
       axi.read_run(addresses, run_data, run_response, run_accepted);
       if (run_data.size() != 3 || run_response[0] != OKAY || run_data[0] != 32'h4441_5254
           || run_response[1] != OKAY || run_data[1] != delta_slots || run_data[2] != reg_irq_enable)
         fail("reads presented back to back answered wrongly or out of order");
+      strobes = '{4'hf, 4'hf};
       addresses = '{IRQ_ENABLE, IRQ_ENABLE};
-      axi.write_run(addresses, values, run_response);
+      axi.write_run(addresses, values, strobes, run_response);
       if (run_response.size() != 2 || run_response[0] != OKAY || run_response[1] != OKAY)
         fail("writes presented back to back answered wrongly");
       reg_irq_enable = 32'h20;
       read(IRQ_ENABLE);
+      for (int k = 0; k < 4; k++) begin
+        strobes = '{4'hf, 4'hf ^ (4'h1 << k)};
+        values = '{32'h2 << k, 32'h3e};
+        addresses = '{IRQ_ENABLE, k % 2 ? SCRAPE_RANGE : IRQ_ENABLE};
+        axi.write_run(addresses, values, strobes, run_response);
+        if (run_response.size() != 2 || run_response[0] != OKAY || run_response[1] != SLVERR)
+          fail($sformatf("second write with strobe %h behind a first one answered wrongly", strobes[1]));
+        reg_irq_enable = 32'h2 << k;
+        read(IRQ_ENABLE);
+        read(SCRAPE_RANGE);
+      end
     end
     case_name("axi: responses held under backpressure");
     axi.ready_delay = 6;
