@@ -152,9 +152,11 @@ The sign-off entry of the bench is ``"top": "darter_tb"`` with these
        before the free slot and 1 to 5 slots after it (all 25 pairs), a
        second update behind a dropped one, and two free slots in a row.
    * - ``slots``
-     - 13,000
-     - every delta slot of two pools held while the log is full, back-to-back
-       updates to a further poisoned entry, a scrape of it, late drain.
+     - 27,000
+     - every delta slot of every pool held while the log is full, with
+       cleared and kept snapshots in alternate slots, back-to-back updates to
+       a further poisoned entry of each pool, a scrape of one, late drain
+       with updates of the held entries.
    * - ``log``
      - 6,000
      - 24 CE records, overflow, eight rebuilt records, two rebuilds waiting
@@ -174,8 +176,9 @@ The sign-off entry of the bench is ``"top": "darter_tb"`` with these
        every bank.
    * - ``scrub``
      - 12,000
-     - single-bit errors in entries never scraped or updated, while the pool
-       is scraped continuously at the full event rate.
+     - single-bit errors in entries never scraped or updated, whose numbers
+       set and clear every index bit, on every pool, while pool 0 is scraped
+       continuously at the full event rate.
    * - ``window``
      - 12,000
      - window reads interleaved with scrapes, the window latch, and the AXI
@@ -185,7 +188,7 @@ The sign-off entry of the bench is ``"top": "darter_tb"`` with these
      - random lane rates, scrape ranges, injections, window reads and
        register traffic, seeds 1 and 2.
 
-The twelve runs take about 10 s of simulation together.
+The twelve runs take about 11 s of simulation together.
 
 Review and model cases
 ----------------------
@@ -210,11 +213,12 @@ Each case prints a line beginning with ``CASE`` and its name when it runs.
        visible at the ports.
    * - DR-4
      - ``slots``
-     - Every slot of pools 2 and 3 held, then four updates of a further
+     - Every slot of every pool held, then four updates of a further
        poisoned entry in consecutive slots are all dropped and reported as
-       no-slot. Its scrape creates no recovery and stays busy. After the late
-       drain every entry holds its snapshot plus its deltas, and the entry
-       that found no slot counts again.
+       no-slot, on each pool. A scrape of one creates no recovery and stays
+       busy. After the late drain every entry holds its snapshot (or zero
+       after a clear) plus its deltas, and the entries that found no slot
+       count again.
    * - DR-5
      - ``log``
      - The log full of CE records, CE records beyond 24 counted as overflow,

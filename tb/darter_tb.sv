@@ -1320,35 +1320,32 @@ module darter_tb;
 
   // DR-4: every delta slot taken, then a further poisoned entry
 
+  // The entries of one pool take its slots in the order of their injections, lowest free slot
+  // first, so cleared and kept snapshots alternate over the slots.
   task automatic test_slots();
-    int pools [2] = '{2, 3};
-    int slot_entry [2][$];
-    int extra [2];
+    int slot_entry [8][$];
+    int extra [8];
     int answered;
     int lanes [$] = '{0, 1, 4, 5};
     bit [1:0] response;
     read(CONFIG);
     reserve_quiet(100, 127);
-    lane_random(5, 8, 0, 99);
-    lane_random(6, 12, 0, 99);
     case_name("DR-4 slots exhausted: snapshots of the entries, half of them taken with clear");
-    foreach (pools[p]) begin
+    for (int p = 0; p < 8; p++) begin
       for (int i = 0; i < delta_slots; i++)
-        slot_entry[p].push_back(128 * pools[p] + 20 + i);
-      extra[p] = 128 * pools[p] + 60;
+        slot_entry[p].push_back(128 * p + 20 + (i % 2 == p % 2 ? i / 2 : delta_slots / 2 + i / 2));
+      extra[p] = 128 * p + 60;
       foreach (slot_entry[p][i])
-        for (int k = 0; k < 3; k++)
-          plan_event(now() + 4 + 8 * i + k, pools[p], slot_entry[p][i] & 127);
-      plan_event(now() + 2, pools[p], extra[p] & 127);
-      plan_event(now() + 3, pools[p], extra[p] & 127);
+        for (int k = 0; k < 2; k++)
+          plan_event(now() + 4 + 8 * i + k, p, slot_entry[p][i] & 127);
+      plan_event(now() + 2, p, extra[p] & 127);
     end
-    wait_cycles(200);
-    foreach (pools[p]) begin
-      scrape(slot_entry[p][0], extra[p], 0);
-      scrape(slot_entry[p][0], slot_entry[p][delta_slots / 2 - 1], 1);
-      foreach (slot_entry[p][i])
+    wait_cycles(160);
+    scrape(20, 128 * 7 + 60, 0);
+    for (int p = 0; p < 8; p++) begin
+      scrape(128 * p + 20, 128 * p + 20 + delta_slots / 2 - 1, 1);
+      for (int i = 0; i < delta_slots; i += 5)
         window_check(slot_entry[p][i], 4'b1001);
-      window_check(extra[p], 4'b1111);
     end
     quiet_log = 0;
     group = 0;
@@ -1356,17 +1353,17 @@ module darter_tb;
     group = 1;
     case_name("DR-4 slots exhausted: eight rebuilt records fill the log");
     for (int i = 0; i < 8; i++)
-      inject_ue(128 * 7 + 30 + i);
+      inject_ue(128 * i + 70 + i);
     wait_log_count(32);
     wait_recovered();
     expect_status(0, 0, 0, 0);
     group = 2;
-    case_name($sformatf("DR-4 slots exhausted: %0d UEs take every slot of pools 2 and 3", delta_slots));
+    case_name($sformatf("DR-4 slots exhausted: %0d UEs take every slot of every pool", delta_slots));
     irq_set(EITHER, 0);
-    foreach (pools[p])
+    for (int p = 0; p < 8; p++)
       foreach (slot_entry[p][i]) begin
         inject_ue(slot_entry[p][i], -1, -1, i % 3 + 1);
-        plan_event(now() + 2, pools[p], slot_entry[p][i] & 127);
+        plan_event(now() + 2, p, slot_entry[p][i] & 127);
       end
     wait_cycles(100);
     expect_status(0, 0, 1, 1);
@@ -1374,51 +1371,57 @@ module darter_tb;
     overflow_high = 255;
     noslot_high = 65535;
     expect_overflow_bit = EITHER;
-    case_name("DR-4 slots exhausted: back-to-back updates to a further poisoned entry");
-    foreach (pools[p]) begin
+    case_name("DR-4 slots exhausted: back-to-back updates to a further poisoned entry, on every pool");
+    for (int p = 0; p < 8; p++) begin
       int at;
       inject_ue(extra[p]);
       model.drop_before[extra[p]] = 1 << 30;
+      write(NOSLOT_COUNT, 0);
       at = now() + 4;
-      plan_event(at, pools[p], extra[p] & 127);
-      plan_event(at + 1, pools[p], extra[p] & 127);
-      plan_event(at + 2, pools[p], extra[p] & 127);
-      plan_event(at + 4, pools[p], extra[p] & 127);
+      plan_event(at, p, extra[p] & 127);
+      plan_event(at + 1, p, extra[p] & 127);
+      plan_event(at + 2, p, extra[p] & 127);
+      plan_event(at + 4, p, extra[p] & 127);
       foreach (slot_entry[p][i])
-        plan_event(at + 8 + 2 * i, pools[p], slot_entry[p][i] & 127);
-      wait_cycles(60);
+        if (i % 4 == p % 4)
+          plan_event(at + 8 + 2 * i, p, slot_entry[p][i] & 127);
+      wait_cycles(40);
+      read(NOSLOT_COUNT);
+      if (noslot_low < 4)
+        fail($sformatf("NOSLOT_COUNT is %0d after four updates of pool %0d found no slot", noslot_low, p));
     end
-    read(NOSLOT_COUNT);
-    if (noslot_low < 8)
-      fail($sformatf("NOSLOT_COUNT is %0d after eight updates found no slot", noslot_low));
     read(LOG_COUNT);
-    if (overflow_low < 8)
-      fail($sformatf("overflow count is %0d after eight no-slot reports with the log full", overflow_low));
+    if (overflow_low < 32)
+      fail($sformatf("overflow count is %0d after 32 no-slot reports with the log full", overflow_low));
     read(STATUS);
     case_name("DR-4 slots exhausted: a scrape of the poisoned entry creates no recovery");
-    scrape_start(extra[0], extra[0], 1);
+    scrape_start(extra[2], extra[2], 1);
     wait_cycles(400);
     expect_status(1, 0, 1, 1);
     reg_write(NOSLOT_COUNT, 0, 4'h7, 0, response, answered);
     read(NOSLOT_COUNT);
-    if (noslot_low < 9)
-      fail($sformatf("NOSLOT_COUNT is %0d with a scrape waiting for a slot", noslot_low));
+    if (noslot_low < 1)
+      fail("NOSLOT_COUNT is 0 with a scrape waiting for a slot");
     reg_write(LOG_COUNT, 0, 4'h3, 0, response, answered);
     read(LOG_COUNT);
-    wait_cycles(300);
-    case_name("DR-4 slots exhausted: late drain, every recovery completes");
-    foreach (pools[p])
+    case_name("DR-4 slots exhausted: late drain with updates of the held entries, every recovery completes");
+    for (int p = 0; p < 8; p++)
       log.expect_record(2, extra[p], 0, 100000, 1, -1);
     irq_set(EITHER, 0);
     expect_rebuild_waiting = EITHER;
     expect_recovering = EITHER;
     expect_scrape_busy = EITHER;
-    foreach (pools[p])
+    for (int p = 0; p < 8; p++)
       model.drop_before[extra[p]] = -1;
-    log_drain(120);
+    for (int round = 0; round < 24; round++) begin
+      log_drain(8);
+      for (int p = 0; p < 8; p++)
+        plan_event(now() + 2 + p, p, slot_entry[p][(round * 5 + p) % delta_slots] & 127);
+    end
+    log_drain(160);
     scrape_finish();
     wait_recovered();
-    log_drain(120);
+    log_drain(160);
     log.check_complete();
     write(LOG_COUNT, 0);
     write(STATUS, 0);
@@ -1431,19 +1434,19 @@ module darter_tb;
     read(LOG_COUNT);
     expect_status(0, 0, 0, 0);
     irq_set(0, now() + 5);
-    window_check(extra[0], 4'b1111);
-    case_name("DR-4 slots exhausted: the entry that found no slot counts again");
-    foreach (pools[p]) begin
-      plan_event(now() + 2, pools[p], extra[p] & 127);
-      plan_event(now() + 3, pools[p], extra[p] & 127);
-    end
+    window_check(extra[2], 4'b1111);
+    case_name("DR-4 slots exhausted: the entries that found no slot count again");
+    for (int p = 0; p < 8; p++)
+      plan_event(now() + 2, p, extra[p] & 127);
     wait_cycles(10);
-    foreach (pools[p]) begin
-      scrape_and_check(slot_entry[p][0], slot_entry[p][delta_slots - 1], 0, 4'b1111);
-      scrape_and_check(extra[p], extra[p], 0, 4'b1111);
+    scrape(20, 128 * 7 + 60, 0);
+    for (int p = 0; p < 8; p++) begin
+      foreach (slot_entry[p][i])
+        window_check(slot_entry[p][i], i % 4 == 0 ? 4'b1111 : 4'b0001);
+      window_check(extra[p], 4'b0101);
     end
-    scrape_and_check(896 + 30, 896 + 37, 0);
-    wait_cycles(20);
+    for (int i = 0; i < 8; i++)
+      window_check(128 * i + 70 + i, 4'b0001);
   endtask
 
   // err_irq may move while a write that changes its cause is in flight
@@ -1953,13 +1956,14 @@ module darter_tb;
       targets.push_back(spread[i]);
     end
     for (int lane = 1; lane < 8; lane++)
-      targets.push_back(128 * lane + quiet_entry[lane % 4]);
+      foreach (quiet_entry[i])
+        targets.push_back(128 * lane + quiet_entry[(i + lane) % 4]);
     for (int lane = 0; lane < 8; lane++)
       lane_full(lane, random_range(0, 15));
     case_name("DR-10 scrub: CE in entries never scraped, continuous scrapes at the full event rate");
     next_injection = now() + 100;
     next_drain = now() + 512;
-    stop = now() + 200 + 250 * targets.size() + SCRUB_BOUND + 800;
+    stop = now() + 200 + 100 * targets.size() + SCRUB_BOUND + 800;
     scrape_start(64, 127, 0);
     while (now() < stop) begin
       scrape_poll(done);
@@ -1967,7 +1971,7 @@ module darter_tb;
         scrape_start(64, 127, 0);
       if (targets.size() != 0 && now() >= next_injection) begin
         inject_ce(targets.pop_front(), SCRUB_BOUND + 600);
-        next_injection = now() + 250;
+        next_injection = now() + 100;
       end
       if (now() >= next_drain) begin
         log_drain();
