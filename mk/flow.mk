@@ -57,35 +57,89 @@ build/$(1)/3_gpl.odb: build/$(1)/stamps/global_place
 	$$(call openroad_stage,$(1),flow/$(1)/global_place.tcl,3_gpl)
 
 build/$(1)/stamps/place: build/$(1)/3_gpl.odb $(FLOW_LIB) flow/lib/report.tcl \
-    flow/$(1)/setup.tcl flow/$(1)/place.tcl flow/$(1)/func.sdc FORCE
+    flow/$(1)/setup.tcl flow/$(1)/place.tcl flow/$(1)/timing_groups.tcl flow/$(1)/func.sdc FORCE
 	$$(call stamp,$(NUM_THREADS))
 
 build/$(1)/3_place.odb: build/$(1)/stamps/place
 	$$(call openroad_stage,$(1),flow/$(1)/place.tcl,3_place)
 
-build/$(1)/stamps/abstract: build/$(1)/3_place.odb $(FLOW_LIB) flow/lib/abstract.tcl flow/$(1)/func.sdc FORCE
+build/$(1)/stamps/cts: build/$(1)/3_place.odb $(FLOW_LIB) flow/lib/report.tcl flow/lib/clock.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/timing_groups.tcl flow/$(1)/func.sdc FORCE
+	$$(call stamp,$(NUM_THREADS))
+
+build/$(1)/4_cts.odb: build/$(1)/stamps/cts
+	$$(call openroad_stage,$(1),flow/$(1)/clock.tcl,4_cts)
+
+build/$(1)/stamps/global_route: build/$(1)/4_cts.odb $(FLOW_LIB) flow/lib/report.tcl flow/lib/global_route.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/timing_groups.tcl flow/$(1)/func.sdc FORCE
+	$$(call stamp,$(NUM_THREADS))
+
+build/$(1)/5_grt.odb: build/$(1)/stamps/global_route
+	$$(call openroad_stage,$(1),flow/lib/global_route.tcl,5_grt)
+
+build/$(1)/stamps/detail_route: build/$(1)/5_grt.odb $(FLOW_LIB) flow/lib/detail_route.tcl flow/$(1)/setup.tcl FORCE
+	$$(call stamp,$(NUM_THREADS))
+
+build/$(1)/5_route.odb: build/$(1)/stamps/detail_route
+	$$(call openroad_stage,$(1),flow/lib/detail_route.tcl,5_route)
+
+build/$(1)/stamps/finish: build/$(1)/5_route.odb $(FLOW_LIB) flow/lib/finish.tcl flow/$(1)/setup.tcl FORCE
+	$$(call stamp,$(NUM_THREADS))
+
+build/$(1)/final.odb: build/$(1)/stamps/finish
+	$$(call openroad_stage,$(1),flow/lib/finish.tcl,6_final)
+
+build/$(1)/final.def build/$(1)/$(1).v: build/$(1)/final.odb
+
+build/$(1)/final.gds: build/$(1)/final.odb flow/lib/stream.py
+	@echo "$(1): 6_gds"
+	@klayout -zz -rd block=$(1) -r flow/lib/stream.py > build/$(1)/logs/6_gds.log 2>&1 \
+	  || { tail -n 30 build/$(1)/logs/6_gds.log; exit 1; }
+
+build/$(1)/stamps/final_report: build/$(1)/final.odb $(FLOW_LIB) flow/lib/report.tcl flow/lib/final_report.tcl \
+    flow/$(1)/timing_groups.tcl flow/$(1)/func.sdc flow/$(1)/shift.sdc FORCE
+	$$(call stamp,$(NUM_THREADS))
+
+build/$(1)/reports/final.func.metrics: build/$(1)/stamps/final_report
+	$$(call openroad_stage,$(1),flow/lib/final_report.tcl,6_report_func,MODE=func)
+
+build/$(1)/reports/final.shift.metrics: build/$(1)/stamps/final_report
+	$$(call openroad_stage,$(1),flow/lib/final_report.tcl,6_report_shift,MODE=shift)
+
+build/$(1)/stamps/abstract: build/$(1)/final.odb $(FLOW_LIB) flow/lib/abstract.tcl flow/$(1)/func.sdc FORCE
 	$$(call stamp,$(NUM_THREADS))
 
 # each view in a session of its own, since with several corners loaded every view
 # takes the slow corner's clock-to-output
 build/$(1)/$(1)_ss.lib: build/$(1)/stamps/abstract
-	$$(call openroad_stage,$(1),flow/lib/abstract.tcl,4_abstract_ss,CORNER=SS)
+	$$(call openroad_stage,$(1),flow/lib/abstract.tcl,7_abstract_ss,CORNER=SS)
 
 build/$(1)/$(1)_tt.lib: build/$(1)/stamps/abstract
-	$$(call openroad_stage,$(1),flow/lib/abstract.tcl,4_abstract_tt,CORNER=TT)
+	$$(call openroad_stage,$(1),flow/lib/abstract.tcl,7_abstract_tt,CORNER=TT)
 
 build/$(1)/$(1)_ff.lib: build/$(1)/stamps/abstract
-	$$(call openroad_stage,$(1),flow/lib/abstract.tcl,4_abstract_ff,CORNER=FF)
+	$$(call openroad_stage,$(1),flow/lib/abstract.tcl,7_abstract_ff,CORNER=FF)
 
 build/$(1)/$(1).lef: build/$(1)/$(1)_ss.lib
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gpl-$(1) place-$(1) abstract-$(1) check-$(1)-gpl image-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gpl-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) \
+    gds-$(1) report-$(1) abstract-$(1) views-$(1) signoff-$(1) check-$(1)-gpl image-$(1)
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 pdn-$(1): build/$(1)/2_pdn.odb
 gpl-$(1): build/$(1)/3_gpl.odb
 place-$(1): build/$(1)/3_place.odb
+cts-$(1): build/$(1)/4_cts.odb
+grt-$(1): build/$(1)/5_grt.odb
+route-$(1): build/$(1)/5_route.odb
+final-$(1): build/$(1)/final.odb
+gds-$(1): build/$(1)/final.gds
+report-$(1): build/$(1)/reports/final.func.metrics build/$(1)/reports/final.shift.metrics
 abstract-$(1): build/$(1)/$(1).lef build/$(1)/$(1)_ss.lib build/$(1)/$(1)_tt.lib build/$(1)/$(1)_ff.lib
+views-$(1): abstract-$(1) gds-$(1) build/$(1)/$(1).v report-$(1)
+
+signoff-$(1): views-$(1)
+	signoff run signoff/$(1).toml --out build/signoff/$(1)
 
 check-$(1)-gpl: build/$(1)/3_gpl.odb
 	@mkdir -p build/$(1)/logs
@@ -95,9 +149,11 @@ check-$(1)-gpl: build/$(1)/3_gpl.odb
 	  [ $$$$status -eq 0 ] || exit 1; \
 	done
 
-image-$(1): build/$(1)/3_place.odb
-	@BLOCK=$(1) STAGE=3_place $(OPENROAD) flow/lib/picture.tcl | tail -n 1
+image-$(1): build/$(1)/$$(IMAGE_STAGE).odb
+	@BLOCK=$(1) STAGE=$$(IMAGE_STAGE) $(OPENROAD) flow/lib/picture.tcl | tail -n 1
 endef
+
+IMAGE_STAGE ?= final
 
 $(foreach block,slc rec,$(eval $(call block_rules,$(block))))
 

@@ -2,15 +2,21 @@ source flow/lib/settings.tcl
 source flow/lib/open.tcl
 set block $::env(BLOCK)
 set corner $::env(CORNER)
+set name [string tolower $corner]
 source flow/$block/setup.tcl
+
+# one corner a session, since with several loaded every view takes the slow corner's
+# clock-to-output, and the parasitics come first as sign-off reads them
+read_timing $corner
+read_db build/$block/final.odb
+extract build/$block/${block}_$name.spef
+read_spef build/$block/${block}_$name.spef
 
 # write_timing_model counts the input driver into every arc, so the views go without it
 set timing_view 1
-load_design $block 3_place $corner
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+set ::clock_tree_built 1
+read_sdc flow/$block/func.sdc
 
-set name [string tolower $corner]
 write_timing_model -library_name ${block}_$name -cell_name $block build/$block/${block}_$name.lib
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers build/$block/$block.lef

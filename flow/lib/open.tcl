@@ -21,6 +21,21 @@ proc read_timing {corner} {
   }
 }
 
+# slow and fast corners in one session, so that repair sees both
+proc read_corners {} {
+  global macros platform
+  source $platform/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach lib [cell_libs $tag] {
+      read_liberty -corner $corner $lib
+    }
+    foreach macro $macros {
+      read_liberty -corner $corner [macro_lib $macro]
+    }
+  }
+}
+
 proc set_layers {} {
   global max_layer platform
   source $platform/setRC.tcl
@@ -34,6 +49,24 @@ proc load_design {block stage corner {sdc func}} {
   read_db build/$block/$stage.odb
   read_sdc flow/$block/$sdc.sdc
   set_layers
+}
+
+proc load_corners {block stage {sdc func}} {
+  read_corners
+  read_db build/$block/$stage.odb
+  read_sdc flow/$block/$sdc.sdc
+  set_layers
+}
+
+# the extraction rules hold no via resistance, so the cuts take the platform's
+proc extract {spef} {
+  global platform
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
 }
 
 proc apply_dont_use {} {

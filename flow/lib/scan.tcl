@@ -174,3 +174,107 @@ proc remove_dead_ties {net} {
     odb::dbNet_destroy $net
   }
 }
+
+# after the tree: each chain visits the flops of one leaf net in a run, so that a flop
+# and the one it shifts into share a clock buffer and their hold needs no delay cells;
+# runs follow their centres in bands of the given height, and buffers left with no load
+# on the old chain nets are removed
+proc stitch_by_leaf {chains {band 10.0}} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set band [expr {round($band * $units)}]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict lappend flops [clock_root [$inst findITerm CLK]] $inst
+    }
+  }
+  set by_clock {}
+  foreach {index clock} $chains {
+    dict lappend by_clock $clock $index
+  }
+  set old_nets {}
+  dict for {clock indices} $by_clock {
+    set members {}
+    foreach inst [dict get $flops $clock] {
+      lassign [inst_center $inst] x y
+      lappend members [list $x $y $inst]
+      set si [[$inst findITerm SI] getNet]
+      if {$si ne "NULL"} {
+        dict set old_nets [$si getName] 1
+      }
+    }
+    set members [lsort -integer -index 0 $members]
+    set size [expr {int(ceil([llength $members] / double([llength $indices])))}]
+    foreach index $indices {
+      set column [lrange $members 0 [expr {$size - 1}]]
+      set members [lrange $members $size end]
+      set leaves {}
+      foreach member $column {
+        lassign $member x y inst
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $member
+      }
+      set runs {}
+      dict for {leaf group} $leaves {
+        set sx 0
+        set sy 0
+        foreach member $group {
+          incr sx [lindex $member 0]
+          incr sy [lindex $member 1]
+        }
+        set cx [expr {$sx / [llength $group]}]
+        set cy [expr {$sy / [llength $group]}]
+        set row [expr {$cy / $band}]
+        lappend runs [list $row [expr {$row % 2 ? -$cx : $cx}] $leaf $group]
+      }
+      set runs [lsort -integer -index 1 $runs]
+      set runs [lsort -integer -index 0 $runs]
+      set ordered {}
+      set turn 0
+      foreach run $runs {
+        set group [lsort -integer -index 1 [lindex $run 3]]
+        if {$turn % 2} {
+          set group [lreverse $group]
+        }
+        incr turn
+        foreach member $group {
+          lappend ordered [lindex $member 2]
+        }
+      }
+      connect_chain $index $ordered
+      puts "scan: chain $index on $clock has [llength $ordered] flops in [llength $runs] leaf runs"
+    }
+  }
+  remove_idle_buffers [dict keys $old_nets]
+}
+
+proc remove_idle_buffers {names} {
+  set removed 0
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+      set loads 0
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set input [[$driver findITerm A] getNet]
+      if {$input eq "NULL"} {
+        set input NULL
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $input
+    }
+  }
+  puts "scan: $removed idle buffers removed"
+}

@@ -56,3 +56,15 @@ set spare_kit {
   SDFHx1_ASAP7_75t_R 1
 }
 set spare_area_pct 2.0
+
+# clock tree and repair, margins in ps
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set delay_buffer BUFx2_ASAP7_75t_R
+set macro_clock_buffer BUFx4_ASAP7_75t_R
+set macro_clock_lead 15
+set setup_margin 10
+set hold_margin 5
+set hold_buffer_percent 40
+
+# fill, plain filler only, since decap cells placed after routing can break spacing to wires
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

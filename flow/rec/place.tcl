@@ -2,6 +2,7 @@ source flow/lib/settings.tcl
 source flow/lib/open.tcl
 source flow/lib/report.tcl
 source flow/rec/setup.tcl
+source flow/rec/timing_groups.tcl
 
 load_design rec 3_gpl SS
 apply_dont_use
@@ -23,18 +24,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# reports, with timing groups by the registers and macro pins that end them
-set timing_stages {
-  inputs {rst_n_q* aresetn_q*}
-  slice_ports {u_slice*}
-  host {u_host.*}
-  registers {u_registers.*}
-  scrape {g_scrape[*].* u_inject.*}
-  rebuild {u_rebuild.*}
-  log {u_log.*}
-  bank_macro {u_snapshot.g_bank[*].u_bank.u_ram.u_macro}
-  bank {u_snapshot.*}
-}
+# reports
 set reports build/rec/reports
 file mkdir $reports
 report_stages $timing_stages $reports/3_place.stages.txt

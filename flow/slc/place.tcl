@@ -2,6 +2,7 @@ source flow/lib/settings.tcl
 source flow/lib/open.tcl
 source flow/lib/report.tcl
 source flow/slc/setup.tcl
+source flow/slc/timing_groups.tcl
 
 load_design slc 3_gpl SS
 apply_dont_use
@@ -23,16 +24,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# reports, with timing groups by the registers and macro pins that end them
-set timing_stages {
-  inputs {p0_* reset_sample* u_request.request_*}
-  P1 {g_pool[*].u_pool.p2* g_pool[*].u_pool.u_*_macro.u_macro/r*_in*}
-  P2 {g_pool[*].u_pool.p3* g_pool[*].u_pool.u_*_macro.read_word*}
-  P3 {g_pool[*].u_pool.p4_* g_pool[*].u_pool.u_slots.*}
-  P4 {g_pool[*].u_pool.p5_*}
-  P5 {g_pool[*].u_pool.u_*_macro.u_macro/w*_in* g_pool[*].u_pool.h6_* g_pool[*].u_pool.h7_* g_pool[*].u_pool.written*}
-  return {u_return.*}
-}
+# reports
 set reports build/slc/reports
 file mkdir $reports
 report_stages $timing_stages $reports/3_place.stages.txt

@@ -1,0 +1,204 @@
+source flow/lib/settings.tcl
+source flow/lib/open.tcl
+source flow/lib/report.tcl
+source flow/lib/scan.tcl
+set block $::env(BLOCK)
+source flow/$block/setup.tcl
+source flow/$block/timing_groups.tcl
+
+load_corners $block 3_place
+apply_dont_use
+
+# the tree builder would put the macros on a tree of their own, clocked well ahead of the
+# registers, so their clock pins are taken off and hung on register leaves after the tree
+set macro_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+      lappend macro_clocks $iterm [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+}
+
+clock_tree_synthesis -sink_clustering_enable -buf_list $clock_buffers
+estimate_parasitics -placement
+repair_clock_nets
+stitch_by_leaf $scan_chains
+estimate_parasitics -placement
+
+# each macro gets a clock buffer of its own beside its pins, fed from one level above
+# the leaf of the nearest ungated register, so that the macro is clocked with the
+# registers around it and no leaf carries its load
+proc driver_input {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] findITerm A]
+    }
+  }
+  return NULL
+}
+
+proc leaf_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set input [driver_input $net]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# a buffer placed at x y (database units) between a net and the given loads on it
+proc add_buffer {name master net loads x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set roots {}
+set registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [$inst findITerm CLK]
+  set net [$clock getNet]
+  if {![dict exists $roots [$net getName]]} {
+    dict set roots [$net getName] [leaf_root $net]
+  }
+  set root [dict get $roots [$net getName]]
+  if {$root ne ""} {
+    lappend registers [list $root $net {*}[iterm_center $clock]]
+  }
+}
+set pins_of {}
+foreach {iterm root_name} $macro_clocks {
+  dict lappend pins_of [[$iterm getInst] getName] $iterm $root_name
+}
+set index 0
+set macro_feeds {}
+dict for {macro pins} $pins_of {
+  lassign $pins first root_name
+  lassign [iterm_center $first] x y
+  set best ""
+  foreach register $registers {
+    lassign $register root net rx ry
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$root eq $root_name && ($best eq "" || $distance < $best_distance)} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "clock: no register of $root_name for $macro"
+  }
+  set feeds {}
+  for {set net $best} {$net ne "NULL" && ![llength [$net getBTerms]]} {set net [[driver_input $net] getNet]} {
+    lappend feeds $net
+  }
+  set loads {}
+  foreach {iterm root_name} $pins {
+    lappend loads $iterm
+  }
+  add_buffer clkbuf_macro_$index $macro_clock_buffer [lindex $feeds 1] $loads $x $y
+  dict set macro_feeds $macro [list clkbuf_macro_$index [lindex $loads 0] $feeds]
+  incr index
+}
+
+# port budgets follow the tree, so the constraints are read again with it built
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc flow/$block/func.sdc
+
+# the macro buffer takes the feed, from the leaf up, that clocks the macro closest to
+# 15 ps ahead of the register mean at SS, because the macro inputs need 50 ps of hold
+# and their launching registers sit near the mean
+dict for {macro feed} $macro_feeds {
+  lassign $feed buffer_name load feeds
+  set buffer [[ord::get_db_block] findInst $buffer_name]
+  set pin [sta::find_pin "$macro/[[$load getMTerm] getName]"]
+  set target [expr {[mean_clock_arrival [leaf_root [lindex $feeds 0]] slow] - $macro_clock_lead}]
+  set chosen ""
+  foreach net [lrange $feeds 0 3] {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set arrival [get_property $pin arrival_max_rise]
+    if {$chosen eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+      set chosen $net
+      set best_arrival $arrival
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $chosen
+  puts [format "clock: %s from %s at %.1f ps, target %.1f ps" $macro [$chosen getName] $best_arrival $target]
+}
+estimate_parasitics -placement
+
+# clocks whose crossings are timed as synchronous paths: the earlier tree gets delay
+# buffers at its root until the means lie within one buffer
+proc mean_latency {clock} {
+  return [mean_clock_arrival $clock slow]
+}
+if {[llength $balanced_clocks] == 2} {
+  lassign $balanced_clocks first second
+  for {set step 0} {$step < 40} {incr step} {
+    set gap [expr {[mean_latency $first] - [mean_latency $second]}]
+    puts [format "clock: %s minus %s is %.1f ps" $first $second $gap]
+    if {abs($gap) <= $balance_tolerance} {
+      break
+    }
+    set early [expr {$gap > 0 ? $second : $first}]
+    set net [[[ord::get_db_block] findBTerm $early] getNet]
+    lassign [iterm_center [lindex [$net getITerms] 0]] x y
+    add_buffer ${early}_balance_$step $delay_buffer $net [$net getITerms] $x $y
+    estimate_parasitics -placement
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# setup and hold at both corners; hold sees the scan paths with the enable free, which
+# covers shift mode, and a false path keeps the enable's own timing out of repair
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
+set reports build/$block/reports
+file mkdir $reports
+report_clock_skew > $reports/4_cts.skew.txt
+report_stages $timing_stages $reports/4_cts.stages.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/4_cts.worst.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/4_cts.hold.txt
+write_metrics $reports/4_cts.metrics [design_metrics]
+
+write_db build/$block/4_cts.odb

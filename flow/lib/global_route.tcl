@@ -1,0 +1,42 @@
+source flow/lib/settings.tcl
+source flow/lib/open.tcl
+source flow/lib/report.tcl
+set block $::env(BLOCK)
+source flow/$block/setup.tcl
+source flow/$block/timing_groups.tcl
+
+read_corners
+read_db build/$block/4_cts.odb
+set_layers
+apply_dont_use
+set reports build/$block/reports
+file mkdir $reports
+
+global_route -congestion_report_file $reports/5_grt.congestion.rpt -verbose
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc flow/$block/func.sdc
+
+# repair on the routed estimate, with the scan enable free as in the tree stage
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_grt.congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_grt.congestion_timing.rpt
+check_placement -verbose
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+
+report_stages $timing_stages $reports/5_grt.stages.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/5_grt.worst.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/5_grt.hold.txt
+write_metrics $reports/5_grt.metrics [design_metrics]
+
+write_db build/$block/5_grt.odb
