@@ -35,7 +35,18 @@
     "seconds": 40,
     "instance": "dut.u_slc0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=forwarding",
+      "+test=clear",
+      "+test=slots",
+      "+test=log",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=recover",
+      "+test=scrub",
+      "+test=window",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
