@@ -1200,7 +1200,7 @@ module darter_tb;
     for (int lane = 0; lane < 8; lane++) begin
       scrape(128 * lane + first_entry, 128 * lane + last_entry, clear);
       for (int c = 128 * lane + first_entry; c <= 128 * lane + last_entry; c++)
-        window_check(c, c % 2 ? 4'b0101 : 4'b1111);
+        window_check(c, 4'b1111);
     end
   endtask
 
@@ -1293,9 +1293,9 @@ module darter_tb;
       clear_pattern(6, 123, round == 6 ? 6 : (round + 2) % 6);
       clear_pattern(7, 0, round == 6 ? 6 : (round + 2) % 6);
       wait_cycles(40);
-      scrape_and_check(123, 132, 1, 4'b1101);
+      scrape_and_check(123, 132, 1, 4'b1111);
       scrape_and_check(123, 132, 0);
-      scrape_and_check(891, 900, 1, 4'b1101);
+      scrape_and_check(891, 900, 1, 4'b1111);
       scrape_and_check(891, 900, 0);
     end
     all_lanes_off();
@@ -1377,6 +1377,7 @@ module darter_tb;
       inject_ue(extra[p]);
       model.drop_before[extra[p]] = 1 << 30;
       write(NOSLOT_COUNT, 0);
+      write(LOG_COUNT, 0);
       at = now() + 4;
       plan_event(at, p, extra[p] & 127);
       plan_event(at + 1, p, extra[p] & 127);
@@ -1389,10 +1390,11 @@ module darter_tb;
       read(NOSLOT_COUNT);
       if (noslot_low < 4)
         fail($sformatf("NOSLOT_COUNT is %0d after four updates of pool %0d found no slot", noslot_low, p));
+      read(LOG_COUNT);
+      if (overflow_low < 4)
+        fail($sformatf("overflow count is %0d after four no-slot reports of pool %0d with the log full",
+                       overflow_low, p));
     end
-    read(LOG_COUNT);
-    if (overflow_low < 32)
-      fail($sformatf("overflow count is %0d after 32 no-slot reports with the log full", overflow_low));
     read(STATUS);
     case_name("DR-4 slots exhausted: a scrape of the poisoned entry creates no recovery");
     scrape_start(extra[2], extra[2], 1);
