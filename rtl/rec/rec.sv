@@ -163,6 +163,7 @@ module rec #(
   logic [3:0]                  inject_bank_done;
 
   logic                        place_free;
+  logic                        second_place_free;
   logic                        reserve;
   logic [3:0]                  rebuild_bank_request;
   logic [7:0]                  rebuild_address;
@@ -561,6 +562,7 @@ module rec #(
     .message_slot         (message_slot),
     .message_flags        (message_flags),
     .place_free           (place_free),
+    .second_place_free    (second_place_free),
     .reserve              (reserve),
     .bank_request         (rebuild_bank_request),
     .bank_address         (rebuild_address),
@@ -597,6 +599,7 @@ module rec #(
     .rebuilt_taken     (rebuilt_taken),
     .reserve           (reserve),
     .place_free        (place_free),
+    .second_place_free (second_place_free),
     .pop               (log_pop),
     .overflow_clear    (overflow_clear),
     .irq_enable        (irq_enable),

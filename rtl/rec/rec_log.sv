@@ -17,6 +17,7 @@ module rec_log (
 
   input  logic             reserve,
   output logic             place_free,
+  output logic             second_place_free,
 
   input  logic             pop,
   input  logic             overflow_clear,
@@ -270,6 +271,7 @@ module rec_log (
 
   assign count = held;
   assign place_free = places < 6'd32;
+  assign second_place_free = places < 6'd31;
   assign head_valid = held != 6'd0;
   assign head_kind = entry_kind[head];
   assign head_counter = entry_counter[head];

@@ -13,6 +13,7 @@ module rec_rebuild #(
   input  logic [7:0][3:0]             message_flags,
 
   input  logic                        place_free,
+  input  logic                        second_place_free,
   output logic                        reserve,
 
   output logic [3:0]                  bank_request,
@@ -61,6 +62,8 @@ module rec_rebuild #(
 
   logic [7:0]                 eligible;
   logic                       any_eligible;
+  logic [7:0]                 in_flight;
+  logic                       others_eligible;
   logic [2:0]                 pick_pool;
   logic [7:0][SLOT_BITS-1:0]  first_slot;
   logic [7:0][6:0]            first_index;
@@ -166,7 +169,13 @@ module rec_rebuild #(
   // a place in the log is reserved before the snapshot read, from a register to keep the pick off the log
   assign start = ~choosing & ~reading & any_eligible & place_free;
   assign reserve = choosing;
-  assign rebuild_waiting = ~choosing & ~reading & any_eligible & ~place_free;
+
+  // A pool waits while it has a held slot, is not the one being rebuilt, and the log has no place for it.
+  // The place count takes a reservation only after the pick cycle, so until then the rebuild being
+  // started already owns one of the free places.
+  assign in_flight = start ? 8'b1 << pick_pool : {7'b0, choosing | reading} << current_pool;
+  assign others_eligible = |(eligible & ~in_flight);
+  assign rebuild_waiting = others_eligible & ((start | choosing) ? ~second_place_free : ~place_free);
 
   always_ff @(posedge clk) begin
     if (reset) begin
