@@ -273,6 +273,36 @@ Each case prints a line beginning with ``CASE`` and its name when it runs.
      - ``log``, ``slots``, ``recover``
      - covered by the DR-4 and DR-8 cases.
 
+Results
+-------
+
+With the ``err_irq`` check of the known failure below left out, every run
+passes on the present RTL and sign-off reports the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - RTL lines covered
+     - 98.3 % (940 of 956)
+   * - RTL branches covered
+     - 97.5 % (354 of 363)
+   * - mutants caught, all modules
+     - 24 of 30 (80 %, the bar is 85 %)
+   * - mutants caught, control logic
+     - 19 of 20 (95 %)
+   * - simulation time of the twelve runs
+     - 10.3 s
+   * - ``update_rate_ppm``
+     - 937,500
+
+Three of the six surviving mutants change only byte or packet count bits
+above 2\ :sup:`30`, which no run of this length can reach through the
+event ports. Two change only the order in which the slots of a pool are
+freed and a held scrape is repeated, and one changes the data of a
+double-bit error that is never used.
+
 Known failures
 --------------
 
@@ -283,7 +313,7 @@ Known failures
      - cycle
      - symptom
    * - ``log``
-     - 3,562 (seed 1)
+     - 3,675 (seed 1)
      - ``err_irq`` falls for 10 cycles after the first ``LOG_DATA`` pop of
        the late drain, while the second rebuild still waits for a place
        (``STATUS`` reads ``rebuild_waiting`` set 70 cycles later).
