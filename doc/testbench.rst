@@ -276,8 +276,7 @@ Each case prints a line beginning with ``CASE`` and its name when it runs.
 Results
 -------
 
-With the ``err_irq`` check of the known failure below left out, every run
-passes on the present RTL and sign-off reports the following.
+Every run passes on the present RTL, and sign-off reports the following.
 
 .. list-table::
    :header-rows: 1
@@ -306,17 +305,10 @@ double-bit error that is never used.
 Known failures
 --------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - run
-     - cycle
-     - symptom
-   * - ``log``
-     - 3,675 (seed 1)
-     - ``err_irq`` falls for 10 cycles after the first ``LOG_DATA`` pop of
-       the late drain, while the second rebuild still waits for a place
-       (``STATUS`` reads ``rebuild_waiting`` set 70 cycles later).
+None at present. The ``log`` run found ``err_irq`` falling for 10 cycles
+after the first ``LOG_DATA`` pop of the late drain while a second rebuild
+still waited for a place, and the RTL has since kept ``rebuild_waiting`` set
+in that case.
 
 Not covered
 -----------
