@@ -38,8 +38,9 @@ by level and stage.
      - The latency is counted from the top pins. One cycle is spare, at most
        one stage may be added, and a stage between read and write widens the
        window to five.
-     - pin-to-write latency assertion on all lanes, active in all
-       testbench runs
+     - ``+test=forwarding`` checks that every event takes the pool slot that
+       the latency gives it. The pin-to-write latency itself is not visible
+       at the ports and is not asserted
    * - DR-3
      - serious
      - The east lanes cannot cross the REC. M7 runs vertically, M6 belongs to
@@ -97,7 +98,7 @@ by level and stage.
        the scrape waits forever or the slot is never rebuilt.
      - The scrape answer carries the error flags and the slot, and the REC
        takes it as both.
-     - ``+test=recovering``
+     - ``+test=recover``
    * - DR-9
      - moderate
      - A reserved ``STATUS`` bit that is constant zero in A0 lets synthesis
@@ -164,7 +165,7 @@ by level and stage.
        rebuild has no snapshot to use.
      - A scrub walks each bank in idle cycles. A snapshot UE rebuilds from
        zero plus the deltas and is logged.
-     - ``+test=snapshot``
+     - ``+test=recover``
    * - SR-1
      - serious
      - A scrape that finds a new double-bit error while all slots are held

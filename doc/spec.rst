@@ -740,9 +740,9 @@ They are run by ``make model``, outside CI, and have not been run yet.
 The self-checking top-level testbench is written from this specification and
 "Darter-STC interface" by a different author from the RTL. It drives all
 lanes at up to 15 events in 16 cycles, scrapes through AXI, injects errors
-through the injection register and checks all counters against the model. A
-pin-to-write latency assertion is active on all lanes in all runs. The
-partitions are tested where they stand in this testbench.
+through the injection register and checks all counters against the model.
+The partitions are tested where they stand in this testbench. The runs are
+described in "Darter-STC testbench", section "Runs".
 
 .. list-table::
    :header-rows: 1
@@ -752,9 +752,10 @@ partitions are tested where they stand in this testbench.
    * - ``+test=workload``
      - full rate on all lanes with maintenance running, throughput figure
    * - ``+test=forwarding``
-     - updates of one entry at distances 1 to 5 and more
+     - updates of one entry at distances 1 to 5 and more, one entry in every
+       event slot
    * - ``+test=clear``
-     - scrape with clear at distances 1 to 5 behind updates of one entry
+     - scrape with clear at distances 1 to 5 around updates of one entry
    * - ``+test=slots``
      - all slots held, then back-to-back updates and a scrape of a poisoned
        entry
@@ -766,16 +767,20 @@ partitions are tested where they stand in this testbench.
    * - ``+test=axi_reset``
      - AXI reset alone in mid-traffic, with requests open and an access in the
        first cycle after it
-   * - ``+test=recovering``
-     - injected UE, then a scrape of that entry
+   * - ``+test=recover``
+     - scrapes that find a new UE or a recovering entry, injected snapshot CE
+       and UE, then a rebuild of that counter
    * - ``+test=scrub``
      - full rate with continuous scrapes, scrub progress asserted
    * - ``+test=window``
-     - window reads interleaved with scrapes of the same counter
-   * - ``+test=snapshot``
-     - injected snapshot CE and UE, then a rebuild of that counter
-   * - ``+test=axi``
-     - register map, SLVERR cases, a read and a write of one register together
+     - window reads interleaved with scrapes of the same counter, register
+       map and AXI protocol cases
+   * - ``+test=random +seed=1`` and ``+seed=2``
+     - random lane rates, scrapes, injections and register traffic
+
+The pin-to-write latency is not visible at the ports. The bench checks that
+every event takes the pool slot that the latency gives it, with scrapes in
+the one free slot of 16 (``+test=forwarding``).
 
 The workload run prints ``FIGURE update_rate_ppm`` as the least, over the
 eight pools, of events taken in per million cycles, measured over whole
