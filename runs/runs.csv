@@ -7,3 +7,7 @@ darter-place-1,darter,place,-0.314,-4.588,0.008,,,,
 darter-place-2,darter,place,0.000,0.000,0.023,,,765.4,6dc082c
 darter-groute-1,darter,groute,,,,351,,765.4,
 darter-groute-2,darter,groute,0.000,0.000,0.021,0,,765.4,6dc082c
+slc-cts-1,slc,cts,0.000,0.000,0.004,,,4848.2,af4bde6
+slc-grt-1,slc,groute,0.000,0.000,0.004,0,,4939.5,af4bde6
+rec-cts-1,rec,cts,0.000,0.000,0.005,,,4058.1,af4bde6
+rec-grt-1,rec,groute,0.000,0.000,0.005,0,,4080.4,af4bde6
