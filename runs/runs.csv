@@ -11,3 +11,4 @@ slc-cts-1,slc,cts,0.000,0.000,0.004,,,4848.2,af4bde6
 slc-grt-1,slc,groute,0.000,0.000,0.004,0,,4939.5,af4bde6
 rec-cts-1,rec,cts,0.000,0.000,0.005,,,4058.1,af4bde6
 rec-grt-1,rec,groute,0.000,0.000,0.005,0,,4080.4,af4bde6
+slc-synth-1,slc,synth,,,,,,,69c4d0b
