@@ -59,6 +59,8 @@ and every later update adds to it. The bench holds back the events of an
 injected entry until ``inject_busy`` falls, unless the case places events
 behind the injection on purpose. Updates that find no free slot are dropped
 from the model for exactly the cycles in which the case has every slot held.
+Where only one of two entries can take the last free slot, the updates of both
+are kept as added and as dropped until a window read settles them.
 
 The log model holds the records that the injections must produce, with the
 number of times each may appear, whether a full log may drop it, an order
@@ -152,15 +154,16 @@ The sign-off entry of the bench is ``"top": "darter_tb"`` with these
        before the free slot and 1 to 5 slots after it (all 25 pairs), a
        second update behind a dropped one, and two free slots in a row.
    * - ``slots``
-     - 27,000
+     - 32,000
      - every delta slot of every pool held while the log is full, with
        cleared and kept snapshots in alternate slots, back-to-back updates to
        a further poisoned entry of each pool, a scrape of one, late drain
-       with updates of the held entries.
+       one record at a time with every held entry updated after each pop.
    * - ``log``
-     - 6,000
-     - 24 CE records, overflow, eight rebuilt records, two rebuilds waiting
-       for a place, injections into a held entry, late drain, ``err_irq``.
+     - 12,000
+     - 24 CE records, overflow, eight rebuilt records, every slot of pool 3
+       held with a scrape that finds no free slot, two rebuilds waiting for a
+       place, injections into a held entry, late drain, ``err_irq``.
    * - ``core_reset``
      - 9,000
      - core resets of 20 cycles and of one cycle in mid-traffic, with events
@@ -180,15 +183,16 @@ The sign-off entry of the bench is ``"top": "darter_tb"`` with these
        set and clear every index bit, on every pool, while pool 0 is scraped
        continuously at the full event rate.
    * - ``window``
-     - 12,000
-     - window reads interleaved with scrapes, the window latch, and the AXI
-       protocol cases.
+     - 34,000
+     - window reads interleaved with scrapes, the window latch, the AXI
+       protocol cases, and a double flip of every coded snapshot bit in
+       every bank.
    * - ``random``
      - 19,000 each
      - random lane rates, scrape ranges, injections, window reads and
        register traffic, seeds 1 and 2.
 
-The twelve runs take about 11 s of simulation together.
+The twelve runs take about 12 s of simulation together.
 
 Review and model cases
 ----------------------
@@ -216,9 +220,11 @@ Each case prints a line beginning with ``CASE`` and its name when it runs.
      - Every slot of every pool held, then four updates of a further
        poisoned entry in consecutive slots are all dropped and reported as
        no-slot, on each pool. A scrape of one creates no recovery and stays
-       busy. After the late drain every entry holds its snapshot (or zero
-       after a clear) plus its deltas, and the entries that found no slot
-       count again.
+       busy. The late drain pops one record at a time, so one rebuild goes
+       through per pop, and every held entry is updated between two pops.
+       After it every entry holds its snapshot (or zero after a clear) plus
+       all its updates, so a rebuild that frees the wrong slot loses counts,
+       and the entries that found no slot count again.
    * - DR-5
      - ``log``
      - The log full of CE records, CE records beyond 24 counted as overflow,
@@ -252,6 +258,12 @@ Each case prints a line beginning with ``CASE`` and its name when it runs.
      - Snapshot CE logged as kind 5 in every bank, snapshot UE read as zero
        with bit 30, then a UE of the counter rebuilt from zero as kind 4.
        Flipping the unused bits 123 to 127 gives no error.
+   * - DR-16
+     - ``window``
+     - Counts in a short run stay far below the upper snapshot bits, so
+       every coded bit 0 to 122 of every bank is set by a double flip (bits
+       j and j+61) of a word still zero from the sweep. Each word must read
+       uncorrectable, with no kind 5 record.
    * - M-1
      - ``clear``
      - Two free slots in a row, so a scrub step may lie between the clear and
@@ -269,7 +281,17 @@ Each case prints a line beginning with ``CASE`` and its name when it runs.
      - ``log``
      - Single- and double-bit injections into an entry held in a slot change
        nothing.
-   * - M-2, M-10, M-11
+   * - M-5, M-10
+     - ``log``
+     - Every slot of pool 3 held with the log full. A scrape of a new UE and
+       a rebuild wait together behind 16 events in 16 cycles, and three idle
+       cycles put the scrape one or two slots behind the rebuild, so it finds
+       no free slot. After the next pop, which lets one more rebuild of the
+       pool through, two new UEs must leave at least one no-slot report,
+       because the waiting scrape has taken a freed slot. The scrape then
+       completes within one pop per slot, with every held entry updated
+       between pops.
+   * - M-2, M-11
      - ``log``, ``slots``, ``recover``
      - covered by the DR-4 and DR-8 cases.
 
@@ -284,41 +306,81 @@ Every run passes on the present RTL, and sign-off reports the following.
    * - item
      - result
    * - RTL lines covered
-     - 98.3 % (940 of 956)
+     - 98.3 % (936 of 952)
    * - RTL branches covered
-     - 97.5 % (354 of 363)
+     - 97.5 % (353 of 362)
    * - mutants caught, all modules
-     - 24 of 30 (80 %, the bar is 85 %)
+     - 26 of 30 (86.7 %, the bar is 85 %)
    * - mutants caught, control logic
      - 19 of 20 (95 %)
    * - simulation time of the twelve runs
-     - 10.3 s
+     - 12.0 s
    * - ``update_rate_ppm``
      - 937,500
 
-Three of the six surviving mutants change only byte or packet count bits
-above 2\ :sup:`30`, which no run of this length can reach through the
-event ports. Two change only the order in which the slots of a pool are
-freed and a held scrape is repeated, and one changes the data of a
-double-bit error that is never used.
+The previous bench caught 24 of the same 30 mutants. Two more are caught now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - effect at the ports
+     - caught by
+   * - slot retirement compare in slice 2, pool 1
+     - a rebuild frees the neighbouring slot, so the rebuilt entry keeps
+       absorbing updates that are then lost
+     - ``slots``, late drain one pop at a time
+   * - snapshot bank 1, write data bit 76 held at 0
+     - packet count bit 19 of a snapshot word is never stored
+     - ``window``, double flips of every coded bit
+
+Four mutants survive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - byte adder carry of slice 0, pool 1
+     - It changes only carries above 2\ :sup:`30`. A byte count of
+       2\ :sup:`30` takes at least 65,541 events of maximum length on one
+       counter.
+   * - double-bit decode data of slice 1, pool 1
+     - It changes only the corrected data of a word with a double-bit error,
+       which no operation uses.
+   * - request data bit 52 of slice 2
+     - It changes only a scrape or injection request, whose data the slice
+       ignores above bit 17.
+   * - scrape walker of slice 1 held on the answer's slot
+     - The walker waits for the rebuild-done of the slot that a no-slot
+       answer carries, in place of the pool's next rebuild-done. In both
+       arrangements of the ``log`` run (the answer before any rebuild, and
+       the answer one or two slots behind a rebuild) the ports behave as
+       without the mutant, so that slot was the pool's next rebuild each
+       time. Separating the two needs a rebuild picked between a slot being
+       taken and its UE report reaching the REC, which the bench cannot time
+       from the ports.
+
+An earlier RTL let ``err_irq`` fall for 10 cycles after the first
+``LOG_DATA`` pop of the late drain in the ``log`` run while a second rebuild
+still waited for a place. The RTL now keeps ``rebuild_waiting`` set in that
+case, and the run passes.
 
 Known failures
 --------------
 
-None at present. The ``log`` run found ``err_irq`` falling for 10 cycles
-after the first ``LOG_DATA`` pop of the late drain while a second rebuild
-still waited for a place, and the RTL has since kept ``rebuild_waiting`` set
-in that case.
+None.
 
 Not covered
 -----------
 
 * The pin-to-write latency (DR-2) and anything else inside the partitions.
-* Counts above about 2\ :sup:`30`, so the upper bits of the adders, of the
-  rebuild value and of the snapshot word are never 1.
-* The model cases M-5 (the slot freed by a rebuild taken three slots behind
-  it), M-12 (CE records while places are reserved) and a snapshot UE between
-  the rebuild's snapshot read and its write. The interface specification
+* Counts above about 2\ :sup:`30`, so the upper bits of the adders and of
+  the rebuild value are never 1. The upper bits of a snapshot word are set
+  only by injection.
+* The model cases M-5 for an update (the slot freed by a rebuild taken three
+  slots behind it), M-12 (CE records while places are reserved) and a
+  snapshot UE between the rebuild's snapshot read and its write. The interface specification
   states the log rule on records held alone, while the models count the
   reserved places too.
 * The scrub pointer is not visible, so M-1 reaches a scrub step of the

@@ -96,6 +96,7 @@ package darter_model_pkg;
     bit          snap_bad [1024];
     bit          snap_bad_old [1024];
     int          drop_before [1024];
+    bit          may_drop [1024];
 
     function new();
       clear_all();
@@ -111,6 +112,7 @@ package darter_model_pkg;
         snap_bad[c] = 0;
         snap_bad_old[c] = 0;
         drop_before[c] = -1;
+        may_drop[c] = 0;
       end
     endfunction
 
@@ -225,6 +227,15 @@ package darter_model_pkg;
       hypothesis_t next [$];
       if (slot < drop_before[c])
         return;
+      if (may_drop[c]) begin
+        foreach (hyp[c][i]) begin
+          next.push_back(hyp[c][i]);
+          apply(hyp[c][i], length, slot, next);
+        end
+        last_update[c] = slot;
+        store(c, next);
+        return;
+      end
       if (!scrape_open[c] && hyp[c].size() == 1 && !hyp[c][0].clear_pending) begin
         hyp[c][0].bytes += count_t'(length);
         hyp[c][0].packets += 1;

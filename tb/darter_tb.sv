@@ -1415,10 +1415,14 @@ module darter_tb;
     expect_scrape_busy = EITHER;
     for (int p = 0; p < 8; p++)
       model.drop_before[extra[p]] = -1;
-    for (int round = 0; round < 24; round++) begin
-      log_drain(8);
+    // One pop lets one rebuild through, so every held entry is updated between any two
+    // rebuilds of its pool and a slot freed in the wrong place loses counts.
+    for (int round = 0; round < 12 * delta_slots; round++) begin
+      log_drain(1);
       for (int p = 0; p < 8; p++)
-        plan_event(now() + 2 + p, p, slot_entry[p][(round * 5 + p) % delta_slots] & 127);
+        foreach (slot_entry[p][i])
+          plan_event(now() + 2 + i, p, slot_entry[p][i] & 127);
+      wait_cycles(delta_slots + 8);
     end
     log_drain(160);
     scrape_finish();
@@ -1510,8 +1514,10 @@ module darter_tb;
     wait_log_count(32);
     wait_recovered();
     expect_status(0, 0, 0, 0);
-    case_name("DR-5 full log: UEs beyond the free places wait for the log");
     group = 2;
+    scrape_without_slot(3);
+    case_name("DR-5 full log: UEs beyond the free places wait for the log");
+    group = 3;
     waiting[0] = 128 * 6 + 50;
     waiting[1] = 128 * 7 + 51;
     irq_set(EITHER, 0);
@@ -1567,6 +1573,115 @@ module darter_tb;
     for (int i = 0; i < 8; i++)
       scrape_and_check(128 * (2 + i % 4) + 40 + i, 128 * (2 + i % 4) + 40 + i, 0);
     quiet_log = 1;
+  endtask
+
+  // models M-5 and M-10 with the log full, so each pop lets exactly one rebuild of the pool through
+  task automatic scrape_without_slot(int lane);
+    int held [$];
+    int target = 128 * lane + 80;
+    int late [2] = '{128 * lane + 81, 128 * lane + 82};
+    int old_overflow_high = overflow_high;
+    int at;
+    bit done = 0;
+    bit [31:0] data;
+    case_name("models M-10: every slot of the pool held, then a new UE");
+    irq_set(EITHER, 0);
+    for (int k = 0; k < 3; k++)
+      for (int c = target; c <= late[1]; c++)
+        plan_event(now() + 2 + 3 * k + c - target, lane, c & 127);
+    wait_cycles(12);
+    scrape_and_check(target, late[1], 0);
+    for (int c = target; c <= late[1]; c++)
+      plan_event(now() + 2 + c - target, lane, c & 127);
+
+    // the lane at full rate keeps the scrub away from the poisoned entries
+    lane_full(lane, random_range(0, 15), 0, 30);
+    for (int i = 0; i < delta_slots; i++) begin
+      held.push_back(128 * lane + 60 + i);
+      inject_ue(held[i]);
+      plan_event(now() + 2, lane, held[i] & 127);
+    end
+    wait_cycles(100);
+    expect_status(0, 0, 1, 1);
+    inject_ue(target);
+    log.expect_record(2, target, 0, 100000, 1, -1);
+    foreach (late[i])
+      log.expect_record(2, late[i], 0, 100000, 1, -1);
+    overflow_high = 255;
+    noslot_high = 65535;
+    expect_overflow_bit = EITHER;
+
+    // With every cycle an event, the rebuild and the scrape both wait in the pool, and three
+    // idle cycles then put the scrape one or two slots behind the rebuild, so it finds no slot
+    // although the rebuild-done of that slot reaches the REC first.
+    case_name("models M-5 and M-10: a scrape one or two slots behind a rebuild finds no free slot");
+    lane_every(lane, 0, 30);
+    wait_cycles(8);
+    scrape_start(target, target, 1);
+    log_drain(1);
+    wait_cycles(100);
+    at = now() + 4;
+    for (int k = 0; k < 3; k++)
+      plan_idle(at + k, lane);
+    wait_until(at + 2);
+    lane_full(lane, random_range(0, 15), 0, 30);
+    wait_cycles(100);
+    expect_status(1, 0, 1, 1);
+    expect_scrape_busy = EITHER;
+
+    case_name("models M-10: the next rebuild-done of the pool lets the waiting scrape take a slot");
+    log_drain(1);
+    wait_cycles(200);
+    write(NOSLOT_COUNT, 0);
+    group = -1;
+    foreach (late[i]) begin
+      inject_ue(late[i]);
+      model.may_drop[late[i]] = 1;
+    end
+    group = 2;
+    for (int k = 0; k < 2; k++)
+      foreach (late[i])
+        plan_event(now() + 2 + 2 * k + i, lane, late[i] & 127);
+    wait_cycles(40);
+    read(NOSLOT_COUNT);
+    if (noslot_low < 1)
+      fail($sformatf("counters %0d and %0d both found a free slot, so the waiting scrape took none",
+                     late[0], late[1]));
+
+    case_name("models M-10: the scrape completes once its entry is rebuilt");
+    for (int i = 0; i <= delta_slots && !done; i++) begin
+      log_drain(1);
+      foreach (held[k])
+        plan_event(now() + 2 + k, lane, held[k] & 127);
+      wait_cycles(150);
+      scrape_poll(done);
+    end
+    if (!done)
+      scrape_finish(500);
+    foreach (late[i]) begin
+      model.may_drop[late[i]] = 0;
+      plan_event(now() + 2 + i, lane, late[i] & 127);
+    end
+    wait_cycles(20);
+    for (int i = 0; i < delta_slots; i++) begin
+      axi_read_raw(STATUS, data);
+      if (!data[11] && !data[12])
+        break;
+      log_drain(1);
+      wait_cycles(150);
+    end
+    lane_off(lane);
+    expect_status(0, 0, 0, 0);
+    scrape_and_check(held[0], held[delta_slots - 1], 0);
+    scrape_and_check(target, late[1], 0, 4'b1111);
+    write(NOSLOT_COUNT, 0);
+    noslot_high = 0;
+    read(NOSLOT_COUNT);
+    write(LOG_COUNT, 0);
+    write(STATUS, 0);
+    overflow_high = old_overflow_high;
+    read(LOG_COUNT);
+    irq_set(0, now() + 5);
   endtask
 
   function automatic int kind_left(int kind);
@@ -2148,7 +2263,23 @@ module darter_tb;
     all_lanes_off();
     irq_write(IRQ_ENABLE, 0, 0);
     log_drain();
+    snapshot_bits();
     scrape_and_check(0, 40, 0);
+  endtask
+
+  // Counts in a short run never reach the upper bits of a snapshot word, so each coded bit of
+  // every bank is set by a double flip of a word still at zero from the sweep, which must read
+  // back uncorrectable.
+  task automatic snapshot_bits();
+    case_name("DR-16 snapshot bank: every coded bit of every bank holds a 1");
+    for (int bank = 0; bank < 4; bank++)
+      for (int j = 0; j < 62; j++) begin
+        int counter = 256 * bank + 48 + j;
+        inject_start(counter, 1, flip(j, j + 61, 0, 0));
+        inject_finish();
+        model.snap_bad[counter] = 1;
+        window_check(counter, 4'b1001);
+      end
   endtask
 
   bit [15:0] test_addresses [$] = '{ID, CONFIG, STATUS, IRQ_ENABLE, SCRAPE_RANGE, SCRAPE_CMD, INJECT_BITS,
