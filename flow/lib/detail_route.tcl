@@ -4,7 +4,7 @@ set block $::env(BLOCK)
 source flow/$block/setup.tcl
 
 read_db build/$block/5_grt.odb
-set_routing_layers -signal M2-$max_layer -clock M2-$max_layer
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set reports build/$block/reports
 file mkdir $reports
 

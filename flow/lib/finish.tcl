@@ -5,7 +5,11 @@ source flow/$block/setup.tcl
 
 read_db build/$block/5_route.odb
 
-# fill every row around the taps
+# fill every row around the taps, with a filler of each threshold flavour, since the
+# placer fills a gap only with the flavour of the cells beside it
+foreach tag {L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

@@ -9,6 +9,13 @@ read_corners
 read_db build/$block/4_cts.odb
 set_layers
 apply_dont_use
+
+# M2 and M3 carry the pin access and the short wiring, and with a quarter of each held
+# back the detailed router met 15,851 violations after its first pass and took half an
+# hour a pass after it; more is held back there so that longer wires and the clock rise
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3 0.35
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set reports build/$block/reports
 file mkdir $reports
 
