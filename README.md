@@ -35,9 +35,9 @@ testbench figures are from commit 02b009b.
 | cells (estimates 22,000, 18,000, 9,000) | 23,201 synthesised | 19,883 synthesised | 3,905 own cells placed | slc-synth-1, darter-place-2 |
 
 Testbench: all twelve runs pass at every level, with 98.3% of lines and 97.5%
-of branches covered. Mutants caught, over all modules: 24 of 30 in the top's
-draw, 21 of 30 in the slice's and 21 of 30 in the REC's, against a bar of 26.
-These three shortfalls are open rows in tb/pending.
+of branches covered. Mutants caught, over all modules: 26 of 30 in the top's
+draw (bar 26, met at commit c81b6f2), and 21 of 30 in the slice's and in the
+REC's own draws, whose shortfalls are open rows in tb/pending.
 
 ## What is closed and what is open
 
