@@ -1448,7 +1448,7 @@ module darter_tb;
     scrape(20, 128 * 7 + 60, 0);
     for (int p = 0; p < 8; p++) begin
       foreach (slot_entry[p][i])
-        window_check(slot_entry[p][i], i % 4 == 0 ? 4'b1111 : 4'b0001);
+        window_check(slot_entry[p][i], 4'b1111);
       window_check(extra[p], 4'b0101);
     end
     for (int i = 0; i < 8; i++)
@@ -1476,6 +1476,7 @@ module darter_tb;
     quiet_log = 0;
     irq_set(0, now());
     group = 0;
+    pops_racing_pushes();
     fill_log_with_ce(24, lanes);
     case_name("DR-5 full log: err_irq follows IRQ_ENABLE for held records");
     irq_write(IRQ_ENABLE, 32'h2, 1);
@@ -1573,6 +1574,31 @@ module darter_tb;
     for (int i = 0; i < 8; i++)
       scrape_and_check(128 * (2 + i % 4) + 40 + i, 128 * (2 + i % 4) + 40 + i, 0);
     quiet_log = 1;
+  endtask
+
+  // The idle lanes let the scrub find each CE at its own time while LOG_DATA is read back to
+  // back, so pushes meet pops. The 35 records also move the oldest place of the full log below
+  // away from place 0.
+  task automatic pops_racing_pushes();
+    bit done = 0;
+    case_name("log: CE records pushed while LOG_DATA is read back to back");
+    fork
+      begin
+        for (int k = 0; k < 35; k++)
+          inject_ce(128 * (k % 6) + 100 + k / 6, 3000);
+        wait_cycles(400);
+        done = 1;
+      end
+      begin
+        bit [31:0] data;
+        int answered;
+        while (!done)
+          reg_read(LOG_DATA, data, answered);
+      end
+    join
+    log_drain();
+    log.check_complete();
+    read(LOG_COUNT);
   endtask
 
   // models M-5 and M-10 with the log full, so each pop lets exactly one rebuild of the pool through
@@ -1834,6 +1860,83 @@ module darter_tb;
     end
     log_drain();
     read(LOG_COUNT);
+    reset_with_rebuild_held();
+    reset_near_rebuild();
+  endtask
+
+  // A double-bit injection in the one idle slot of a full lane, with an event of the entry one
+  // slot behind it, so the UE is found at a known cycle.
+  task automatic poison_in_slot(int counter, bit [31:0] bits, output int at);
+    int lane = counter >> 7;
+    blocked[counter] = 1;
+    lane_every(lane, 24, 119);
+    wait_cycles(4);
+    inject_start(counter, 0, bits);
+    wait_cycles(40);
+    at = now() + 6;
+    plan_idle(at, lane);
+    plan_event(at + 1, lane, counter & 127);
+    wait_until(at);
+    model.inject_ue(counter);
+  endtask
+
+  // Both lanes of slice 0 stay at 16 events in 16 cycles, so the rebuild writes never find a
+  // free slot before the reset.
+  task automatic reset_with_rebuild_held();
+    int at;
+    case_name("DR-6 core reset while rebuild writes wait for a free slot in both pools of slice 0");
+    all_lanes_off();
+    for (int lane = 0; lane < 2; lane++) begin
+      plan_event(now() + 2, lane, 123, 5000 + lane);
+      plan_event(now() + 4, lane, 123, 16383);
+    end
+    wait_cycles(10);
+    scrape_and_check(123, 123, 0, 4'b1111);
+    scrape_and_check(128 + 123, 128 + 123, 0, 4'b1111);
+    for (int lane = 0; lane < 2; lane++) begin
+      poison_in_slot(128 * lane + 123, flip(5 + lane, 40, 1, 1), at);
+      wait_cycles(4);
+      inject_finish();
+    end
+    wait_cycles(200);
+    expect_status(0, 0, 0, 1);
+    core_reset(20);
+    all_lanes_off();
+    blocked[123] = 0;
+    blocked[128 + 123] = 0;
+    wait_sweep();
+    expect_status(0, 0, 0, 0);
+    read(LOG_COUNT);
+    wait_cycles(100);
+    log_drain();
+    for (int lane = 0; lane < 2; lane++) begin
+      scrape_and_check(128 * lane, 128 * lane, 0, 4'b1111);
+      scrape_and_check(128 * lane + 120, 128 * lane + 127, 0, 4'b1111);
+    end
+    log_drain();
+    read(LOG_COUNT);
+  endtask
+
+  // No record of a rebuild cut by a core reset may reach the log after it, whatever stage the
+  // rebuild had reached.
+  task automatic reset_near_rebuild();
+    case_name("DR-6 core reset of one cycle at each distance from a UE whose rebuild runs");
+    for (int d = 14; d < 46; d++) begin
+      int lane = d % 8;
+      int counter = 128 * lane + 124;
+      int at;
+      poison_in_slot(counter, flip(9, 30, lane % 2, 1), at);
+      wait_until(at + 2);
+      lane_off(lane);
+      core_reset(1, at + d);
+      blocked[counter] = 0;
+      wait_cycles(30);
+      read(LOG_COUNT);
+      read(LOG_DATA);
+      wait_sweep();
+      read(LOG_COUNT);
+      expect_status(0, 0, 0, 0);
+    end
   endtask
 
   // DR-7: AXI reset alone in mid-traffic
@@ -2040,10 +2143,87 @@ module darter_tb;
     inject_ue(counter);
     wait_until_seen(counter);
     scrape_and_check(counter, counter, 0, 4'b1111);
+    scrape_finds_ce();
+    rebuilds_together();
+    rebuild_from_corrected_snapshot();
     all_lanes_off();
     wait_cycles(200);
     log_drain();
     log.check_complete();
+  endtask
+
+  // A full lane leaves the scrub one step in 16 cycles, so the scrape is almost always the
+  // first operation to read the flipped word. Either way the record is kind 1.
+  task automatic scrape_finds_ce();
+    case_name("DR-8 a scrape that corrects a CE logs it, on every lane");
+    for (int lane = 0; lane < 8; lane++)
+      lane_full(lane, random_range(0, 15), 0, 111);
+    for (int k = 0; k < 12; k++) begin
+      int lane = k < 8 ? k : 5;
+      int counter = 128 * lane + 112 + k % 4;
+      blocked[counter] = 1;
+      inject_ce(counter, 2000);
+      scrape_and_check(counter, counter, k % 2, 4'b1111);
+      blocked[counter] = 0;
+    end
+    wait_cycles(100);
+    log_drain();
+    log.check_complete();
+  endtask
+
+  // The snapshot flip lands after the counter's injection and just before the event that finds
+  // the UE, so the rebuild reads the word before the bank's scrub repairs it. The rebuild read
+  // may leave the repair to the scrub, so a second kind 5 record is allowed.
+  task automatic rebuild_from_corrected_snapshot();
+    int bits [8] = '{2, 21, 40, 56, 60, 79, 98, 113};
+    case_name("DR-16 rebuild from a snapshot word with a single-bit error in a data bit, in every bank");
+    for (int lane = 0; lane < 8; lane++)
+      lane_full(lane, random_range(0, 15), 0, 111);
+    for (int k = 0; k < 8; k++) begin
+      int counter = 128 * k + 116 + k % 4;
+      for (int i = 0; i < 3; i++)
+        plan_event(now() + 2 + 2 * i, k, counter & 127);
+      wait_cycles(10);
+      scrape_and_check(counter, counter, 0, 4'b1111);
+      blocked[counter] = 1;
+      inject_ue(counter, -1, -1, k % 3 + 1);
+      inject_start(counter, 1, flip(bits[k], -1, 0, 0));
+      inject_finish();
+      log.expect_record(5, counter, 1, 2, 0, group, now() + 2000);
+      plan_event(now() + 2, k, counter & 127);
+      wait_until_seen(counter);
+      blocked[counter] = 0;
+      scrape_and_check(counter, counter, 0, 4'b1111);
+    end
+  endtask
+
+  // Every pool finds a UE in the same cycle, so the sequencer reads the snapshots of other
+  // pools while each rebuild is in flight. The snapshots differ from one another, and one pool
+  // per round has an uncorrectable snapshot.
+  task automatic rebuilds_together();
+    case_name("DR-16 rebuilds of all eight pools at once, one of them from an uncorrectable snapshot");
+    for (int lane = 0; lane < 8; lane++)
+      lane_full(lane, random_range(0, 15), 0, 119);
+    for (int e = 120; e < 128; e++)
+      for (int lane = 0; lane < 8; lane++)
+        plan_event(now() + 2 + 3 * (e - 120) + (lane + e) % 3, lane, e);
+    wait_cycles(40);
+    for (int lane = 0; lane < 8; lane++)
+      scrape_and_check(128 * lane + 120, 128 * lane + 127, 0, 4'b0101);
+    for (int round = 0; round < 8; round++) begin
+      int at;
+      inject_snapshot(128 * round + 120 + round, 1);
+      for (int lane = 0; lane < 8; lane++)
+        inject_ue(128 * lane + 120 + round, -1, -1, lane % 3 + 1);
+      at = now() + 4;
+      for (int lane = 0; lane < 8; lane++)
+        plan_event(at, lane, 120 + round);
+      for (int lane = 0; lane < 8; lane++)
+        wait_until_seen(128 * lane + 120 + round);
+      wait_recovered();
+    end
+    for (int lane = 0; lane < 8; lane++)
+      scrape_and_check(128 * lane + 120, 128 * lane + 127, 0, 4'b1111);
   endtask
 
   task automatic wait_until_seen(int counter, int limit = 8000);
@@ -2100,6 +2280,66 @@ module darter_tb;
     log.check_complete();
     for (int c = 64; c < 128; c++)
       window_check(c, 4'b0001);
+    counter_code();
+  endtask
+
+  // single-bit error of a chosen bit in both words, with a bit B field that must be ignored
+  task automatic inject_bit_ce(int counter, int a, int b_field);
+    bit [31:0] bits = flip(a, -1, 1, 1);
+    bits[14:8] = 7'(b_field);
+    inject_start(counter, 0, bits);
+    inject_finish();
+    log.expect_record(1, counter, 1, 1, 0, group, now() + 2000);
+  endtask
+
+  task automatic counter_code();
+    all_lanes_off();
+    for (int lane = 2; lane < 8; lane++)
+      lane_random(lane, 8, 0, 119);
+    wait_cycles(20);
+    case_name("ECC: an injection that selects neither word flips nothing, events one to three slots behind");
+    for (int lane = 0; lane < 2; lane++) begin
+      int slot;
+      int spacing [$] = '{1, 2, 3};
+      int counter = 128 * lane + 121;
+      inject_in_slot(counter, flip(20 + lane, -1, 0, 0), spacing, slot);
+      lane_off(lane);
+    end
+    wait_cycles(300);
+    log_drain();
+    log.check_complete();
+    case_name("ECC: every bit 0 to 63 of both words flipped alone, in both pools of slice 0");
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int e = 0; e < 64; e++)
+        plan_event(now() + 4 + e, lane, e);
+      wait_cycles(80);
+      for (int a = 0; a < 64; a++) begin
+        inject_bit_ce(128 * lane + a, a, 63 - a);
+        if (a % 8 == 7)
+          log_drain();
+      end
+      wait_cycles(400);
+      log_drain();
+      log.check_complete();
+      scrape_and_check(128 * lane, 128 * lane + 63, 0, 4'b1111);
+    end
+    case_name("ECC: each check bit flipped with the overall parity bit is uncorrectable, in each word alone");
+    for (int lane = 0; lane < 2; lane++)
+      for (int i = 0; i < 12; i++) begin
+        int counter = 128 * lane + 64 + i;
+        plan_event(now() + 2, lane, counter & 127);
+        wait_cycles(10);
+        inject_ue(counter, 57 + i / 2, 63, i % 2 + 1);
+        plan_event(now() + 2, lane, counter & 127);
+        wait_until_seen(counter);
+      end
+    wait_recovered();
+    for (int lane = 0; lane < 2; lane++)
+      scrape_and_check(128 * lane + 64, 128 * lane + 75, 0, 4'b1111);
+    all_lanes_off();
+    wait_cycles(200);
+    log_drain();
+    log.check_complete();
   endtask
 
   task automatic test_window();
@@ -2265,6 +2505,13 @@ module darter_tb;
     log_drain();
     snapshot_bits();
     scrape_and_check(0, 40, 0);
+    case_name("DR-16 snapshot bank: scrapes into banks that hold uncorrectable words");
+    for (int bank = 1; bank < 4; bank++)
+      scrape_and_check(256 * bank, 256 * bank + 40, 0, 4'b1111);
+    snapshot_read_repair();
+    wait_cycles(600);
+    log_drain();
+    log.check_complete();
   endtask
 
   // Counts in a short run never reach the upper bits of a snapshot word, so each coded bit of
@@ -2280,6 +2527,35 @@ module darter_tb;
         model.snap_bad[counter] = 1;
         window_check(counter, 4'b1001);
       end
+    case_name("DR-16 snapshot bank: bit B alone selects each bit 0 to 61, with both counter words selected");
+    for (int j = 0; j < 62; j++) begin
+      int counter = 256 * (j % 4) + 168 + j;
+      inject_start(counter, 1, flip(j + 61, j, 1, 1));
+      inject_finish();
+      model.snap_bad[counter] = 1;
+      window_check(counter, 4'b1001);
+    end
+  endtask
+
+  // The read must return the corrected word, so each word is read right after its flip and
+  // before the bank's scrub can repair it.
+  task automatic snapshot_read_repair();
+    int bits [8] = '{0, 13, 31, 56, 57, 75, 100, 113};
+    case_name("DR-16 snapshot CE in a data bit corrected on the window read, in every bank");
+    for (int k = 0; k < 8; k++) begin
+      int counter = 256 * (k % 4) + 128 + 110 + k;
+      for (int i = 0; i < 3; i++)
+        plan_event(now() + 2 + i, counter >> 7, counter & 127);
+      wait_cycles(20);
+      scrape_and_check(counter, counter, 0, 4'b1111);
+    end
+    for (int k = 0; k < 8; k++) begin
+      int counter = 256 * (k % 4) + 128 + 110 + k;
+      inject_start(counter, 1, flip(bits[k], -1, 0, 0));
+      inject_finish();
+      log.expect_record(5, counter, 1, 1, 0, group, now() + 2000);
+      window_check(counter, 4'b1111);
+    end
   endtask
 
   bit [15:0] test_addresses [$] = '{ID, CONFIG, STATUS, IRQ_ENABLE, SCRAPE_RANGE, SCRAPE_CMD, INJECT_BITS,
