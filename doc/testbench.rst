@@ -154,45 +154,54 @@ The sign-off entry of the bench is ``"top": "darter_tb"`` with these
        before the free slot and 1 to 5 slots after it (all 25 pairs), a
        second update behind a dropped one, and two free slots in a row.
    * - ``slots``
-     - 32,000
+     - 37,000
      - every delta slot of every pool held while the log is full, with
        cleared and kept snapshots in alternate slots, back-to-back updates to
        a further poisoned entry of each pool, a scrape of one, late drain
        one record at a time with every held entry updated after each pop.
+       All four words of every held entry are read at the end.
    * - ``log``
-     - 12,000
-     - 24 CE records, overflow, eight rebuilt records, every slot of pool 3
+     - 14,000
+     - 35 CE records pushed while ``LOG_DATA`` is read back to back, then 24
+       CE records, overflow, eight rebuilt records, every slot of pool 3
        held with a scrape that finds no free slot, two rebuilds waiting for a
        place, injections into a held entry, late drain, ``err_irq``.
    * - ``core_reset``
-     - 9,000
+     - 28,000
      - core resets of 20 cycles and of one cycle in mid-traffic, with events
-       at each edge around them and accesses presented at the release.
+       at each edge around them and accesses presented at the release. A
+       reset while the rebuild writes of slice 0 wait for a free slot, and
+       one-cycle resets at 32 distances from a UE whose rebuild runs.
    * - ``axi_reset``
      - 8,000
      - AXI resets in mid-traffic with a write address left without data, a
        read and a write cut by the reset, and a window read open in the sweep.
    * - ``recover``
-     - 21,000
+     - 41,000
      - scrapes that find a new UE, scrapes of ranges with recovering entries,
        injections placed ahead of events on every pool, snapshot errors in
-       every bank.
+       every bank, scrapes that find a CE, rebuilds of all eight pools at
+       once, and rebuilds from a snapshot word with a single-bit error.
    * - ``scrub``
-     - 12,000
+     - 40,000
      - single-bit errors in entries never scraped or updated, whose numbers
        set and clear every index bit, on every pool, while pool 0 is scraped
-       continuously at the full event rate.
+       continuously at the full event rate. Then the counter code on slice 0:
+       every bit flipped alone, every check bit with the parity bit, and an
+       injection that selects neither word.
    * - ``window``
-     - 34,000
+     - 52,000
      - window reads interleaved with scrapes, the window latch, the AXI
-       protocol cases, and a double flip of every coded snapshot bit in
-       every bank.
+       protocol cases, a double flip of every coded snapshot bit in every
+       bank by bit A and by bit B, scrapes into banks that hold
+       uncorrectable words, and snapshot CEs read before the scrub repairs
+       them.
    * - ``random``
      - 19,000 each
      - random lane rates, scrape ranges, injections, window reads and
        register traffic, seeds 1 and 2.
 
-The twelve runs take about 12 s of simulation together.
+The twelve runs take about 14 s of simulation together.
 
 Review and model cases
 ----------------------
@@ -295,10 +304,71 @@ Each case prints a line beginning with ``CASE`` and its name when it runs.
      - ``log``, ``slots``, ``recover``
      - covered by the DR-4 and DR-8 cases.
 
+Error code and log cases
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+   * - ``scrub``
+     - Every bit 0 to 63 is flipped alone in both words of its own entry, on
+       both pools of slice 0, with a bit B field that differs from bit A and
+       its flip bit clear. Each injection must give exactly one kind 1
+       record, and all four window words read after a scrape must be
+       unchanged.
+   * - ``scrub``
+     - Each check bit (word bit 57 to 62) is flipped with the overall parity
+       bit 63, in the byte word alone and in the packet word alone. The
+       syndrome then has exactly one bit set and the parity is even, which
+       must be a UE, rebuilt and logged.
+   * - ``scrub``
+     - An injection that selects neither word, placed in the one free slot of
+       a full lane with events 1 to 3 slots behind it, must flip nothing and
+       log nothing.
+   * - ``window``
+     - Snapshot double flips with bit B at each of 0 to 61 and bit A at
+       B + 61 must read uncorrectable. Both word bits of ``INJECT_BITS`` are
+       set, and the counter memory must not be touched.
+   * - ``window``
+     - Scrapes of 41 counters into each of banks 1 to 3 while the walks leave
+       uncorrectable words in them, read back in all four words.
+   * - ``window``
+     - A snapshot CE in a data bit of a nonzero word, read right after the
+       injection, must return the corrected counts.
+   * - ``recover``
+     - A CE in an entry held back from events is scraped at once, on every
+       lane and three more times on lane 5. The record is kind 1 whether the
+       scrape or the scrub finds the error.
+   * - ``recover``
+     - All eight pools find a UE in the same cycle, and one of them has an
+       uncorrectable snapshot. Each pool takes that role in one of eight
+       rounds, and only its record may be kind 4.
+   * - ``recover``
+     - A counter UE and then a snapshot CE in a data bit, just before the
+       event that finds the UE, so the rebuild reads the snapshot word before
+       the scrub repairs it. One or two kind 5 records are accepted, because
+       the interface specification does not say whether a rebuild read
+       repairs the word.
+   * - ``log``
+     - 35 CE records found by the scrub at their own times while
+       ``LOG_DATA`` is read back to back. Every record must appear, and the
+       oldest record of the full log that follows is not at place 0.
+   * - ``core_reset``
+     - Both lanes of slice 0 at 16 events in 16 cycles hold a rebuild write
+       each when a core reset arrives. After it no record may appear,
+       ``recovering`` is 0, and the entries read zero.
+   * - ``core_reset``
+     - A one-cycle core reset at each distance from 14 to 45 cycles after the
+       event that finds a UE on an otherwise idle lane. No record may appear
+       after the reset.
+
 Results
 -------
 
-Every run passes on the present RTL, and sign-off reports the following.
+Every run passes on the present RTL, and sign-off reports the following for
+the level ``darter``.
 
 .. list-table::
    :header-rows: 1
@@ -309,57 +379,180 @@ Every run passes on the present RTL, and sign-off reports the following.
      - 98.3 % (936 of 952)
    * - RTL branches covered
      - 97.5 % (353 of 362)
-   * - mutants caught, all modules
-     - 26 of 30 (86.7 %, the bar is 85 %)
-   * - mutants caught, control logic
-     - 19 of 20 (95 %)
    * - simulation time of the twelve runs
-     - 12.0 s
+     - 14.4 s
    * - ``update_rate_ppm``
      - 937,500
 
-The previous bench caught 24 of the same 30 mutants. Two more are caught now.
+Mutants
+~~~~~~~
+
+Sign-off draws 30 mutants over all modules and 20 in the control logic at
+each level, from that level's own RTL, and runs the twelve runs against each.
+The bar is 85 % of the draw over all modules and 70 % of the control draw.
 
 .. list-table::
    :header-rows: 1
 
-   * - mutant
+   * - level
+     - all modules, previous bench
+     - all modules
+     - control logic, previous bench
+     - control logic
+   * - ``darter``
+     - 26 of 30
+     - 26 of 30 (86.7 %)
+     - 19 of 20
+     - 19 of 20
+   * - ``slc``
+     - 21 of 30
+     - 27 of 30 (90 %)
+     - 18 of 20
+     - 19 of 20
+   * - ``rec``
+     - 23 of 30
+     - 26 of 30 (86.7 %)
+     - 15 of 20
+     - 18 of 20
+
+Mutants that the tool proves equivalent or sets aside are redrawn and not
+counted. The new cases
+catch these mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
      - effect at the ports
      - caught by
-   * - slot retirement compare in slice 2, pool 1
-     - a rebuild frees the neighbouring slot, so the rebuilt entry keeps
-       absorbing updates that are then lost
-     - ``slots``, late drain one pop at a time
-   * - snapshot bank 1, write data bit 76 held at 0
-     - packet count bit 19 of a snapshot word is never stored
-     - ``window``, double flips of every coded bit
+   * - ``slc``
+     - packet decoder of pool 0, data bit 56 correction select inverted
+     - a single-bit error elsewhere in the word also flips packet count
+       bit 56
+     - ``scrub``, every bit flipped alone
+   * - ``slc``
+     - packet decoder of pool 0, flip bit 5 inverted in the single-error
+       term
+     - a flip of data bit 5 reads as a UE
+     - ``scrub``, every bit flipped alone
+   * - ``slc``
+     - byte decoder of pool 0, bit 2 of the one-hot syndrome test inverted
+     - a flip of check bit 2 reads as a UE
+     - ``scrub``, every bit flipped alone
+   * - ``slc``
+     - packet decoder of pool 1, syndrome bit 2 left out of the double-error
+       term
+     - check bit 2 and the parity bit flipped together read as a good word
+     - ``scrub``, check bit with the parity bit
+   * - ``slc``
+     - flip mask bit 33 of pool 0 set whatever the flip bit B
+     - a single flip with 33 in the bit B field gives a UE
+     - ``scrub``, bit B field set with its flip bit clear
+   * - ``slc``
+     - slot 10 of pool 1, packet delta bit 39 held at 1
+     - the rebuild of slot 10 adds 2\ :sup:`39` packets
+     - ``slots``, all four words of every held entry
+   * - ``slc``, control
+     - pool 0 takes an injected single-bit error over whatever word is
+       selected
+     - an event behind an injection that selects neither word reports a CE
+     - ``scrub``, injection with neither word
+   * - ``rec``
+     - snapshot bank 1, repair select of bits 75 to 89 inverted
+     - a scrape write takes those bits from the repair path, so a scraped
+       word picks up bits of an uncorrectable word
+     - ``window``, scrapes into banks that hold uncorrectable words
+   * - ``rec``
+     - log, the arrival flag of a rebuilt record kept through the core reset
+     - a rebuilt record cut by a reset reaches the log after it
+     - ``core_reset``, one-cycle resets around a rebuild
+   * - ``rec``
+     - injection mask, the compare of bit B against one bit number
+     - one value of bit B flips the wrong snapshot bit
+     - ``window``, bit B walk
+   * - ``rec``, control
+     - rebuild sequencer, the from-zero flag of one pool set by the read of
+       any pool
+     - a rebuild of that pool is logged as kind 4 when another pool's
+       snapshot is uncorrectable
+     - ``recover``, rebuilds of all pools at once
+   * - ``rec``, control
+     - injection request sent to the slice for a snapshot target
+     - a snapshot injection also flips the counter word
+     - ``window``, bit B walk with both word bits set
+   * - ``rec``, control
+     - CE flag of a scrape answer on lane 5 ignored
+     - a scrape that corrects a CE on lane 5 logs nothing
+     - ``recover``, scrapes that find a CE
 
-Four mutants survive.
+These mutants survive.
 
 .. list-table::
    :header-rows: 1
 
-   * - mutant
+   * - level
+     - mutant
      - reason
-   * - byte adder carry of slice 0, pool 1
+   * - ``darter``
+     - byte adder carry of slice 0, pool 1
      - It changes only carries above 2\ :sup:`30`. A byte count of
        2\ :sup:`30` takes at least 65,541 events of maximum length on one
        counter.
-   * - double-bit decode data of slice 1, pool 1
+   * - ``darter``
+     - double-bit decode data of slice 1, pool 1
      - It changes only the corrected data of a word with a double-bit error,
        which no operation uses.
-   * - request data bit 52 of slice 2
+   * - ``darter``
+     - request data bit 52 of slice 2
      - It changes only a scrape or injection request, whose data the slice
        ignores above bit 17.
-   * - scrape walker of slice 1 held on the answer's slot
+   * - ``darter``
+     - scrape walker of slice 1 held on the answer's slot
      - The walker waits for the rebuild-done of the slot that a no-slot
        answer carries, in place of the pool's next rebuild-done. In both
-       arrangements of the ``log`` run (the answer before any rebuild, and
-       the answer one or two slots behind a rebuild) the ports behave as
-       without the mutant, so that slot was the pool's next rebuild each
-       time. Separating the two needs a rebuild picked between a slot being
-       taken and its UE report reaching the REC, which the bench cannot time
-       from the ports.
+       arrangements of the ``log`` run that slot was the pool's next rebuild
+       each time. Separating the two needs a rebuild picked between a slot
+       being taken and its UE report reaching the REC, which the bench
+       cannot time from the ports.
+   * - ``darter``, control
+     - AXI slave, the AXI reset term of the write-failed flag inverted
+     - It survives every run and was not analysed further.
+   * - ``slc``
+     - byte adder of pool 1 and packet adder of pool 0 (two), carry terms
+     - They survive every run and were not analysed further. The counts of
+       a run stay far below the upper bits (packets below 2\ :sup:`16`,
+       bytes below 2\ :sup:`30`), so carries between upper bits are never
+       exercised.
+   * - ``slc``, control
+     - pool 0, the slot reset of the rebuild-waiting flag
+     - A core reset while both pools of slice 0 hold a rebuild write shows
+       nothing different at the ports afterwards. The entries read zero, no
+       record appears and no slot is held.
+   * - ``rec``
+     - scrape walker of slice 3, slot-free test held at 1
+     - It changes when a scrape that found no slot is repeated, which the
+       interface specification leaves open ("later, until a slot is free").
+   * - ``rec``
+     - snapshot decoder, data correction disabled
+     - Window reads and rebuild reads of a word with one flipped data bit,
+       made before the bank's scrub repairs it, return the corrected counts
+       with the mutant as well.
+   * - ``rec``
+     - log, room after a pop at 24 records held
+     - It matters only when a pop and a push meet with 24 records held. The
+       push is then taken, while a push one cycle earlier is dropped, and
+       neither the record latency nor the pop latency is stated, so the
+       bench cannot tell the two apart.
+   * - ``rec``
+     - rebuild sequencer, the choice of the next pending row held open
+     - Rebuilds of all eight pools at once, with distinct snapshots, show no
+       difference at the ports.
+   * - ``rec``, control
+     - log, setting and clearing of the entry valid bits (two)
+     - Records pushed while the log is read back to back, and a full log
+       whose oldest record is not at place 0, show no difference at the
+       ports.
 
 An earlier RTL let ``err_irq`` fall for 10 cycles after the first
 ``LOG_DATA`` pop of the late drain in the ``log`` run while a second rebuild
@@ -385,6 +578,6 @@ Not covered
   reserved places too.
 * The scrub pointer is not visible, so M-1 reaches a scrub step of the
   cleared entry only by chance.
-* A pop and a push of the log in one cycle, and a sticky bit set in the
-  cycle of its clearing write.
+* A pop and a push of the log in one cycle with 24 records held, and a
+  sticky bit set in the cycle of its clearing write.
 * ``err_irq`` while its causes change, and the scan chains.
