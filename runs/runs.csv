@@ -12,3 +12,9 @@ slc-grt-1,slc,groute,0.000,0.000,0.004,0,,4939.5,af4bde6
 rec-cts-1,rec,cts,0.000,0.000,0.005,,,4058.1,af4bde6
 rec-grt-1,rec,groute,0.000,0.000,0.005,0,,4080.4,af4bde6
 slc-synth-1,slc,synth,,,,,,,69c4d0b
+slc-route-1,slc,droute,,,,0,15851,4939.5,af4bde6
+rec-route-1,rec,droute,,,,0,13507,4080.4,af4bde6
+slc-grt-2,slc,groute,0.000,0.000,-0.011,0,,5005.3,33f8b07
+rec-grt-2,rec,groute,0.000,0.000,0.005,0,,4082.2,33f8b07
+slc-route-2,slc,droute,,,,0,13282,5005.3,33f8b07
+rec-route-2,rec,droute,,,,0,9800,4082.2,33f8b07

@@ -57,12 +57,12 @@ proc leaf_root {net} {
 }
 
 # a buffer placed at x y (database units) between a net and the given loads on it
-proc add_buffer {name master net loads x y} {
+proc add_buffer {name output_name master net loads x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block $output_name]
   $output setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -123,7 +123,7 @@ dict for {macro pins} $pins_of {
   foreach {iterm root_name} $pins {
     lappend loads $iterm
   }
-  add_buffer clkbuf_macro_$index $macro_clock_buffer [lindex $feeds 1] $loads $x $y
+  add_buffer clkbuf_macro_$index clknet_macro_$index $macro_clock_buffer [lindex $feeds 1] $loads $x $y
   dict set macro_feeds $macro [list clkbuf_macro_$index [lindex $loads 0] $feeds]
   incr index
 }
@@ -174,7 +174,7 @@ if {[llength $balanced_clocks] == 2} {
     set early [expr {$gap > 0 ? $second : $first}]
     set net [[[ord::get_db_block] findBTerm $early] getNet]
     lassign [iterm_center [lindex [$net getITerms] 0]] x y
-    add_buffer ${early}_balance_$step $delay_buffer $net [$net getITerms] $x $y
+    add_buffer ${early}_balance_$step ${early}_balance_net_$step $delay_buffer $net [$net getITerms] $x $y
     estimate_parasitics -placement
   }
 }

@@ -144,12 +144,17 @@ proc connect_chain {index insts} {
     set previous [$qn getNet]
   }
 
-  # the last flop drives the scan output port directly
+  # the last flop drives the scan output port directly; a net that the port leaves may live
+  # on as a link of the chain, and must not keep the port's name, or the netlist joins the two
   set bterm [$block findBTerm "scan_out\[$index\]"]
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
     remove_dead_ties $old
+  }
+  set kept [$block findNet [$bterm getName]]
+  if {$kept ne "NULL" && $kept ne $previous} {
+    $kept rename "scan_${index}_link"
   }
   $bterm connect $previous
 }
