@@ -415,8 +415,8 @@ The bar is 85 % of the draw over all modules and 70 % of the control draw.
      - 15 of 20
      - 18 of 20
 
-Mutants that the tool proves equivalent or sets aside are redrawn and not
-counted. The new cases
+Mutants that the tool proves equivalent are not counted, and those that it
+sets aside are redrawn. The new cases
 catch these mutants.
 
 .. list-table::
