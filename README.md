@@ -26,7 +26,7 @@ testbench figures are from commit 02b009b.
 | core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | WNS 0 ps placed, 0 ps after the tree | WNS 0 ps placed, 0 ps after the tree | WNS 0 ps placed, worst +212 ps | slc-place-2, rec-place-1, slc-grt-1, rec-grt-1, darter-place-2 |
 | AXI clock 500 MHz | | met at placement | worst +555 ps placed | rec-place-1, darter-place-2 |
 | hold at FF, 10 ps uncertainty | +4 ps after the tree (global route parasitics) | +5 ps after the tree | +5.8 ps placed, ideal clocks | slc-grt-1, rec-grt-1, darter-place-2 |
-| utilization 56% with spares | 54.9% placed, 60.6% after the tree | 55.7% placed | | slc-place-2, rec-place-1, slc-cts-1 |
+| utilization 56% with spares | 54.9% placed, 60.6% after the tree | 55.7% placed, 60.1% after the tree | | slc-place-2, rec-place-1, slc-cts-1, rec-cts-1 |
 | top outline 2:1, channels at most 10 um | | | 361.8 x 180.9 um, channels 8.0 to 8.1 um | darter-place-2 |
 | SLVT at most 25% of cells | 0% | 0% | 0% | slc-place-2, rec-place-1, darter-place-2 |
 | update rate 15/16 per pool, at least 937,500 ppm | | | 937,500 ppm | bench, +test=workload |
@@ -35,9 +35,9 @@ testbench figures are from commit 02b009b.
 | cells (estimates 22,000, 18,000, 9,000) | 23,201 synthesised | 19,883 synthesised | 3,905 own cells placed | slc-synth-1, darter-place-2 |
 
 Testbench: all twelve runs pass at every level, with 98.3% of lines and 97.5%
-of branches covered. Mutants caught, over all modules: 26 of 30 in the top's
-draw (bar 26, met at commit c81b6f2), and 21 of 30 in the slice's and in the
-REC's own draws, whose shortfalls are open rows in tb/pending.
+of branches covered. Mutants caught, over all modules (bar 26 of 30): 26 in
+the top's draw, 27 in the slice's and 26 in the REC's, with 19, 19 and 18 of
+20 in control logic (bar 14), at commit a846d2a.
 
 ## What is closed and what is open
 
@@ -54,7 +54,8 @@ Closed in this milestone:
 
 Open:
 
-- Surviving mutants at every level (tb/pending).
+- The surviving mutants that no test reaches yet (doc/testbench.rst lists
+  each with its reason).
 - Detailed routing, GDS, the hand-off views from routed databases and a full
   `signoff run` at every level. The slice's clock tree and hold repair take
   its utilization to 60.6%, so the partition outlines must grow before the
