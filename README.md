@@ -19,7 +19,7 @@ placed on its designed floorplan at 1.0 GHz, the top is globally routed, and
 both partitions have clock trees and global routes. No level is routed in
 detail or signed off yet, so nothing here is SIGNOFF PASS. Each figure names
 the run that made it; runs/runs.csv gives the commit of each run, and the
-testbench figures are from commit 02b009b.
+testbench figures are from commit a846d2a.
 
 | target (the specification's) | slc | rec | darter | run |
 |---|---|---|---|---|
@@ -43,19 +43,19 @@ the top's draw, 27 in the slice's and 26 in the REC's, with 19, 19 and 18 of
 
 Closed in this milestone:
 
-- The specification (doc/spec.rst), the interface (doc/interface.rst), the
-  design review table (doc/design_review.rst), the integration notes, and the
-  protocol models with their findings (doc/models.rst, `make model`).
+- "Darter-STC design specification", "Darter-STC interface", the "Design
+  review" table, the integration notes, and the protocol models with their
+  findings (`make model`), all in doc/.
 - Full-size RTL of every level, with `DELTA_SLOTS` set to 16 from the first
   synthesis, the self-checking top-level testbench and its reference model
-  (doc/testbench.rst), constraints by mode for every level, and the flow
+  ("Darter-STC testbench"), constraints by mode for every level, and the flow
   through placement at every level with the top's global route.
 - The landing checks (`make test`), which CI runs.
 
 Open:
 
-- The surviving mutants that no test reaches yet (doc/testbench.rst lists
-  each with its reason).
+- The surviving mutants that no test reaches yet ("Darter-STC testbench"
+  lists each with its reason).
 - Detailed routing, GDS, the hand-off views from routed databases and a full
   `signoff run` at every level. The slice's clock tree and hold repair take
   its utilization to 60.6%, so the partition outlines must grow before the
@@ -63,6 +63,10 @@ Open:
 - Coverage in CI, the RTL freeze, and the project's own scripts for flat
   timing, scan shift, the four-state simulation, SLVT share, channels, spares
   and the summed IR drop.
+- A trial route of the REC read the shared snapshot decoder at -54 ps; it
+  needs a pipeline stage or repair on routed parasitics.
+- The pin-to-write latency of eight edges is covered only through the pool
+  slot that each event takes, because the bench cannot see it at the ports.
 - The A1 respin.
 
 ## Building and testing
