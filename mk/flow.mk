@@ -57,11 +57,11 @@ build/$(1)/3_gpl.odb: build/$(1)/stamps/global_place
 	$$(call openroad_stage,$(1),flow/$(1)/global_place.tcl,3_gpl)
 
 build/$(1)/stamps/place: build/$(1)/3_gpl.odb $(FLOW_LIB) flow/lib/report.tcl \
-    flow/$(1)/setup.tcl flow/$(1)/place.tcl flow/$(1)/timing_groups.tcl flow/$(1)/func.sdc FORCE
+    flow/lib/place.tcl flow/$(1)/setup.tcl flow/$(1)/timing_groups.tcl flow/$(1)/func.sdc FORCE
 	$$(call stamp,$(NUM_THREADS))
 
 build/$(1)/3_place.odb: build/$(1)/stamps/place
-	$$(call openroad_stage,$(1),flow/$(1)/place.tcl,3_place)
+	$$(call openroad_stage,$(1),flow/lib/place.tcl,3_place)
 
 build/$(1)/stamps/cts: build/$(1)/3_place.odb $(FLOW_LIB) flow/lib/report.tcl flow/lib/clock.tcl \
     flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/timing_groups.tcl flow/$(1)/func.sdc FORCE

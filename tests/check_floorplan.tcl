@@ -10,10 +10,11 @@ if {[info exists ::env(FLOORPLAN_LEVELS)]} {
     set levels $::env(FLOORPLAN_LEVELS)
 }
 
-# utilization of the partitions, spares and taps included, at placement; the tolerance allows for the clock
-# tree and hold buffers that come later
+# utilization of the partitions, spares, taps and macros included, at placement: the clock tree, hold
+# buffers and repair at global route add about 7 points (slc-grt-2), so the placed figure lies at most that
+# far below the target
 set utilization_target 56.0
-set utilization_tolerance 4.0
+set utilization_growth 8.0
 # repair may size a scan flop up, so any drive of the scan flop passes
 set scan_flop_family SDFHx*_ASAP7_75t_*
 set edge_tolerance 0.01
@@ -192,8 +193,8 @@ proc utilization {} {
 proc check_utilization {level} {
     set value [utilization]
     puts [format "CHECKED %s: utilization %.1f%%" $level $value]
-    if {abs($value - $::utilization_target) > $::utilization_tolerance} {
-        fault $level [format "utilization %.1f%%, planned %.0f%% within %.0f points" $value $::utilization_target $::utilization_tolerance]
+    if {$value > $::utilization_target || $value < $::utilization_target - $::utilization_growth} {
+        fault $level [format "placed utilization %.1f%%, planned %.0f%% less at most %.0f points" $value $::utilization_target $::utilization_growth]
     }
 }
 

@@ -37,6 +37,9 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt.congestion_timing.rpt
+
+# diodes on the global route, so that detailed routing starts with them in place
+repair_antennas -iterations 5
 check_placement -verbose
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -global_routing

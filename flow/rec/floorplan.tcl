@@ -11,8 +11,8 @@ link_design rec
 swap_scan_flops
 
 # outline, twice the slice height so that the REC spans both slice rows at the top
-set die_width 97.2
-set die_height 172.8
+set die_width 99.36
+set die_height 182.52
 set core_margin 1.08
 set core_top [expr {$die_height - $core_margin}]
 set core_right [expr {$die_width - $core_margin}]

@@ -11,8 +11,8 @@ link_design slc
 swap_scan_flops
 
 # outline
-set die_width 120.096
-set die_height 86.4
+set die_width 126.576
+set die_height 91.26
 set core_margin 1.08
 set core_top [expr {$die_height - $core_margin}]
 set core_right [expr {$die_width - $core_margin}]
@@ -23,7 +23,7 @@ source $platform/openRoad/make_tracks.tcl
 
 # pool macros: each pair faces across its pin channel, flush with the north edge, and the
 # byte macro of each pair is mirrored so that both pin edges face the channel
-set pool_x {0.0 56.0}
+set pool_x {0.0 59.0}
 set pin_channel 19.98
 foreach {pool names} [macro_groups fakeregfile_128x64 {g_pool\\?\[(\d+)}] {
   set master [[ord::get_db] findMaster fakeregfile_128x64]

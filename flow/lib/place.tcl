@@ -1,10 +1,11 @@
 source flow/lib/settings.tcl
 source flow/lib/open.tcl
 source flow/lib/report.tcl
-source flow/slc/setup.tcl
-source flow/slc/timing_groups.tcl
+set block $::env(BLOCK)
+source flow/$block/setup.tcl
+source flow/$block/timing_groups.tcl
 
-load_design slc 3_gpl SS
+load_design $block 3_gpl SS
 apply_dont_use
 estimate_parasitics -placement
 
@@ -25,7 +26,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # reports
-set reports build/slc/reports
+set reports build/$block/reports
 file mkdir $reports
 report_stages $timing_stages $reports/3_place.stages.txt
 report_stage_paths $timing_stages $reports/3_place.paths.txt
@@ -33,6 +34,6 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place.electrical.txt
 write_metrics $reports/3_place.metrics [design_metrics]
 
-write_db build/slc/3_place.odb
-write_def build/slc/3_place.def
-write_verilog build/slc/3_place.v
+write_db build/$block/3_place.odb
+write_def build/$block/3_place.def
+write_verilog build/$block/3_place.v
