@@ -4,7 +4,7 @@ NUM_THREADS ?= 4
 LANES ?= function-darter function-slc function-rec \
 	slc-gpl,early-slc,check-floorplan-slc,check-floorplan-slc-bad \
 	early-rec,early-darter
-CHECKS ?= lock,design,bench,mutants
+CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test early-slc early-rec early-darter check-floorplan-slc check-floorplan-slc-bad
 test:
