@@ -1,7 +1,7 @@
 TARGETS_OPENROAD := openroad -threads 2 -no_init -exit
 TARGETS_LOG := build/targets-log
 TARGETS_TEST := build/targets-test
-TARGET_CHECKS := target-slvt target-utilization target-channels
+TARGET_CHECKS := target-slvt target-utilization target-channels target-spares
 TARGET_CASES := $(addsuffix -bad,$(TARGET_CHECKS))
 
 # one openroad session for each level: levels, script
@@ -62,3 +62,10 @@ target-channels:
 
 target-channels-bad:
 	$(call target_case,tests/cases/channels_rec_east.tcl,darter,scripts/channels.tcl,channel 12\.[0-9]+ um wide.* wider than 10 um,$(TARGETS_TOP_DB))
+
+# writes each level's spare-cell map, build/<level>/spares.csv
+target-spares:
+	$(call target_levels,slc rec darter,scripts/spares.tcl)
+
+target-spares-bad:
+	$(call target_case,tests/cases/spares_pool0_away.tcl,slc,scripts/spares.tcl,spare_pool0_.* of the pool0 cluster is [0-9.]+ um from its stage)
