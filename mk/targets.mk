@@ -1,7 +1,7 @@
 TARGETS_OPENROAD := openroad -threads 2 -no_init -exit
 TARGETS_LOG := build/targets-log
 TARGETS_TEST := build/targets-test
-TARGET_CHECKS := target-slvt target-utilization target-channels target-spares
+TARGET_CHECKS := target-slvt target-utilization target-channels target-spares target-clock-tree
 TARGET_CASES := $(addsuffix -bad,$(TARGET_CHECKS))
 
 # one openroad session for each level: levels, script
@@ -69,3 +69,10 @@ target-spares:
 
 target-spares-bad:
 	$(call target_case,tests/cases/spares_pool0_away.tcl,slc,scripts/spares.tcl,spare_pool0_.* of the pool0 cluster is [0-9.]+ um from its stage)
+
+# a record, not a bound: build/<level>/reports/clock_tree.txt, which fails only when a clock reaches no register
+target-clock-tree:
+	$(call target_levels,slc rec darter,scripts/clock_tree.tcl)
+
+target-clock-tree-bad:
+	$(call target_case,tests/cases/clock_cut.tcl,slc,scripts/clock_tree.tcl,clk reaches no register)
