@@ -10,9 +10,12 @@ file mkdir $reports
 
 detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1
 
-# antennas, repaired and routed again while any remain
-for {set round 0} {$round < 3 && [check_antennas -report_file $reports/5_route.antenna.txt]} {incr round} {
-  repair_antennas -iterations 5
+# antennas, repaired and routed again while any remain and the repair changes something; the kit has
+# no diode cell, so only layer jumpers can mend them
+for {set round 0} {$round < 3} {incr round} {
+  if {![check_antennas -report_file $reports/5_route.antenna.txt] || ![repair_antennas -iterations 5]} {
+    break
+  }
   detailed_route -output_drc $reports/5_route.drc.rpt -verbose 1
 }
 
