@@ -19,3 +19,5 @@ rec-grt-2,rec,groute,0.000,0.000,0.005,0,,4082.2,33f8b07
 slc-route-2,slc,droute,,,,0,13282,5005.3,33f8b07
 rec-route-2,rec,droute,,,,0,9800,4082.2,33f8b07
 rec-a1-hooks-1,rec,synth,,,,,,,8250731
+slc-grt-3,slc,groute,0.000,0.000,0.004,0,,4977.5,863e005
+rec-grt-3,rec,groute,0.000,0.000,0.005,0,,4026.4,863e005
