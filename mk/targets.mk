@@ -1,15 +1,15 @@
 TARGETS_OPENROAD := openroad -threads 2 -no_init -exit
 TARGETS_LOG := build/targets-log
 TARGETS_TEST := build/targets-test
-TARGET_CHECKS := target-slvt target-utilization target-channels target-spares target-clock-tree
+TARGET_CHECKS := target-slvt target-utilization target-channels target-spares target-clock-tree target-ir
 TARGET_CASES := $(addsuffix -bad,$(TARGET_CHECKS))
 
-# one openroad session for each level: levels, script
+# one session for each level: levels, script, and the interpreter if not openroad
 define target_levels
 	@mkdir -p $(TARGETS_LOG)
 	@status=0; for level in $(1); do \
 	  log=$(TARGETS_LOG)/$(basename $(notdir $(2))).$$level.log; \
-	  LEVEL=$$level $(TARGETS_OPENROAD) $(2) > $$log 2>&1 || status=1; \
+	  LEVEL=$$level $(or $(3),$(TARGETS_OPENROAD)) $(2) > $$log 2>&1 || status=1; \
 	  grep -h '^CHECKED\|^FAULT' $$log || tail -n 20 $$log; \
 	done; \
 	[ $$status -eq 0 ] || { echo "$@ failed"; exit 1; }
@@ -76,3 +76,19 @@ target-clock-tree:
 
 target-clock-tree-bad:
 	$(call target_case,tests/cases/clock_cut.tcl,slc,scripts/clock_tree.tcl,clk reaches no register)
+
+# The summed drop is read from each level's own signoff run, build/signoff/<level>/report.json.
+target-ir:
+	$(call target_levels,darter,scripts/ir_sum.tcl,tclsh)
+
+# hand-written reports in which the rec's VSS drop was not measured
+target-ir-bad:
+	@mkdir -p $(TARGETS_TEST)
+	@LEVEL=darter $(foreach part,darter slc rec,TARGETS_REPORT_$(part)=tests/cases/ir_no_vss/$(part).json) \
+	  tclsh scripts/ir_sum.tcl > $(TARGETS_TEST)/ir_no_vss.log 2>&1; \
+	status=$$?; grep '^FAULT' $(TARGETS_TEST)/ir_no_vss.log; \
+	if [ $$status -ne 0 ] && grep -qE '^FAULT darter: the VSS drop of rec was not measured' $(TARGETS_TEST)/ir_no_vss.log; then \
+	  echo "$@: the check failed as it must"; \
+	else \
+	  echo "$@: the check did not fail as it must"; exit 1; \
+	fi
