@@ -8,12 +8,14 @@ verify_netlist = build/$(1)/$(1).v
 endif
 
 .PHONY: verify-dev-netlists scan scan-slc scan-rec scan-darter scan-slc-bad
+.PHONY: fourstate fourstate-rtl fourstate-netlist fourstate-bad
 
 verify-dev-netlists:
 	@mkdir -p build/scan/dev
 	cp build/slc/3_place.v build/scan/dev/slc.v
 	cp build/rec/3_place.v build/scan/dev/rec.v
 	cp build/darter/4_place.v build/scan/dev/darter.v
+	cp build/darter/1_synth.v build/scan/dev/darter_synth.v
 
 # scan shift through every chain
 scan: scan-slc scan-rec scan-darter
@@ -39,4 +41,53 @@ scan-slc-bad:
 		echo "scan-slc-bad: the check failed as it must"; \
 	else \
 		echo "scan-slc-bad: the check passed a slice with a flop that does not shift"; exit 1; \
+	fi
+
+# four-state simulation of the top through reset, on RTL and on the synthesized top with the partitions' netlists
+fourstate: fourstate-rtl fourstate-netlist
+
+fourstate-rtl:
+	scripts/fourstate/run.sh rtl build/fourstate/rtl
+
+fourstate-netlist:
+	FOURSTATE_TOP=$(if $(filter 1,$(VERIFY_DEV)),build/scan/dev/darter_synth.v,build/darter/1_synth.v) \
+	FOURSTATE_SLC=$(call verify_netlist,slc) FOURSTATE_REC=$(call verify_netlist,rec) \
+		scripts/fourstate/run.sh netlist build/fourstate/netlist
+
+# the RTL run must fail when the error log's overflow count loses its reset
+fourstate-bad:
+	@mkdir -p build/fourstate
+	@scripts/fourstate/run.sh rtl build/fourstate/rtl-bad rtl/rec/rec_log.sv tests/cases/fourstate_overflow_no_reset.sed \
+		> build/fourstate/rtl-bad.log 2>&1; \
+	status=$$?; grep '^FAULT\|^FOURSTATE' build/fourstate/rtl-bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAULT err_irq: unknown' build/fourstate/rtl-bad.log; then \
+		echo "fourstate-bad: the check failed as it must"; \
+	else \
+		echo "fourstate-bad: the check passed an interrupt with no reset behind it"; exit 1; \
+	fi
+
+# flat timing across the hierarchy, setup at SS and hold at FF in both modes, one corner a session
+.PHONY: flat-timing flat-func-ss flat-func-ff flat-shift-ss flat-shift-ff flat-timing-bad
+flat_sessions := flat-func-ss flat-func-ff flat-shift-ss flat-shift-ff
+
+flat-timing: $(flat_sessions)
+	@cat $(foreach session,$(flat_sessions),build/flat/$(subst -,_,$(session:flat-%=%)).txt) > build/flat/summary.txt
+	@grep -h 'wns_ps' build/flat/summary.txt
+
+$(flat_sessions): flat-%:
+	FLAT_DEV=$(VERIFY_DEV) scripts/flat/run.sh $(word 1,$(subst -, ,$*)) \
+		$(if $(filter ss,$(word 2,$(subst -, ,$*))),SS,FF) build/flat
+
+# the func session at SS must fail on constraints that clock clk at 200 ps
+flat-timing-bad:
+	@mkdir -p build/flat/bad
+	@sed -f tests/cases/flat_func_clock_200.sed flow/darter/func.sdc > build/flat/bad/func.sdc
+	@grep -q -- '-period 200 ' build/flat/bad/func.sdc || { echo "the bad case did not apply"; exit 1; }
+	@FLAT_DEV=$(VERIFY_DEV) FLAT_SDC=build/flat/bad/func.sdc scripts/flat/run.sh func SS build/flat/bad \
+		> build/flat/bad.log 2>&1; \
+	status=$$?; grep '^FAULT' build/flat/bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAULT func SS setup slack -' build/flat/bad.log; then \
+		echo "flat-timing-bad: the check failed as it must"; \
+	else \
+		echo "flat-timing-bad: the check did not fail on the negative setup slack"; exit 1; \
 	fi
