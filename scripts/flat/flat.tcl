@@ -1,0 +1,128 @@
+source flow/lib/settings.tcl
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set summary $::env(FLAT_SUMMARY)
+set development [expr {[info exists ::env(FLAT_DEV)] && $::env(FLAT_DEV) eq "1"}]
+set check [dict get {SS max FF min} $corner]
+set copies {u_slc0 slc u_slc1 slc u_slc2 slc u_slc3 slc u_rec rec}
+set lines {}
+
+proc stop {message} {
+  global summary lines
+  lappend lines "FAULT $message"
+  set handle [open $summary w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts "FAULT $message"
+  exit 1
+}
+
+proc need {path what} {
+  if {$path eq "" || ![file readable $path]} {
+    stop "$what [expr {$path eq "" ? "is not given" : "$path is missing"}]"
+  }
+  return $path
+}
+
+# Liberty, cells first since the first read sets the units
+foreach lib [cell_libs $corner] {
+  read_liberty $lib
+}
+foreach macro $macro_masters {
+  read_liberty [macro_lib $macro]
+}
+
+# netlists, linked through the partitions
+foreach level {darter slc rec} {
+  set netlist [need $::env(FLAT_NETLIST_$level) "netlist of $level"]
+  lappend lines "netlist $level $netlist"
+  read_verilog $netlist
+}
+sta::redirect_string_begin
+set linked [link_design darter]
+set messages [sta::redirect_string_end]
+if {!$linked} {
+  stop "the hierarchy did not link: $messages"
+}
+
+# only cells without pins (taps, fill) may stay black boxes
+set missing {}
+foreach {-> module} [regexp -all -inline {module (\S+) not found} $messages] {
+  if {![regexp {^(TAPCELL|FILLER|DECAP)} $module] && $module ni $missing} {
+    lappend missing $module
+  }
+}
+if {[llength $missing]} {
+  stop "no model for [join $missing {, }]"
+}
+foreach {inst level} $copies {
+  if {[get_cells -quiet $inst] eq "" || [get_property [get_cells $inst] ref_name] ne $level} {
+    stop "$inst is not a copy of $level"
+  }
+}
+
+# parasitics of each copy on its own path, then the top's
+if {$development && $::env(FLAT_SPEF_darter) eq ""} {
+  lappend lines "note: development run, no parasitics read"
+} else {
+  foreach {inst level} $copies {
+    set spef [need $::env(FLAT_SPEF_$level) "parasitics of $level"]
+    if {[catch {read_spef -path $inst $spef} error]} {
+      stop "read_spef of $spef on $inst: $error"
+    }
+    lappend lines "spef $inst $spef"
+  }
+  set spef [need $::env(FLAT_SPEF_darter) "parasitics of darter"]
+  if {[catch {read_spef $spef} error]} {
+    stop "read_spef of $spef: $error"
+  }
+  lappend lines "spef darter $spef"
+
+  # every driven net must carry parasitics, or a copy's file missed its path
+  set report [file rootname $summary].annotation.txt
+  report_parasitic_annotation > $report
+  set handle [open $report]
+  set annotation [read $handle]
+  close $handle
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    stop "no annotation summary in: $annotation"
+  }
+  if {$unannotated > 0} {
+    report_parasitic_annotation -report_unannotated > $report
+    stop "$unannotated drivers have no parasitics"
+  }
+  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+  lappend lines "parasitics on every driver, [expr {[info exists partial] ? $partial : "unknown"}] partially"
+}
+
+# constraints of the mode, after the parasitics as sign-off reads them; a development
+# run on placed netlists has no clock tree yet, so its clocks stay ideal
+if {!$development} {
+  set ::clock_tree_built 1
+}
+set sdc [expr {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne "" ? $::env(FLAT_SDC) : "flow/darter/$mode.sdc"}]
+read_sdc [need $sdc "constraints of $mode"]
+lappend lines "sdc $sdc"
+
+set worst [sta::worst_slack_cmd $check]
+if {$worst > 1.0} {
+  stop "no constrained path in $mode at $corner"
+}
+set worst [sta::time_sta_ui $worst]
+set total [sta::time_sta_ui [sta::total_negative_slack_cmd $check]]
+set kind [dict get {max setup min hold} $check]
+lappend lines [format "%s %s %s wns_ps %.1f tns_ps %.1f" $mode $corner $kind [expr {min(0.0, $worst)}] $total]
+lappend lines [format "%s %s %s worst_slack_ps %.1f" $mode $corner $kind $worst]
+report_checks -path_delay $check -group_path_count 3 -format full_clock_expanded -digits 1 \
+  > [file rootname $summary].paths.txt
+
+puts [join $lines \n]
+
+# the constraints carry the specification's uncertainties, so any negative slack fails
+if {$worst < 0} {
+  stop "$mode $corner $kind slack [format %.1f $worst] ps"
+}
+set handle [open $summary w]
+puts $handle [join $lines \n]
+close $handle

@@ -1,0 +1,33 @@
+#!/bin/bash
+# scripts/flat/run.sh MODE CORNER OUT, with FLAT_DEV=1 on the placed copies and no parasitics
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+mode=$1
+corner=$2
+out=$3
+name=${mode}_$(echo "$corner" | tr A-Z a-z)
+mkdir -p "$out"
+rm -f "$out/$name.txt" "$out/$name.paths.txt"
+
+if [ "${FLAT_DEV:-0}" = 1 ]; then
+  for level in darter slc rec; do
+    export FLAT_NETLIST_$level=build/scan/dev/$level.v FLAT_SPEF_$level=
+  done
+else
+  suffix=$(echo "$corner" | tr A-Z a-z)
+  for level in darter slc rec; do
+    export FLAT_NETLIST_$level=build/$level/$level.v FLAT_SPEF_$level=build/$level/${level}_$suffix.spef
+  done
+  # the top's parasitics per corner, as its final report is expected to keep them
+  export FLAT_SPEF_darter=${FLAT_TOP_SPEF:-build/darter/darter_$suffix.spef}
+fi
+
+FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SUMMARY=$out/$name.txt \
+  timeout 1800 sta -no_init -no_splash -exit scripts/flat/flat.tcl > "$out/$name.log" 2>&1
+status=$?
+grep -E '^(FAULT|note:|func|shift)' "$out/$name.log"
+if [ $status -ne 0 ]; then
+  grep -q '^FAULT' "$out/$name.log" || echo "FAULT $mode $corner: sta stopped with status $status, see $out/$name.log"
+  exit 1
+fi
+grep -q "^$mode $corner .* wns_ps" "$out/$name.txt" || { echo "FAULT $mode $corner: no slack in $out/$name.txt"; exit 1; }
