@@ -54,8 +54,8 @@ target-utilization:
 target-utilization-bad:
 	$(call target_case,tests/cases/utilization_wide_core.tcl,slc,scripts/utilization.tcl,utilization [0-9.]+%.* outside 56% within 2 points)
 
-# the latest top database serves until the final one exists
-TARGETS_TOP_DB = $(or $(TARGETS_DB_darter),$(firstword $(wildcard $(foreach stage,final 5_groute 4_place,build/darter/$(stage).odb))))
+# the newest top database serves until the final one exists
+TARGETS_TOP_DB = $(or $(TARGETS_DB_darter),$(wildcard build/darter/final.odb),$(shell ls -t build/darter/*.odb 2> /dev/null | head -n 1))
 
 target-channels:
 	$(call target_levels,darter,scripts/channels.tcl)

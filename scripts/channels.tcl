@@ -2,18 +2,18 @@ source scripts/level.tcl
 
 set channel_limit 10.0
 
-# The blocks are placed at the floorplan and never move, so the latest top database serves until
-# the final one exists.
+# The blocks are placed at the floorplan and never move, so the newest top database serves until
+# the final one exists. A stage of an earlier run can outlive the run, so the choice is by time.
 proc top_database {} {
-    if {[info exists ::env(TARGETS_DB_darter)]} {
+    if {[info exists ::env(TARGETS_DB_darter)] || [file exists build/darter/final.odb]} {
         return [database_of darter]
     }
-    foreach stage {final 5_groute 4_place 3_pdn 2_floorplan} {
-        if {[file exists build/darter/$stage.odb]} {
-            return build/darter/$stage.odb
-        }
+    set databases [lsort -command {apply {{a b} {expr {[file mtime $b] - [file mtime $a]}}}} \
+        [glob -nocomplain build/darter/*.odb]]
+    if {![llength $databases]} {
+        error "no database in build/darter"
     }
-    error "no database in build/darter"
+    return [lindex $databases 0]
 }
 
 # whether the grid cells of columns i1 to i2 - 1 and rows j1 to j2 - 1 are all free

@@ -10,12 +10,12 @@ set cluster_reach 15.0
 set spare_kinds {INVx2 NAND2x1 NOR2x1 AO22x1 SDFHx1}
 set spare_clock clk
 
-# clusters by kit name, each with the registers that it must stay near: in a pool those that start
-# and end the P4 stage
+# clusters by kit name, each with the cells whose centre it must stay near: in a pool the loop of
+# the P4 stage (select registers, adders and result registers), without the P5 flip registers
 set clusters {
     slc {
-        pool0 {^g_pool\[0\]\.u_pool\.(p4_|p5_byte\[|p5_packet\[)}
-        pool1 {^g_pool\[1\]\.u_pool\.(p4_|p5_byte\[|p5_packet\[)}
+        pool0 {^g_pool\[0\]\.u_pool\.(p4_|u_byte_adder/|u_packet_adder/|p5_byte\[|p5_packet\[)}
+        pool1 {^g_pool\[1\]\.u_pool\.(p4_|u_byte_adder/|u_packet_adder/|p5_byte\[|p5_packet\[)}
     }
     rec {
         status {^u_registers\.(log_overflow|status_write|noslot_any|read_data\[)}
@@ -143,7 +143,7 @@ run_check {
             fault "no spare cell in the $name cluster"
             continue
         }
-        checked [format "cluster %s: %d cells, farthest %.1f um from (%.1f, %.1f), the centre of %d registers" \
+        checked [format "cluster %s: %d cells, farthest %.1f um from (%.1f, %.1f), the centre of %d stage cells" \
             $name $count $farthest $cx $cy [llength $xs]]
         if {$farthest > $cluster_reach} {
             fault [format "%s of the %s cluster is %.1f um from its stage, more than %.0f um" \
