@@ -25,6 +25,7 @@ run_check {
     set database [database_of $level]
     set reports [output_of $level]/reports
     file mkdir $reports
+
     # slow corner, with each partition at the top by its own slow view
     if {$level eq "darter"} {
         source flow/darter/settings.tcl
