@@ -70,9 +70,15 @@ fourstate-bad:
 .PHONY: flat-timing flat-func-ss flat-func-ff flat-shift-ss flat-shift-ff flat-timing-bad
 flat_sessions := flat-func-ss flat-func-ff flat-shift-ss flat-shift-ff
 
-flat-timing: $(flat_sessions)
-	@cat $(foreach session,$(flat_sessions),build/flat/$(subst -,_,$(session:flat-%=%)).txt) > build/flat/summary.txt
-	@grep -h 'wns_ps' build/flat/summary.txt
+flat-timing:
+	@mkdir -p build/flat
+	@status=0; \
+	for session in func:SS func:FF shift:SS shift:FF; do \
+		FLAT_DEV=$(VERIFY_DEV) scripts/flat/run.sh $${session%:*} $${session#*:} build/flat || status=1; \
+	done; \
+	cat build/flat/func_ss.txt build/flat/func_ff.txt build/flat/shift_ss.txt build/flat/shift_ff.txt \
+		> build/flat/summary.txt 2>/dev/null; \
+	exit $$status
 
 $(flat_sessions): flat-%:
 	FLAT_DEV=$(VERIFY_DEV) scripts/flat/run.sh $(word 1,$(subst -, ,$*)) \

@@ -79,21 +79,41 @@ if {$development && $::env(FLAT_SPEF_darter) eq ""} {
   }
   lappend lines "spef darter $spef"
 
-  # every driven net must carry parasitics, or a copy's file missed its path
+  # every net with a load must carry parasitics, or a copy's file missed its path; drivers
+  # of nets without loads (spare cells, unused outputs) have none in any file
   set report [file rootname $summary].annotation.txt
-  report_parasitic_annotation > $report
+  report_parasitic_annotation -report_unannotated > $report
   set handle [open $report]
   set annotation [read $handle]
   close $handle
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    stop "no annotation summary in: $annotation"
+    stop "no annotation summary in $report"
   }
-  if {$unannotated > 0} {
-    report_parasitic_annotation -report_unannotated > $report
-    stop "$unannotated drivers have no parasitics"
+  set listed {}
+  foreach line [split $annotation \n] {
+    if {[string match "Found * partially *" $line]} {
+      break
+    }
+    if {[regexp {^ (\S+)$} $line -> name]} {
+      lappend listed $name
+    }
+  }
+  if {[llength $listed] != $unannotated} {
+    stop "$unannotated unannotated drivers, [llength $listed] read from $report"
+  }
+  set unread {}
+  foreach name $listed {
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
+      lappend unread $name
+    }
+  }
+  if {[llength $unread]} {
+    stop "[llength $unread] loaded nets have no parasitics, first [lindex $unread 0]"
   }
   regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-  lappend lines "parasitics on every driver, [expr {[info exists partial] ? $partial : "unknown"}] partially"
+  lappend lines "parasitics on every loaded net, [expr {$unannotated}] drivers without loads, [expr {[info exists partial] ? $partial : "unknown"}] partially annotated"
 }
 
 # constraints of the mode, after the parasitics as sign-off reads them; a development

@@ -18,8 +18,10 @@ else
   for level in darter slc rec; do
     export FLAT_NETLIST_$level=build/$level/$level.v FLAT_SPEF_$level=build/$level/${level}_$suffix.spef
   done
-  # the top's parasitics per corner, as its final report is expected to keep them
-  export FLAT_SPEF_darter=${FLAT_TOP_SPEF:-build/darter/darter_$suffix.spef}
+  # the top's parasitics per corner, where its final report is expected to keep them;
+  # FLAT_TOP_SPEF can name another file, with {corner} standing for ss or ff
+  top_spef=${FLAT_TOP_SPEF:-build/darter/darter_\{corner\}.spef}
+  export FLAT_SPEF_darter=${top_spef//\{corner\}/$suffix}
 fi
 
 FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SUMMARY=$out/$name.txt \
