@@ -7,8 +7,12 @@ else
 verify_netlist = build/$(1)/$(1).v
 endif
 
-.PHONY: verify-dev-netlists scan scan-slc scan-rec scan-darter scan-slc-bad
+.PHONY: verify verify-bad verify-dev-netlists scan scan-slc scan-rec scan-darter scan-slc-bad
 .PHONY: fourstate fourstate-rtl fourstate-netlist fourstate-bad
+
+verify: scan fourstate flat-timing
+
+verify-bad: scan-slc-bad fourstate-bad flat-timing-bad
 
 verify-dev-netlists:
 	@mkdir -p build/scan/dev
