@@ -39,8 +39,9 @@ by level and stage.
        one stage may be added, and a stage between read and write widens the
        window to five.
      - ``+test=forwarding`` checks that every event takes the pool slot that
-       the latency gives it. The pin-to-write latency itself is not visible
-       at the ports and is not asserted
+       the latency gives it. ``make bench-latency`` asserts the write of
+       every event eight edges after its pin edge on every lane, in all
+       twelve runs, and ``make bench-latency-bad`` shows it failing at nine
    * - DR-3
      - serious
      - The east lanes cannot cross the REC. M7 runs vertically, M6 belongs to

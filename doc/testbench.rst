@@ -8,6 +8,8 @@ design stands once, as ``dut``, and the partitions are tested where they
 stand, so the same runs serve the levels ``darter``, ``slc`` (``dut.u_slc0``
 to ``dut.u_slc3``) and ``rec`` (``dut.u_rec``). The bench reaches nothing
 inside the design, overrides no parameter, uses no DPI and writes no file.
+The pin-to-write latency is checked by a second top around the bench, which
+sign-off does not build (see `Pin-to-write latency`_).
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +24,11 @@ inside the design, overrides no parameter, uses no DPI and writes no file.
        source and failure report
    * - ``tb/axi_master.sv``
      - AXI4-Lite master with the protocol checks
+   * - ``tb/inside/darter_latency_tb.sv``
+     - top module ``darter_latency_tb``: the bench as ``bench`` and the
+       latency check on the macro write ports
+   * - ``tb/inside/icg_cell.sv``
+     - model of the ``ICGx1_ASAP7_75t_R`` clock gate for that build
 
 Clocks and timing
 -----------------
@@ -69,6 +76,33 @@ expected and must not pass an older group. At the end of a run every record
 must have appeared, except those that a full log may drop, which are then
 accounted for by the overflow count.
 
+Pin-to-write latency
+--------------------
+
+An event sampled at the pins at edge t must be written into both macros of
+its pool, at its entry, at edge t+7. That is eight edges counting edge t
+(Darter-STC interface, section "Latency"). The ports do not show it, so
+``darter_latency_tb`` samples the write enable and write address of every
+``fakeregfile_128x64`` model at
+``bench.dut.u_slc<S>.g_pool[P].u_pool.u_byte_macro.u_macro`` and
+``u_packet_macro.u_macro``, on the edge at which the macro samples them. A
+missing write, or a write of another entry at that edge, is a bench error.
+
+Sign-off fails a bench that reaches inside ``dut``, so ``tb/inside/`` is
+outside the sign-off bench, and ``make bench-latency`` builds this top with
+Verilator and runs the twelve runs of the bench with it. An entry given a
+double-bit injection may be held in a delta slot, whose updates leave the
+memory word unwritten. Until the next core reset its events may therefore
+have no write, but a write at their edge must still be of their entry. Events
+in flight at a core reset are not judged, because the reset clears the
+counters. Each run ends with one ``LATENCY`` line per lane, which gives the
+latencies that fit every judged event, the expected latency, the events
+checked and those absorbed by a slot.
+
+``+latency_shift=1`` expects the write one edge late. ``make
+bench-latency-bad`` runs ``tests/cases/latency_shift.args`` with it and passes
+only when the run fails on a missing write.
+
 Checks
 ------
 
@@ -111,6 +145,9 @@ Checks
      - ``FIGURE update_rate_ppm``, the least over the eight pools of events
        taken in per million cycles, counted over whole 16-cycle periods at
        15 events in 16.
+   * - pin-to-write latency
+     - every event taken in written at its entry on both macros of its pool
+       at edge t+7, on every lane (``make bench-latency`` only).
 
 A ready output that the specification gives as 1 "no later than" an edge is
 taken to rise at that edge, so an access waiting for it is accepted no later
@@ -224,6 +261,10 @@ Each case prints a line beginning with ``CASE`` and its name when it runs.
      - One entry fills every event slot, so a scrape answer must cut the
        updates exactly at a free slot. The pin-to-write latency itself is not
        visible at the ports.
+   * - DR-2
+     - all runs, ``make bench-latency``
+     - The write of every event taken in lies eight edges after its pin
+       edge, on every lane.
    * - DR-4
      - ``slots``
      - Every slot of every pool held, then four updates of a further
@@ -383,6 +424,9 @@ the level ``darter``.
      - 14.4 s
    * - ``update_rate_ppm``
      - 937,500
+   * - pin-to-write latency
+     - 8 edges on every lane in all twelve runs (41,687 to 41,689 events per
+       lane in ``workload``)
 
 Mutants
 ~~~~~~~
@@ -567,7 +611,8 @@ None.
 Not covered
 -----------
 
-* The pin-to-write latency (DR-2) and anything else inside the partitions.
+* Anything inside the partitions apart from the write ports of the counter
+  macros, and the pin-to-write latency on netlists.
 * Counts above about 2\ :sup:`30`, so the upper bits of the adders and of
   the rebuild value are never 1. The upper bits of a snapshot word are set
   only by injection.
