@@ -780,7 +780,9 @@ described in "Darter-STC testbench", section "Runs".
 
 The pin-to-write latency is not visible at the ports. The bench checks that
 every event takes the pool slot that the latency gives it, with scrapes in
-the one free slot of 16 (``+test=forwarding``).
+the one free slot of 16 (``+test=forwarding``), and a second top that wraps
+the bench (``make bench-latency``) checks every event's write at its macro
+on every lane in all twelve runs.
 
 The workload run prints ``FIGURE update_rate_ppm`` as the least, over the
 eight pools, of events taken in per million cycles, measured over whole

@@ -3,7 +3,7 @@ NUM_THREADS ?= 4
 # landing checks in lanes that run side by side; the steps of a lane run in order
 LANES ?= function-darter function-slc function-rec \
 	slc-gpl,early-slc,check-floorplan-slc,check-floorplan-slc-bad \
-	early-rec,early-darter
+	early-rec,early-darter bench-latency,bench-latency-bad
 CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test early-slc early-rec early-darter check-floorplan-slc check-floorplan-slc-bad
