@@ -30,6 +30,9 @@ source flow/darter/scan_stitch.tcl
 # carry them up to half a block to the nearest channel row before timing is repaired.
 estimate_parasitics -placement
 repair_design
+bridge_north
+estimate_parasitics -placement
+repair_design
 detailed_placement -max_displacement {160 90}
 
 estimate_parasitics -placement

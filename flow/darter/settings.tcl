@@ -9,3 +9,6 @@ set block_orient {u_slc0 R0 u_slc1 MY u_slc2 MX u_slc3 R180 u_rec R0}
 set grid_pitch 10.8
 set bump_pitch 50.0
 set bump_pad 16.0
+
+# placement and repair
+set bridge_buffer BUFx8_ASAP7_75t_R

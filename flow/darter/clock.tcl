@@ -1,0 +1,120 @@
+source flow/darter/setup.tcl
+source flow/darter/report.tcl
+source flow/darter/timing_groups.tcl
+
+open_corners 4_place
+set block [ord::get_db_block]
+apply_dont_use
+set_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
+
+proc iterm_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# clk trunks
+# No top wire crosses the rec, and a tree built over the whole die puts its middle levels over the rec, where
+# legalization pushes them into one vertical channel to drive leaves in the other. The clock entry therefore
+# drives a west and an east trunk buffer in the north channel, each above its vertical channel, and every sink
+# of clk but the rec's own pin moves to the trunk of its half.
+set rec_box [[$block findInst u_rec] getBBox]
+set west_box [[$block findInst u_slc0] getBBox]
+set east_box [[$block findInst u_slc1] getBBox]
+set trunk_y [expr {([$rec_box yMax] + [[$block getDieArea] yMax]) / 2}]
+set trunk_x(west) [expr {([$west_box xMax] + [$rec_box xMin]) / 2}]
+set trunk_x(east) [expr {([$rec_box xMax] + [$east_box xMin]) / 2}]
+set middle [expr {([$rec_box xMin] + [$rec_box xMax]) / 2}]
+set root [[$block findBTerm clk] getNet]
+foreach side {west east} {
+    set trunk($side) [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] clk_trunk_$side]
+    $trunk($side) setLocation $trunk_x($side) $trunk_y
+    $trunk($side) setPlacementStatus PLACED
+    set trunk_net($side) [odb::dbNet_create $block clk_trunk_${side}_net]
+    $trunk_net($side) setSigType CLOCK
+}
+set moved {west 0 east 0}
+foreach iterm [$root getITerms] {
+    if {[[$iterm getInst] getName] eq "u_rec"} continue
+    lassign [iterm_center $iterm] x y
+    set side [expr {$x < $middle ? "west" : "east"}]
+    $iterm disconnect
+    $iterm connect $trunk_net($side)
+    dict incr moved $side
+}
+foreach side {west east} {
+    [$trunk($side) findITerm A] connect $root
+    [$trunk($side) findITerm Y] connect $trunk_net($side)
+}
+puts "clock: clk trunks take [dict get $moved west] sinks west and [dict get $moved east] east"
+
+# The partitions' clock pins are sinks with the insertion delay of their views (max_clock_tree_path), so the
+# tree builder puts them on a tree of their own and holds the top's registers back by that delay.
+clock_tree_synthesis -sink_clustering_enable -buf_list $clock_buffers
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+
+# port budgets follow the tree, so the constraints are read again with it built
+set ::clock_tree_built 1
+read_sdc flow/darter/func.sdc
+
+# The two clocks cross as synchronous paths, at the top in the reset and register slice logic and inside the
+# rec, so the earlier tree gets delay cells at its root until the register means lie within one cell.
+proc mean_latency {clock} {
+    return [mean_clock_arrival $clock slow]
+}
+set balance_tolerance 12
+for {set step 0} {$step < 40} {incr step} {
+    set gap [expr {[mean_latency clk] - [mean_latency aclk]}]
+    puts [format "clock: clk minus aclk is %.1f ps" $gap]
+    if {abs($gap) <= $balance_tolerance} break
+    set early [expr {$gap > 0 ? "aclk" : "clk"}]
+    set net [[$block findBTerm $early] getNet]
+    lassign [iterm_center [lindex [$net getITerms] 0]] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] ${early}_balance_$step]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${early}_balance_net_$step]
+    $output setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    estimate_parasitics -placement
+}
+
+# Repair buffers land on the straight line between pins, often over a block, so legalization may carry them
+# up to half a block to the nearest channel row.
+detailed_placement -max_displacement {160 90}
+estimate_parasitics -placement
+
+# setup and hold at both corners, with the scan enable free so that hold covers the shift paths
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_design
+bridge_north
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement {160 90}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement -max_displacement {160 90}
+check_placement -verbose
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
+# reports
+set reports $out_dir/reports
+file mkdir $reports
+report_clock_latency -include_internal_latency -digits 1 > $reports/5_cts.latency.txt
+report_clock_skew -include_internal_latency -digits 1 > $reports/5_cts.skew.txt
+report_clock_means $reports/5_cts.clocks.txt
+report_stages $timing_stages $reports/5_cts.stages.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/5_cts.worst.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/5_cts.hold.txt
+write_metrics $reports/5_cts.metrics [corner_metrics]
+
+write_db $out_dir/5_cts.odb

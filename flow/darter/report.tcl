@@ -1,0 +1,69 @@
+source flow/lib/report.tcl
+
+# the insertion delay that a partition's view gives each of its clock pins, rise at max
+proc view_insertion_delays {lib} {
+    set handle [open $lib]
+    set delays {}
+    set pin ""
+    set found 0
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s*pin\("(\w+)"\)} $line -> name]} {
+            set pin $name
+            set found 0
+        } elseif {[string match *max_clock_tree_path* $line]} {
+            set found 1
+        } elseif {$found && [regexp {values\("([-0-9.]+)"\)} $line -> value]} {
+            dict set delays $pin $value
+            set found 0
+        }
+    }
+    close $handle
+    return $delays
+}
+
+# mean, earliest and latest arrival at the top's registers, and at each partition clock pin with and without
+# the insertion delay of its view
+proc report_clock_means {file} {
+    global partition_lib
+    set handle [open $file w]
+    set registers [::clock_arrival::latencies [::clock_arrival::macros]]
+    puts $handle [format "%-6s %-5s %-14s %9s %9s %9s" clock corner sinks mean_ps min_ps max_ps]
+    foreach clock {clk aclk} {
+        foreach corner {slow fast} {
+            set times {}
+            dict for {pin corners} [dict get $registers $clock] {
+                lappend times [expr {[dict get $corners $corner] * 1e12}]
+            }
+            puts $handle [format "%-6s %-5s %-14s %9.1f %9.1f %9.1f" $clock $corner "top registers" \
+                [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+        }
+    }
+    puts $handle ""
+    puts $handle [format "%-12s %-6s %-5s %9s %11s %9s" pin clock corner pin_ps insertion_ps sum_ps]
+    foreach inst {u_slc0 u_slc1 u_slc2 u_slc3 u_rec} {
+        set master [string range $inst 2 4]
+        foreach tag {ss ff} corner {slow fast} {
+            set delays [view_insertion_delays [string map [list _ss.lib _$tag.lib] $partition_lib($master)]]
+            dict for {port delay} $delays {
+                set pin [get_pins $inst/$port]
+                dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+                    set arrival [expr {[dict get $corners $corner] * 1e12}]
+                    puts $handle [format "%-12s %-6s %-5s %9.1f %11.1f %9.1f" $inst/$port $clock $corner \
+                        $arrival $delay [expr {$arrival + $delay}]]
+                }
+            }
+        }
+    }
+    close $handle
+}
+
+# the design's figures, with slack at each corner
+proc corner_metrics {} {
+    set metrics [design_metrics]
+    foreach corner {slow fast} {
+        lappend metrics wns_${corner}_ps [format %.1f [expr {min(0.0, [worst_slack -corner $corner -max])}]]
+        lappend metrics tns_${corner}_ps [format %.1f [total_negative_slack -corner $corner -max]]
+        lappend metrics hold_${corner}_ps [format %.1f [worst_slack -corner $corner -min]]
+    }
+    return $metrics
+}
