@@ -120,7 +120,7 @@ proc bridge_north {} {
         $near_buffer setPlacementStatus PLACED
         $far_buffer setPlacementStatus PLACED
         set across [odb::dbNet_create $block bridge_${index}_north]
-        set far_net [odb::dbNet_create $block bridge_${index}_$far]
+        set far_net [odb::dbNet_create $block bridge_${index}_${far}_net]
         foreach term [dict get $loads $far] {
             $term disconnect
             $term connect $far_net
