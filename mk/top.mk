@@ -7,8 +7,8 @@ STAGE := flow/darter/stage.sh
 partition_views = $(if $(and $(wildcard build/$(1)/$(1).lef),$(wildcard build/$(1)/$(1)_ss.lib),$(wildcard build/$(1)/$(1)_tt.lib),$(wildcard build/$(1)/$(1)_ff.lib)),build/$(1),$(DARTER)/interim)
 SLC_VIEWS := $(call partition_views,slc)
 REC_VIEWS := $(call partition_views,rec)
-darter_views := SLC_LEF=$(SLC_VIEWS)/slc.lef SLC_LIB=$(SLC_VIEWS)/slc_ss.lib \
-	REC_LEF=$(REC_VIEWS)/rec.lef REC_LIB=$(REC_VIEWS)/rec_ss.lib
+darter_views := SLC_LEF=$(DARTER)/views/slc.lef SLC_LIB=$(SLC_VIEWS)/slc_ss.lib \
+	REC_LEF=$(DARTER)/views/rec.lef REC_LIB=$(REC_VIEWS)/rec_ss.lib
 darter_view_files := $(foreach file,slc.lef slc_ss.lib slc_tt.lib slc_ff.lib,$(SLC_VIEWS)/$(file)) \
 	$(foreach file,rec.lef rec_ss.lib rec_tt.lib rec_ff.lib,$(REC_VIEWS)/$(file))
 
@@ -30,8 +30,10 @@ interim-darter: synth-darter
 
 floorplan-darter: synth-darter $(if $(filter $(DARTER)/interim,$(SLC_VIEWS) $(REC_VIEWS)),interim-darter)
 	@$(STAGE) $(DARTER)/2_floorplan.stamp $(DARTER)/1_synth.v $(darter_view_files) $(darter_setup) \
-		flow/darter/floorplan.tcl flow/darter/regions.tcl flow/lib/scan.tcl flow/darter/func.sdc -- \
-		sh -c '$(darter_openroad) flow/darter/floorplan.tcl > $(DARTER)/2_floorplan.log 2>&1 || { tail -20 $(DARTER)/2_floorplan.log; exit 1; }'
+		flow/darter/floorplan.tcl flow/darter/regions.tcl flow/lib/scan.tcl flow/darter/func.sdc flow/darter/access_pins.tcl -- \
+		sh -c 'tclsh flow/darter/access_pins.tcl $(SLC_VIEWS)/slc.lef $(DARTER)/views/slc.lef > $(DARTER)/2_floorplan.log && \
+			tclsh flow/darter/access_pins.tcl $(REC_VIEWS)/rec.lef $(DARTER)/views/rec.lef >> $(DARTER)/2_floorplan.log && \
+			$(darter_openroad) flow/darter/floorplan.tcl >> $(DARTER)/2_floorplan.log 2>&1 || { tail -20 $(DARTER)/2_floorplan.log; exit 1; }'
 
 pdn-darter: floorplan-darter
 	@$(STAGE) $(DARTER)/3_pdn.stamp $(DARTER)/2_floorplan.odb $(darter_setup) flow/darter/pdn.tcl -- \
@@ -63,3 +65,44 @@ groute-darter: place-darter
 	@$(STAGE) $(DARTER)/5_groute.stamp $(DARTER)/4_place.odb $(darter_view_files) $(darter_setup) \
 		flow/darter/groute.tcl flow/darter/func.sdc -- \
 		sh -c '$(darter_openroad) flow/darter/groute.tcl > $(DARTER)/5_groute.log 2>&1 || { tail -20 $(DARTER)/5_groute.log; exit 1; }'
+
+darter_report := flow/darter/report.tcl flow/darter/timing_groups.tcl flow/lib/report.tcl
+
+.PHONY: cts-darter
+cts-darter: place-darter
+	@$(STAGE) $(DARTER)/5_cts.stamp $(DARTER)/4_place.odb $(darter_view_files) $(darter_setup) $(darter_report) \
+		flow/darter/clock.tcl flow/darter/func.sdc -- \
+		sh -c '$(darter_openroad) flow/darter/clock.tcl > $(DARTER)/5_cts.log 2>&1 || { tail -20 $(DARTER)/5_cts.log; exit 1; }'
+
+.PHONY: grt-darter route-darter final-darter gds-darter report-darter
+grt-darter: cts-darter
+	@$(STAGE) $(DARTER)/6_grt.stamp $(DARTER)/5_cts.odb $(darter_view_files) $(darter_setup) $(darter_report) \
+		flow/darter/global_route.tcl flow/darter/func.sdc -- \
+		sh -c '$(darter_openroad) flow/darter/global_route.tcl > $(DARTER)/6_grt.log 2>&1 || { tail -20 $(DARTER)/6_grt.log; exit 1; }'
+
+route-darter: grt-darter
+	@$(STAGE) $(DARTER)/7_route.stamp $(DARTER)/6_grt.odb $(darter_setup) flow/lib/report.tcl flow/darter/detail_route.tcl -- \
+		sh -c '$(darter_openroad) flow/darter/detail_route.tcl > $(DARTER)/7_route.log 2>&1 || { tail -20 $(DARTER)/7_route.log; exit 1; }'
+
+final-darter: route-darter
+	@$(STAGE) $(DARTER)/final.stamp $(DARTER)/7_route.odb $(darter_setup) flow/darter/finish.tcl -- \
+		sh -c '$(darter_openroad) flow/darter/finish.tcl > $(DARTER)/final.log 2>&1 || { tail -20 $(DARTER)/final.log; exit 1; }'
+
+# Each block instance takes its partition's own layout, so the stage waits for both partitions' GDS.
+gds-darter: final-darter
+	@$(STAGE) $(DARTER)/final_gds.stamp $(DARTER)/final.def $(DARTER)/views/slc.lef $(DARTER)/views/rec.lef \
+		build/slc/final.gds build/rec/final.gds flow/darter/stream.py -- \
+		sh -c 'klayout -zz -rd slc_lef=$(DARTER)/views/slc.lef -rd rec_lef=$(DARTER)/views/rec.lef -r flow/darter/stream.py \
+			> $(DARTER)/final_gds.log 2>&1 || { tail -20 $(DARTER)/final_gds.log; exit 1; }'
+
+report-darter: final-darter
+	@for mode in func shift; do \
+		$(STAGE) $(DARTER)/final_$$mode.stamp $(DARTER)/final.odb $(darter_view_files) $(darter_setup) $(darter_report) \
+			flow/darter/final_report.tcl flow/darter/$$mode.sdc -- \
+			sh -c "MODE=$$mode $(darter_openroad) flow/darter/final_report.tcl > $(DARTER)/final_$$mode.log 2>&1 \
+				|| { tail -20 $(DARTER)/final_$$mode.log; exit 1; }" || exit 1; \
+	done
+
+.PHONY: image-darter
+image-darter:
+	@BLOCK=darter STAGE=$(IMAGE_STAGE) openroad -no_init -exit flow/lib/picture.tcl | tail -n 1
