@@ -83,7 +83,14 @@ build/$(1)/stamps/detail_route: build/$(1)/5_grt.odb $(FLOW_LIB) flow/lib/detail
 build/$(1)/5_route.odb: build/$(1)/stamps/detail_route
 	$$(call openroad_stage,$(1),flow/lib/detail_route.tcl,5_route)
 
-build/$(1)/stamps/finish: build/$(1)/5_route.odb $(FLOW_LIB) flow/lib/finish.tcl flow/$(1)/setup.tcl FORCE
+build/$(1)/stamps/eco: build/$(1)/5_route.odb $(FLOW_LIB) flow/lib/report.tcl flow/lib/eco.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/timing_groups.tcl flow/$(1)/func.sdc FORCE
+	$$(call stamp,$(NUM_THREADS))
+
+build/$(1)/5_eco.odb: build/$(1)/stamps/eco
+	$$(call openroad_stage,$(1),flow/lib/eco.tcl,5_eco)
+
+build/$(1)/stamps/finish: build/$(1)/5_eco.odb $(FLOW_LIB) flow/lib/finish.tcl flow/$(1)/setup.tcl FORCE
 	$$(call stamp,$(NUM_THREADS))
 
 build/$(1)/final.odb: build/$(1)/stamps/finish
@@ -122,7 +129,7 @@ build/$(1)/$(1)_ff.lib: build/$(1)/stamps/abstract
 
 build/$(1)/$(1).lef: build/$(1)/$(1)_ss.lib
 
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gpl-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) \
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gpl-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) \
     gds-$(1) report-$(1) abstract-$(1) views-$(1) signoff-$(1) check-$(1)-gpl image-$(1)
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
@@ -132,6 +139,7 @@ place-$(1): build/$(1)/3_place.odb
 cts-$(1): build/$(1)/4_cts.odb
 grt-$(1): build/$(1)/5_grt.odb
 route-$(1): build/$(1)/5_route.odb
+eco-$(1): build/$(1)/5_eco.odb
 final-$(1): build/$(1)/final.odb
 gds-$(1): build/$(1)/final.gds
 report-$(1): build/$(1)/reports/final.func.metrics build/$(1)/reports/final.shift.metrics
