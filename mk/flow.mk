@@ -83,12 +83,13 @@ build/$(1)/stamps/detail_route: build/$(1)/5_grt.odb $(FLOW_LIB) flow/lib/detail
 build/$(1)/5_route.odb: build/$(1)/stamps/detail_route
 	$$(call openroad_stage,$(1),flow/lib/detail_route.tcl,5_route)
 
-build/$(1)/stamps/eco: build/$(1)/5_route.odb $(FLOW_LIB) flow/lib/report.tcl flow/lib/eco.tcl \
+build/$(1)/stamps/eco: build/$(1)/5_route.odb $(FLOW_LIB) flow/lib/report.tcl flow/lib/eco.tcl flow/lib/extract.tcl \
     flow/$(1)/setup.tcl flow/$(1)/timing_groups.tcl flow/$(1)/func.sdc FORCE
 	$$(call stamp,$(NUM_THREADS))
 
 build/$(1)/5_eco.odb: build/$(1)/stamps/eco
-	$$(call openroad_stage,$(1),flow/lib/eco.tcl,5_eco)
+	$$(call openroad_stage,$(1),flow/lib/extract.tcl,5_extract,STAGE=5_route SPEF=build/$(1)/reports/5_eco.spef)
+	$$(call openroad_stage,$(1),flow/lib/eco.tcl,5_eco,ECO_SPEF=build/$(1)/reports/5_eco.spef)
 
 build/$(1)/stamps/finish: build/$(1)/5_eco.odb $(FLOW_LIB) flow/lib/finish.tcl flow/$(1)/setup.tcl FORCE
 	$$(call stamp,$(NUM_THREADS))

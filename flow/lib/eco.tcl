@@ -5,20 +5,17 @@ set block $::env(BLOCK)
 source flow/$block/setup.tcl
 source flow/$block/timing_groups.tcl
 
-# The routed database on its extracted parasitics, both corners, constraints read after them. The
-# last misses are mended by threshold swaps alone: the flavours of a cell share its layout, so no
-# wire moves. An incremental detailed route on this database put new wires over the old ones.
+# The routed database on the parasitics extracted from it in a session of its own, both corners,
+# constraints read after them. The last misses are mended by threshold swaps alone: the flavours
+# of a cell share its layout, so no wire moves. An incremental detailed route on this database
+# put new wires over the old ones.
 read_corners
 read_db build/$block/5_route.odb
 set_layers
 set reports build/$block/reports
 file mkdir $reports
-set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$reports/5_eco.spef"}]
-if {![info exists ::env(ECO_SPEF)]} {
-  extract $spef
-}
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 set ::clock_tree_built 1
 read_sdc flow/$block/func.sdc
