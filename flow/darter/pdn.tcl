@@ -39,7 +39,10 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $pair_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M9} -cut_pitch 0.114
+# A stack as wide as the strap blocked about 40 tracks on each layer from M3 to M8 at every rail under every
+# strap, and the vertical channels then left the detailed router thousands of M3 shorts. Each stack therefore
+# takes two cuts across the strap, which is ample for the current of one row.
+add_pdn_connect -grid top -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
 # M8 stands only over the slices, where it crosses their M5 straps. In the core grid it would leave the short
 # rows of the vertical channels between its straps, which pdngen reports as channels it cannot repair.
