@@ -21,3 +21,6 @@ rec-route-2,rec,droute,,,,0,9800,4082.2,33f8b07
 rec-a1-hooks-1,rec,synth,,,,,,,8250731
 slc-grt-3,slc,groute,0.000,0.000,0.004,0,,4977.5,863e005
 rec-grt-3,rec,groute,0.000,0.000,0.005,0,,4026.4,863e005
+darter-cts-1,darter,cts,0.000,0.000,0.005,561,,923.9,4b10f71
+darter-grt-1,darter,groute,0.000,0.000,0.005,0,,925.9,377f3a6
+darter-route-1,darter,droute,0.000,0.000,-0.005,0,6091,951.6,7dbce4b
