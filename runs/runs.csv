@@ -26,3 +26,4 @@ darter-grt-1,darter,groute,0.000,0.000,0.005,0,,925.9,377f3a6
 darter-route-1,darter,droute,0.000,0.000,-0.005,0,6091,951.6,7dbce4b
 slc-route-3,slc,eco,0.000,0.000,0.001,0,0,4977.5,fc2c8b5
 rec-route-3,rec,eco,0.000,0.000,-0.011,0,0,4026.4,fc2c8b5
+darter-route-2,darter,droute,0.000,0.000,0.002,0,4,946.1,44b8095
