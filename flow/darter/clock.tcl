@@ -58,15 +58,19 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc flow/darter/func.sdc
 
-# The two clocks cross as synchronous paths, at the top in the reset and register slice logic and inside the
-# rec, so the earlier tree gets delay cells at its root until the register means lie within one cell.
-proc mean_latency {clock} {
-    return [mean_clock_arrival $clock slow]
+# The two clocks cross as synchronous paths, and the rec balanced its own trees for pins that are clocked
+# together, so the earlier clock gets delay cells at its root until the rec's two clock pins lie within one cell
+# of each other at SS. The top's own registers then follow the insertion delay of each pin.
+proc pin_arrival {pin clock} {
+    sta::worst_slack_cmd max
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+    return [sta::time_sta_ui [dict get $arrivals $clock slow]]
 }
 set balance_tolerance 12
 for {set step 0} {$step < 40} {incr step} {
-    set gap [expr {[mean_latency clk] - [mean_latency aclk]}]
-    puts [format "clock: clk minus aclk is %.1f ps" $gap]
+    set gap [expr {[pin_arrival u_rec/clk clk] - [pin_arrival u_rec/aclk aclk]}]
+    puts [format "clock: rec clk minus aclk is %.1f ps, top registers %.1f ps" $gap \
+        [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]]
     if {abs($gap) <= $balance_tolerance} break
     set early [expr {$gap > 0 ? "aclk" : "clk"}]
     set net [[$block findBTerm $early] getNet]
