@@ -3,15 +3,20 @@ Darter-STC integration notes
 
 Darter-STC is the statistics counter and error-recovery block of the switch.
 The chip carries eight instances, one per packet pipeline. Each is a hard
-block ``darter`` of 332 x 166 um (the first cut from estimates, fixed at RTL
-freeze) in ASAP7, with signal routing up to M7 and a power grid on M8
+block ``darter`` of 381.24 x 190.62 um (fixed at RTL freeze) in ASAP7, with signal routing up to M7 and a power grid on M8
 and M9, fed by flip-chip bumps. The function, ports and registers are given in
 "Darter-STC interface", and the design in "Darter-STC design specification".
 
 Views
 -----
 
-The Makefile builds all views from a clean checkout. None has been built yet.
+The Makefile builds all views of revision A0 from a clean checkout
+(``make views-slc views-rec`` for the partitions' GDS, LEF, Liberty at SS, TT
+and FF, netlist, SPEF and SDC in ``build/<level>/``, ``make gds-darter
+report-darter`` for the top, and ``make targets`` for the spare-cell map in
+``build/<level>/spares.csv``). Each Liberty view is written in a session of
+its own from constraints without a driving cell. Revision A1 has not been
+built.
 
 .. list-table::
    :header-rows: 1

@@ -544,6 +544,32 @@ the first cut. The floorplan is drawn for 8 delta slots, and 16 slots would
 add about 2,000 flops to a slice. The outlines are fixed at RTL freeze from
 the synthesized area.
 
+At RTL freeze the outlines were set from the measured growth. The clock
+tree, the hold buffers on the SRAM and register-file inputs and the repair at
+global route took the slice from 54.9% placed to 62.2% on the first outline,
+so both partitions were grown until the global-routed figure, spares, taps
+and macros included, read 56%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline
+     - core
+     - utilization at global route
+   * - ``slc``
+     - 126.576 x 91.26 um
+     - 124.416 x 89.1 um
+     - 55.5%
+   * - ``rec``
+     - 99.36 x 182.52 um
+     - 97.2 x 180.36 um
+     - 55.4%
+   * - ``darter``
+     - 381.24 x 190.62 um
+     - the die
+     - channels 8.0 to 8.1 um, edge strips 6.36 um
+
 Top
 ~~~
 

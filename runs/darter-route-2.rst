@@ -96,3 +96,14 @@ delay chain, the ``clk`` root and the M9 VDD strap over the die's middle meet.
 The static IR drop of the two-cut stacks has not been run, and ASAP7's
 technology LEF carries no antenna rules, so the antenna check and repair pass
 trivially (``GRT-0246 No diode with LEF class CORE ANTENNACELL found``).
+
+Stop
+----
+
+The detailed route was stopped after 44 passes with three violations left
+(three shorts at the clock entry in the middle of the north channel, around
+x 180.4, y 188), besides the M5 spacing between the ``axi_wdata[22]`` pin
+and a grid via stack, which routing cannot mend. No routed database was
+written, so fill, GDS, extracted timing and sign-off of the top have not run.
+The next run must move that pin off the via stack and give the clock entry
+room before routing again.

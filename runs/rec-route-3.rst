@@ -55,5 +55,6 @@ The constant and unread AXI bits (response bit 0, address bits 1:0, write
 data bits 31:26) are true of the design and are now listed under [[allow]]
 with their reasons. The DRC marks are the 0.048 um M5 clock pins, twice the
 minimum width. The scan outputs leave straight from their last flop. Each
-of these is mended in the flow for the next pass, which has not run yet.
+stands in signoff/pending with the flow change planned for it, none of
+which has run yet.
 RTL comparison, gate-level bench, LVS and routing passed.
