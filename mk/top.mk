@@ -41,7 +41,7 @@ pdn-darter: floorplan-darter
 
 place-darter: pdn-darter
 	@$(STAGE) $(DARTER)/4_place.stamp $(DARTER)/3_pdn.odb $(darter_view_files) $(darter_setup) \
-		flow/darter/place.tcl flow/darter/scan_stitch.tcl flow/lib/scan.tcl flow/darter/func.sdc -- \
+		flow/darter/place.tcl flow/darter/scan_stitch.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/darter/func.sdc -- \
 		sh -c '$(darter_openroad) flow/darter/place.tcl > $(DARTER)/4_place.log 2>&1 || { tail -20 $(DARTER)/4_place.log; exit 1; }'
 
 .PHONY: check-floorplan check-floorplan-bad

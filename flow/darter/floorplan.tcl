@@ -79,11 +79,14 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x $block_halo -halo_width_y $block_halo
 
-# The south rail of a row on the die edge can take no via from above, so the channels start one row up. The
-# strips along the west and east edges get no rows, since no strap pair of the grid stands over them.
+# The port pins reach 0.5 um into the die on M5, and a grid stack on a rail closer than that to the north or
+# south edge left an M5 spacing fault beside a pin (darter-route-2), so no row comes within 0.6 um of either
+# edge. The strips along the west and east edges get no rows, since no strap pair of the grid stands over them.
+set edge_keepout [um 0.6]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] == 0 || [$box xMax] <= [um $edge_margin] || [$box xMin] >= [um [expr {$die_width - $edge_margin}]]} {
+    if {[$box yMin] < $edge_keepout || [$box yMax] > [um $die_height] - $edge_keepout ||
+        [$box xMax] <= [um $edge_margin] || [$box xMin] >= [um [expr {$die_width - $edge_margin}]]} {
         odb::dbRow_destroy $row
     }
 }

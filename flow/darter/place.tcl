@@ -24,6 +24,13 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 source flow/lib/scan.tcl
+
+# spare kits over the channel rows, their flops on clk, so that the tree gives them leaves and
+# the stitch takes them into the clk chain
+source flow/lib/spares.tcl
+add_spares {} clk 0.0
+detailed_placement -max_displacement {160 90}
+
 source flow/darter/scan_stitch.tcl
 
 # Repair puts buffers on the straight line between pins, over the blocks as well, so legalization has to

@@ -24,10 +24,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-clock_tree_synthesis -sink_clustering_enable -buf_list $clock_buffers
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_max_diameter 30 -sink_clustering_size 16 \
+  -buf_list $clock_buffers
 estimate_parasitics -placement
 repair_clock_nets
 stitch_by_leaf $scan_chains
+buffer_scan_outputs $scan_chains $port_buffer
 estimate_parasitics -placement
 
 # each macro gets a clock buffer of its own beside its pins, fed from one level above

@@ -34,6 +34,7 @@ global_route -end_incremental -congestion_report_file $reports/5_grt.congestion_
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt.congestion_timing.rpt

@@ -283,3 +283,28 @@ proc remove_idle_buffers {names} {
   }
   puts "scan: $removed idle buffers removed"
 }
+
+# each scan output gets a buffer of its own beside its pin, since a register's QN also
+# feeds logic and must not drive the port wire; the port keeps its net name
+proc buffer_scan_outputs {chains master} {
+  set block [ord::get_db_block]
+  foreach {index clock} $chains {
+    set bterm [$block findBTerm "scan_out\[$index\]"]
+    set tail [$bterm getNet]
+    $tail rename "scan_${index}_tail"
+    $bterm disconnect
+    set port [odb::dbNet_create $block "scan_out\[$index\]"]
+    $bterm connect $port
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set die [$block getDieArea]
+    set x [expr {min(max($x, [$die xMin] + 2000), [$die xMax] - 2000)}]
+    set y [expr {min(max($y, [$die yMin] + 2000), [$die yMax] - 2000)}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "scan_out_buffer_$index"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $tail
+    [$buffer findITerm Y] connect $port
+  }
+}

@@ -62,8 +62,9 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set delay_buffer BUFx2_ASAP7_75t_R
 set macro_clock_buffer BUFx4_ASAP7_75t_R
 set macro_clock_lead 15
+set port_buffer BUFx2_ASAP7_75t_R
 set setup_margin 10
-set hold_margin 5
+set hold_margin 12
 set hold_buffer_percent 40
 
 # fill, plain filler only, since decap cells placed after routing can break spacing to wires

@@ -38,6 +38,11 @@ setattr -unset init
 hierarchy -check -top $top
 
 # coarse
+# arrays of registers are mapped to flops before the coarse passes, since the memory
+# passes otherwise widen them into one word and the flops lose their element names
+yosys proc
+memory_collect
+memory_map
 synth -run :fine
 # slang names each specialised module after its first instance
 foreach module $synth_keep {

@@ -58,8 +58,8 @@ set_io_pin_constraint -pin_names [ports_like {s1_*}] -region right:$middle-$high
 
 # host, clocks, resets, interrupt and scan on the north edge, clocks at the centre
 set centre [snap [expr {$die_width / 2}] 0.048]
-place_pin -pin_name clk -layer M5 -location [list [expr {$centre - 1.2}] $die_height] -pin_size {0.048 0.4} -force_to_die_boundary
-place_pin -pin_name aclk -layer M5 -location [list [expr {$centre + 1.2}] $die_height] -pin_size {0.048 0.4} -force_to_die_boundary
+place_pin -pin_name clk -layer M5 -location [list [expr {$centre - 1.2}] $die_height] -pin_size {0.024 0.4} -force_to_die_boundary
+place_pin -pin_name aclk -layer M5 -location [list [expr {$centre + 1.2}] $die_height] -pin_size {0.024 0.4} -force_to_die_boundary
 set_io_pin_constraint -pin_names [ports_like {axi_*}] -region top:[expr {$centre - 45}]-[expr {$centre - 3}]
 set_io_pin_constraint -pin_names [ports_like {rst_n aresetn irq scan_* test_mode}] -region top:[expr {$centre + 3}]-[expr {$centre + 20}]
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -56,7 +56,7 @@ set_io_pin_constraint -pin_names $bus -region right:0-44
 
 # clock at the corner nearest the die centre, controls beside it
 set clock_x [snap [expr {$die_width - 3.0}] 0.048]
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.048 0.4} -force_to_die_boundary
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size {0.024 0.4} -force_to_die_boundary
 lassign [dict get $pool_span 1] left right
 set_io_pin_constraint -pin_names [ports_like {rst_n scan_* test_mode}] -region bottom:[expr {$right + 2}]-[expr {$die_width - 6}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
