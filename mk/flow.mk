@@ -91,7 +91,14 @@ build/$(1)/5_eco.odb: build/$(1)/stamps/eco
 	$$(call openroad_stage,$(1),flow/lib/extract.tcl,5_extract,STAGE=5_route SPEF=build/$(1)/reports/5_eco.spef)
 	$$(call openroad_stage,$(1),flow/lib/eco.tcl,5_eco,ECO_SPEF=build/$(1)/reports/5_eco.spef)
 
-build/$(1)/stamps/finish: build/$(1)/5_eco.odb $(FLOW_LIB) flow/lib/finish.tcl flow/$(1)/setup.tcl FORCE
+build/$(1)/stamps/eco_route: build/$(1)/5_eco.odb $(FLOW_LIB) flow/lib/report.tcl flow/lib/eco_route.tcl \
+    flow/$(1)/setup.tcl flow/$(1)/timing_groups.tcl flow/$(1)/func.sdc FORCE
+	$$(call stamp,$(NUM_THREADS))
+
+build/$(1)/5_fix.odb: build/$(1)/stamps/eco_route
+	$$(call openroad_stage,$(1),flow/lib/eco_route.tcl,5_fix,ECO_SPEF=build/$(1)/reports/5_eco.spef)
+
+build/$(1)/stamps/finish: build/$(1)/5_fix.odb $(FLOW_LIB) flow/lib/finish.tcl flow/$(1)/setup.tcl FORCE
 	$$(call stamp,$(NUM_THREADS))
 
 build/$(1)/final.odb: build/$(1)/stamps/finish
@@ -140,7 +147,7 @@ place-$(1): build/$(1)/3_place.odb
 cts-$(1): build/$(1)/4_cts.odb
 grt-$(1): build/$(1)/5_grt.odb
 route-$(1): build/$(1)/5_route.odb
-eco-$(1): build/$(1)/5_eco.odb
+eco-$(1): build/$(1)/5_fix.odb
 final-$(1): build/$(1)/final.odb
 gds-$(1): build/$(1)/final.gds
 report-$(1): build/$(1)/reports/final.func.metrics build/$(1)/reports/final.shift.metrics

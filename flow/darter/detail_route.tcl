@@ -6,7 +6,7 @@ set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set reports $out_dir/reports
 file mkdir $reports
 
-detailed_route -output_drc $reports/7_route.drc.rpt -drc_report_iter_step 1 -verbose 1
+detailed_route -output_drc $reports/7_route.drc.rpt -drc_report_iter_step 1 -droute_end_iter 40 -verbose 1
 
 # antennas, repaired and routed again while any remain
 for {set round 0} {$round < 3 && [check_antennas -report_file $reports/7_route.antenna.txt]} {incr round} {

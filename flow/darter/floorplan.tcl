@@ -79,14 +79,11 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x $block_halo -halo_width_y $block_halo
 
-# The port pins reach 0.5 um into the die on M5, and a grid stack on a rail closer than that to the north or
-# south edge left an M5 spacing fault beside a pin (darter-route-2), so no row comes within 0.6 um of either
-# edge. The strips along the west and east edges get no rows, since no strap pair of the grid stands over them.
-set edge_keepout [um 0.6]
+# The south rail of a row on the die edge can take no via from above, so the channels start one row up. The
+# strips along the west and east edges get no rows, since no strap pair of the grid stands over them.
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < $edge_keepout || [$box yMax] > [um $die_height] - $edge_keepout ||
-        [$box xMax] <= [um $edge_margin] || [$box xMin] >= [um [expr {$die_width - $edge_margin}]]} {
+    if {[$box yMin] == 0 || [$box xMax] <= [um $edge_margin] || [$box xMin] >= [um [expr {$die_width - $edge_margin}]]} {
         odb::dbRow_destroy $row
     }
 }
@@ -111,13 +108,41 @@ foreach name $event_pins {
     set y [expr {$y - $event_pitch}]
 }
 
-proc place_row {names layer y x_start pitch} {
+# The grid drops a via stack onto every rail under the centre of each M9 strap, and its M5 pad stood 0.07 um
+# from a port pin in darter-route-2, so a pin never lands within 0.3 um of a strap centre. The centres follow
+# the grid's rule, whose offset pdngen takes as the centre of the first strap.
+set west_box [[$block findInst u_slc0] getBBox]
+set east_box [[$block findInst u_slc1] getBBox]
+set rec_box [[$block findInst u_rec] getBBox]
+set west_channel [expr {([from_dbu [$west_box xMax]] + [from_dbu [$rec_box xMin]]) / 2.0}]
+set east_channel [expr {([from_dbu [$rec_box xMax]] + [from_dbu [$east_box xMin]]) / 2.0}]
+set m9_pitch [expr {($east_channel - $west_channel) / round(($east_channel - $west_channel) / $grid_pitch)}]
+set strap_centres {}
+for {set centre [expr {fmod($west_channel - $pair_offset - $strap_width / 2.0, $m9_pitch)}]} {$centre < $die_width} \
+        {set centre [expr {$centre + $m9_pitch}]} {
+    lappend strap_centres $centre [expr {$centre + 2 * $pair_offset}]
+}
+
+proc clear_of_straps {x} {
+    foreach centre $::strap_centres {
+        if {abs($x - $centre) < 0.3} { return 0 }
+    }
+    return 1
+}
+
+# pins on tracks from x_start, each a pitch on from the last in the given direction, skipping strap centres
+proc place_row {names layer y x_start pitch {direction 1}} {
     set x $x_start
     foreach name $names {
         set track_x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
+        while {![clear_of_straps $track_x]} {
+            set x [expr {$x + $direction * $pitch}]
+            set track_x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
+        }
         place_pin -pin_name $name -layer $layer -location [list $track_x $y] -pin_size {0.024 0.5}
-        set x [expr {$x + $pitch}]
+        set x [expr {$x + $direction * $pitch}]
     }
+    return $x
 }
 
 proc bus_bits {name width} {
@@ -136,9 +161,9 @@ set north_pitch 0.384
 set north_y [expr {$die_height - 0.25}]
 set middle [expr {$die_width / 2.0}]
 set centre_start [expr {$middle - 2 * $north_pitch}]
-place_row $centre_pins M5 $north_y $centre_start $north_pitch
-place_row [lreverse $write_pins] M5 $north_y [expr {$centre_start - 2 * $north_pitch - ([llength $write_pins] - 1) * $north_pitch}] $north_pitch
-place_row $read_pins M5 $north_y [expr {$centre_start + 7 * $north_pitch}] $north_pitch
+set centre_end [place_row $centre_pins M5 $north_y $centre_start $north_pitch]
+place_row $write_pins M5 $north_y [expr {$centre_start - 2 * $north_pitch}] $north_pitch -1
+place_row $read_pins M5 $north_y [expr {$centre_end + $north_pitch}] $north_pitch
 
 # scan on the south edge, in the mouths of the vertical channels beside the chains' slices
 set west_scan {scan_en test_mode}

@@ -26,10 +26,7 @@ set east_channel [expr {([from_dbu [$rec_box xMax]] + [from_dbu [$east_box xMin]
 
 # The M9 pitch is set so that a VDD and VSS pair stands over each vertical channel, where the rows are too
 # short for any other strap to reach them.
-set strap_width 1.6
-set pair_spacing 1.0
 set m9_pitch [expr {($east_channel - $west_channel) / round(($east_channel - $west_channel) / $grid_pitch)}]
-set pair_offset [expr {$strap_width / 2.0 + $pair_spacing / 2.0}]
 set m9_offset [expr {fmod($west_channel - $pair_offset - $strap_width / 2.0, $m9_pitch)}]
 set m9_spacing [expr {$pair_spacing}]
 

@@ -27,7 +27,10 @@ source flow/lib/scan.tcl
 
 # spare kits over the channel rows, their flops on clk, so that the tree gives them leaves and
 # the stitch takes them into the clk chain
+# the top's cell area grows by about a third from here to routing, through the tree, repair and
+# hold buffers, so the kits are counted for the routed area
 source flow/lib/spares.tcl
+set spare_area_pct 2.6
 add_spares {} clk 0.0
 detailed_placement -max_displacement {160 90}
 

@@ -132,7 +132,28 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 puts "eco: [llength $clock_pins] register clock pins over $clock_slew_limit_ps ps at SS"
 
-# a faster leaf launches its registers earlier, so a swap that leaves hold failing is undone
+# a faster leaf launches its registers earlier, so a swap that leaves hold failing is undone, and so
+# is one that brings a register within 10 ps of sign-off's port skew limit (50 ps before the mean at SS)
+set early_limit_ps 40
+proc early_sink {inst} {
+  sta::worst_slack_cmd max
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "" || [[$iterm getInst] getMaster] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+      set arrival [expr {[dict get $corners slow] * 1e12}]
+      if {$arrival < [mean_clock_arrival $clock slow] - $::early_limit_ps} {
+        return [get_full_name $pin]
+      }
+    }
+  }
+  return ""
+}
 set leaves {}
 foreach pin $clock_pins {
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
@@ -153,6 +174,13 @@ dict for {name inst} $leaves {
     $inst swapMaster $master
     incr swaps -1
     puts [format "eco: %s kept, since hold would fall to %.1f ps" $name $hold_after]
+    continue
+  }
+  set early [early_sink $inst]
+  if {$early ne ""} {
+    $inst swapMaster $master
+    incr swaps -1
+    puts "eco: $name kept, since $early would be clocked more than $early_limit_ps ps before the mean"
   }
 }
 

@@ -3,7 +3,7 @@ source flow/lib/open.tcl
 set block $::env(BLOCK)
 source flow/$block/setup.tcl
 
-read_db build/$block/5_eco.odb
+read_db build/$block/5_fix.odb
 
 # fill every row around the taps, with a filler of each threshold flavour, since the
 # placer fills a gap only with the flavour of the cells beside it

@@ -1,0 +1,95 @@
+source flow/lib/settings.tcl
+source flow/lib/open.tcl
+source flow/lib/report.tcl
+set block $::env(BLOCK)
+source flow/$block/setup.tcl
+source flow/$block/timing_groups.tcl
+
+# hold misses and slew over the limit that threshold swaps could not mend take buffers, and the
+# block is routed again along its guides
+read_corners
+read_db build/$block/5_eco.odb
+set_layers
+set reports build/$block/reports
+file mkdir $reports
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+read_sdc flow/$block/func.sdc
+apply_dont_use
+
+set db_block [ord::get_db_block]
+set before {}
+foreach inst [$db_block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# a block with no hold miss, no slew over the limit and no routing violation is kept as it is
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set hold_before [worst_slack -corner fast -min]
+set slew_before [sta::max_slew_violation_count]
+set handle [open $reports/5_route.drc.rpt]
+set route_violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+puts [format "eco: hold %.1f ps at FF, %d pins over the slew limit, %d routing violations" \
+  $hold_before $slew_before $route_violations]
+if {$hold_before >= 0 && !$slew_before && !$route_violations} {
+  write_metrics $reports/5_fix.metrics [concat [design_metrics] [list eco_cells 0 drc_violations 0]]
+  write_db build/$block/5_fix.odb
+  exit
+}
+
+global_route -start_incremental
+repair_design
+set eco_hold_margin 3
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+detailed_placement
+set_case_analysis 0 [get_ports scan_en]
+
+# cells that are new, moved or resized
+set changed_cells 0
+foreach inst [$db_block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    incr changed_cells
+  }
+}
+puts "eco: $changed_cells cells new, moved or resized"
+
+# The detailed router keeps no wire that it finds on a net: routed again over old wires, the block
+# had a second set of wires and over a million violations. Every signal wire is therefore taken
+# off, and the router lays the whole block again along its guides.
+set rerouted 0
+if {$changed_cells || $route_violations} {
+  foreach net [$db_block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+global_route -end_incremental
+
+if {$rerouted} {
+  set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+  detailed_route -output_drc $reports/5_fix.drc.rpt -verbose 1
+}
+set handle [open $reports/5_fix.drc.rpt a+]
+seek $handle 0
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+puts "eco: $violations routing violations after the buffer round"
+
+estimate_parasitics -global_routing
+report_stages $timing_stages $reports/5_fix.stages.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/5_fix.hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_fix.electrical.txt
+write_metrics $reports/5_fix.metrics [concat [design_metrics] [list eco_cells $changed_cells drc_violations $violations]]
+
+write_db build/$block/5_fix.odb
