@@ -27,3 +27,7 @@ darter-route-1,darter,droute,0.000,0.000,-0.005,0,6091,951.6,7dbce4b
 slc-route-3,slc,eco,0.000,0.000,0.001,0,0,4977.5,fc2c8b5
 rec-route-3,rec,eco,0.000,0.000,-0.011,0,0,4026.4,fc2c8b5
 darter-route-2,darter,droute,0.000,0.000,0.002,0,4,946.1,44b8095
+slc-route-4,slc,eco,0.000,0.000,0.004,0,1,4991.2,f41d894
+rec-route-4,rec,eco,0.000,0.000,0.001,0,0,4078.5,f41d894
+darter-route-3,darter,droute,,,,0,1071,,9376c49
+darter-route-4,darter,final,0.000,0.000,-0.011,0,0,957.1,f41d894

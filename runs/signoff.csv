@@ -1,27 +1,41 @@
 name,figure,value
+darter,bench_update_rate_ppm,937500
+darter,cell_area_um2,957.046
+darter,core_area_um2,72672
+darter,die_area_um2,72672
+darter,excepted_endpoints,38
+darter,exceptions,10
+darter,hold_slack_ns,-0.049926
+darter,max_delays_ns,1
+darter,period_ns,1
+darter,power_mw,189.43
+darter,setup_slack_ns,0.130514
+darter,synth_cells,3532
+darter,timed_endpoints,9360
+darter,wire_length_um,119780
 rec,bench_update_rate_ppm,937500
-rec,cell_area_um2,4026.35
+rec,cell_area_um2,4078.52
 rec,core_area_um2,17531
 rec,die_area_um2,18135.2
 rec,excepted_endpoints,0
 rec,exceptions,4
-rec,hold_slack_ns,-0.0112
+rec,hold_slack_ns,0.000667
 rec,period_ns,1
-rec,power_mw,32.7259
-rec,setup_slack_ns,0.008224
+rec,power_mw,31.9224
+rec,setup_slack_ns,0.010476
 rec,synth_cells,22658
 rec,timed_endpoints,20011
-rec,wire_length_um,249634
+rec,wire_length_um,252269
 slc,bench_update_rate_ppm,937500
-slc,cell_area_um2,4977.52
+slc,cell_area_um2,4991.22
 slc,core_area_um2,11085.5
 slc,die_area_um2,11551.3
 slc,excepted_endpoints,0
 slc,exceptions,4
-slc,hold_slack_ns,0.001107
+slc,hold_slack_ns,0.004176
 slc,period_ns,1
-slc,power_mw,39.2149
-slc,setup_slack_ns,0.008691
-slc,synth_cells,23456
-slc,timed_endpoints,29383
-slc,wire_length_um,259164
+slc,power_mw,37.8505
+slc,setup_slack_ns,0.018459
+slc,synth_cells,23459
+slc,timed_endpoints,29385
+slc,wire_length_um,252195

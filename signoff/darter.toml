@@ -32,10 +32,17 @@ modes = ["func"]
 reason = "the resets come from outside the block with no timing, and each is sampled by two stages on its own clock"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "aresetn"]
-modes = ["shift"]
-reason = "in shift mode test_mode holds the partitions out of reset and the synchronizers only shift"
+scheme = "static"
+from = ["u_rec.axi_bresp[0]", "u_rec.axi_rresp[0]"]
+to = ["u_axi_slice.s_bresp", "u_axi_slice.s_rresp"]
+reason = "bit 0 of each REC response is tied low, since the REC answers only OKAY or SLVERR, so the register slice samples a constant"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["axi_scan_head", "core_scan_head"]
+modes = ["func"]
+reason = "in func mode scan_en holds every scan mux on its data input, so a scan input reaches its head register only in shift mode"
 
 [[macro]]
 name = "slc"

@@ -10,49 +10,53 @@ counter pools and four 128x64 register files each) and a recovery partition
 (`rec`, placed once, with four 256x128 snapshot SRAMs, the scrape and rebuild
 engines, the error log and the AXI4-Lite slave).
 
-![darter placed with its partitions](runs/img/darter-place-2.png)
+![darter routed with its partitions](runs/img/darter-route-4.png)
 
 ## Status
 
-This is milestone A0, first full pass. Both partitions are routed at full
-size on their designed floorplans at 1.0 GHz, with GDS and hand-off views,
-and `signoff run` has run in full at the slice and the REC: neither is
-signed off, and every miss stands in
-signoff/pending with its figure. The RTL is frozen. The figures below are
-from commit fc2c8b5 for the partitions (runs slc-route-3, rec-route-3) and
-name their run otherwise; runs/runs.csv gives the commit of every run.
+This is milestone A0 after its second full pass. Every level is routed at
+full size at 1.0 GHz and streamed to GDS, the slice and the REC with their
+hand-off views, and `signoff run` has run in full at the slice, the REC and
+the top. No level is signed off: the REC is open on one clock pin, and every
+miss stands in signoff/pending with its figure. The figures below come from
+commit f41d894 (runs slc-route-4, rec-route-4, darter-route-4); runs/runs.csv
+gives the commit of every run.
 
 | target (the specification's) | slc | rec | darter | run |
 |---|---|---|---|---|
-| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +8.7 ps | +8.2 ps | met at global route (estimate), east lanes +341.9 ps | slc-route-3, rec-route-3, darter-grt-1 |
-| AXI clock 500 MHz | | met (in the figure above) | met at global route (estimate) | rec-route-3, darter-grt-1 |
-| hold at FF, 10 ps uncertainty | +1.1 ps | -11.2 ps (one scan hop) | +2.0 ps at global route (estimate) | slc-route-3, rec-route-3, darter-grt-1 |
-| utilization 56% with spares | 55.5% | 55.4% | | make targets on the finals |
-| top outline 2:1, channels at most 10 um | | | 381.24 x 190.62 um, channels 8.0 to 8.1 um, edge strips 6.36 um | make targets |
-| SLVT at most 25% of cells | 0.02% | 0.00% | 0% at global route | make targets |
+| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +18.5 ps | +10.5 ps | +130.5 ps, east lanes +341.9 ps | sign-off at each level |
+| AXI clock 500 MHz | | met (in the figure above) | met (in the figure above) | sign-off |
+| hold at FF, 10 ps uncertainty | +4.2 ps | +0.7 ps | -11.2 ps (4 reset paths into the AXI slice); shift -49.9 ps at SS (12 scan inputs) | sign-off |
+| flat timing over the hierarchy | | | fails: setup -79.3 ps at SS, hold -59.2 ps at FF | make verify |
+| utilization 56% with spares | 55.7% | 55.7% | | make targets |
+| top outline 2:1, channels at most 10 um | | | 381.24 x 190.62 um, channels 7.99 to 8.10 um, edge strips 6.34 to 6.38 um | make targets |
+| SLVT at most 25% of cells | 0.00% | 0.00% | 0.00% | make targets |
 | update rate 15/16 per pool, at least 937,500 ppm | | | 937,500 ppm | bench, +test=workload |
-| detailed route violations | 0 | 0 | 3 to 4 after 44 passes, not finished | slc-route-3, rec-route-3, darter-route-2 |
-| static IR drop 2% per rail (1.6% top, 0.4% a partition) | VDD 0.333%, VSS 0.536% | VDD 0.381%, VSS 0.436% | not run | signoff at each level |
-| spare cells about 2% of cell area | 1.71% | 1.69% | none yet | make targets |
-| cells (estimates 22,000, 18,000, 9,000) | 23,456 synthesised | 22,658 synthesised | 3,537 own cells synthesised | signoff size |
-| sign-off | FAIL: rtl, ir, clocks, electrical | FAIL: ir, drc, slack, electrical | not run: no final database | signoff run, in full |
+| detailed route violations | 1 (short at a macro pin) | 0 | 0; 696 DRC marks of the M6 and M7 maximum width at grid via stacks | router and sign-off |
+| static IR drop, each level's share (0.4%, 0.4%, 1.6%) | VDD 0.287%, VSS 0.536% | VDD 0.282%, VSS 0.280% | VDD 1.340%, VSS 1.421% | sign-off |
+| static IR drop summed, at most 2% per rail | | | VDD 1.628%, VSS 1.957% | make targets |
+| spare cells about 2% of cell area | 1.73% | 1.67% | 1.90% | make targets |
+| cells (estimates 22,000, 18,000, 9,000) | 23,459 synthesised | 22,658 synthesised | 3,532 own cells synthesised | signoff size |
+| sign-off | FAIL: routing; open: ir, clocks, electrical | OPEN: clocks (one pin, 1.2 ps) | FAIL: slack, clocks, electrical, drc, levels | signoff run, in full |
 
-Testbench: all twelve runs pass at every level, with 98.3% of lines and 97.5%
-of branches covered, and every event's write at its macro lands eight edges
-after its pin edge on every lane (`make bench-latency`). Mutants caught, over
-all modules (bar 26 of 30): 26 in the top's draw, 27 in the slice's and 26 in
-the REC's, with 19, 19 and 18 of 20 in control logic (bar 14), at commit
-a846d2a. The gate-level bench passes on the synthesised and final netlists of
-both partitions.
+Testbench: the bench passed at every level in the sign-off runs above, with
+100% of lines and branches covered at the slice, 97.4% and 96.7% at the
+REC and 98.3% and 97.5% at the top, and every event's write at its macro
+lands eight edges after its pin edge on every lane (`make bench-latency`).
+Mutants caught: 90.0% at the slice, 86.7% at the REC and at the top, with
+95%, 90% and 95% in control logic. The gate-level bench passes on the final
+netlists of every level. Scan shift passes through every chain at every
+level (2, 2 and 10 chains), and the four-state run leaves no control output
+unknown after reset, on the RTL and on the final netlists.
 
 ## RTL freeze
 
 The RTL is frozen at commit 8250731, the last change to rtl/. The routed
-partitions called for no change: the REC's shared snapshot decoder, which an
-earlier trial route read at -54 ps, meets timing at +8.2 ps on the routed
-REC, and the slice's P4 loop meets with threshold swaps. Any later RTL change
-needs a reason from a report, a review or a failing test. Coverage (90% of
-lines and branches) runs in CI from this freeze on.
+partitions called for no change: the REC's shared snapshot decoder meets
+timing on the routed REC, and the slice's P4 loop meets after routing (DR-13).
+The misses that remain are in the flow and the floorplan. Any later RTL
+change needs a reason from a report, a review or a failing test. Coverage
+(90% of lines and branches) runs in CI from this freeze on.
 
 ## What is closed and what is open
 
@@ -64,39 +68,37 @@ Closed:
 - Full-size RTL of every level with `DELTA_SLOTS` set to 16, the
   self-checking top-level testbench and its reference model, constraints by
   mode for every level.
-- The flow from synthesis to GDS (the top's stages after detailed route
-  are written but have not run on a routed top): scan swap and stitching by
-  location, spares, floorplan, grid, placement, clock trees with the SRAM
-  clock pins hung on register leaves, global and detailed routing, an ECO
-  stage of threshold swaps on the routed database, fill, GDS, and the
-  partitions' hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF,
-  SDC).
+- The flow from synthesis to GDS at every level: scan swap and stitching by
+  location, spare kits at every level with their map, floorplan, grid,
+  placement, clock trees with the SRAM clock pins hung on register leaves,
+  global and detailed routing, two ECO stages on the routed partitions
+  (threshold swaps, then buffers with the block routed again), fill, GDS,
+  and the partitions' hand-off views (LEF, Liberty at SS, TT and FF, netlist,
+  SPEF, SDC). The top's detailed route now ends clean.
 - The project's own checks, each seen to fail on its case in tests/cases/:
   `make targets` (SLVT share, utilization, channels, spare share, clusters
-  and map, clock-tree record, summed IR drop) and `make verify` (scan shift
-  through every chain, the four-state Icarus run, flat timing).
-- The landing checks (`make test`), which CI runs, now with coverage and the
+  and map, clock-tree record, summed IR drop), all passing, and `make verify`
+  (scan shift through every chain, the four-state Icarus run, flat timing),
+  of which flat timing fails.
+- The landing checks (`make test`), which CI runs, with coverage and the
   latency bench.
 
 Open, with the figures in signoff/pending:
 
-- Neither partition is signed off. Slew on 13 slice pins and 7 REC pins,
-  eight slice clock pins at 70 ps at TT, the VSS drop at the macro clock
-  buffers (0.536% and 0.436% against 0.4%), one REC scan hop at -11.2 ps of
-  hold, the REC's M5 clock pins drawn at twice the minimum width, its
-  unbuffered scan outputs, and the slice's RTL comparison, which fails on
-  register names that synthesis changed. The swap-only ECO cannot add the
-  buffers that the slew and hold misses need, because an incremental
-  detailed route on the routed database laid new wires over the old ones.
-- The top is globally routed with no overflow and setup met on every group
-  at SS, the east lanes included (DR-3, estimate), but its detailed route
-  still had three violations at the clock entry and one between a north-edge
-  pin and a grid via stack after 44 passes and was stopped. So the top has no
-  final database, GDS, extracted timing, IR drop or sign-off run, and the
-  summed IR drop, flat timing and the top's scan and four-state runs on final
-  netlists have not run.
-- The top has no spare cells yet.
-- The A1 respin.
+- Flat timing fails on the REC's own clk and aclk crossings and on the
+  slices' return data into the top's bus registers. The top aligns the REC's
+  two clock pins, while the REC's aclk registers lie 44 ps after its clk
+  registers, and the top was built on slice views from before the slice's
+  last ECO.
+- Top: hold on the core reset into the AXI register slice and on the scan
+  inputs in shift mode, one slew, one clock pin at 75 ps at TT, 14 input
+  ports without a buffer, and 696 maximum-width marks at the 1.6 um M6 and M7
+  pads of the grid's via stacks. The top has no ECO stage.
+- Slice: one short at a register-file pin, three pins up to 7 ps over the
+  slew limit, 16 clock pins over 60 ps at TT, and the VSS drop at the pool 0
+  register-file clock buffer (0.536% against 0.4%).
+- REC: one clock pin at 61.2 ps at TT.
+- The A1 respin has not started.
 
 ## Building and testing
 
