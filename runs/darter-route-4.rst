@@ -88,7 +88,10 @@ The unlisted crossings were the two response bits that the REC ties low and
 the scan inputs in func mode. They are now listed as static with their
 reasons, and an old entry for the resets in shift mode, which matched
 nothing since sign-off does not search shift mode, is gone. A crossings run
-alone then passed (5 of 5 items).
+alone then passed (5 of 5 items), and the full run, once the slice and
+the REC were open rather than failing, gave::
+
+  SIGNOFF OPEN darter (not signed off): 24 passed; open: drc, slack, clocks, electrical, levels
 
 Flat timing (make verify) fails::
 

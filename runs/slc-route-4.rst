@@ -73,6 +73,9 @@ Sign-off on the final database::
   electrical  slew/func/SS: 3 pins over; worst _24954_/A 0.3273 ns (at most 0.32)
   SIGNOFF FAIL slc (not signed off): 22 passed; failed: rtl, routing; open: ir, clocks, electrical
 
+With the short listed and the two stale rows removed, the run again gave
+``SIGNOFF OPEN slc (not signed off): 23 passed; open: routing, ir, clocks, electrical``.
+
 The RTL comparison now passes (the failures under rtl are the two pending
 rows of slc-route-3, which nothing fails any more), and so do the
 register-file inputs that it could not decide before. The clock slew is
