@@ -42,6 +42,9 @@ if {min($hold_func, $hold_shift) >= 0 && !$slew_before && !$route_violations} {
 
 # hold on the extracted parasitics, slew on the placement estimate with a margin, since repair_design
 # reads wire load on every net after read_spef (EST-0027)
+set_global_routing_layer_adjustment M2-M3 0.1
+set_global_routing_layer_adjustment M4-$max_layer 0.0
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 global_route -start_incremental
 repair_hold_modes flow/darter 3 5
 estimate_parasitics -placement
@@ -49,10 +52,6 @@ repair_design -slew_margin 10
 detailed_placement -max_displacement {160 90}
 set_case_analysis 0 [get_ports scan_en]
 
-# The detailed router lays every net again when it runs on a routed block, over the wires that it
-# finds, and a route of the touched nets alone stopped on pins left without access (DRT-1231) in both
-# partitions' ECOs. Every signal wire is therefore taken off, and the top is routed again along its
-# guides.
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -61,6 +60,18 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $changed cells new, moved or resized"
+
+# The top keeps its guides, and only the nets whose pins changed are routed globally again, before
+# any wire is taken off: a fresh global route of a partition doubled the routed length of some nets
+# and cost it 50 ps of setup. Where the incremental route stops, the top is routed globally anew.
+set incremental [expr {![catch {global_route -end_incremental -congestion_report_file $reports/7_eco.congestion.rpt} message]}]
+if {!$incremental} {
+    puts "eco: incremental global route stopped ($message)"
+}
+
+# The detailed router lays every net again when it runs on a routed block, over the wires that it
+# finds, and a route of the touched nets alone stopped on pins left without access (DRT-1231) in both
+# partitions' ECOs. Every signal wire is therefore taken off, and the router lays the top again.
 set rerouted 0
 if {$changed || $route_violations} {
     foreach net [$block getNets] {
@@ -72,7 +83,9 @@ if {$changed || $route_violations} {
         }
     }
 }
-global_route -end_incremental
+if {$rerouted && !$incremental} {
+    global_route -congestion_report_file $reports/7_eco.congestion.rpt
+}
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 if {$rerouted} {
     detailed_route -output_drc $reports/7_eco.drc.rpt -drc_report_iter_step 1 -droute_end_iter 40 -verbose 1

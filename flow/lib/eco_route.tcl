@@ -5,8 +5,44 @@ set block $::env(BLOCK)
 source flow/$block/setup.tcl
 source flow/$block/timing_groups.tcl
 
+# routing violations, database and reports of the buffer round
+proc finish_eco {block reports changed_cells} {
+  set handle [open $reports/5_fix.drc.rpt a+]
+  seek $handle 0
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  puts "eco: $violations routing violations after the buffer round"
+  write_db build/$block/5_fix.odb
+  estimate_parasitics -global_routing
+  report_stages $::timing_stages $reports/5_fix.stages.txt
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/5_fix.hold.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_fix.electrical.txt
+  write_metrics $reports/5_fix.metrics [concat [design_metrics] [list eco_cells $changed_cells drc_violations $violations]]
+}
+
+# One routing attempt of the repaired block, in a process of its own (ECO_ADJUST holds the share
+# of M2 and M3 held back): after a heap underflow in FastRoute's 3D maze (GRT-0183) the router's
+# state is lost, and a second attempt in that session ended in congestion and then an abort.
+if {[info exists ::env(ECO_ADJUST)]} {
+  lassign $::env(ECO_ADJUST) m2 m3
+  read_corners
+  read_db build/$block/5_fix_placed.odb
+  set_layers
+  set reports build/$block/reports
+  set ::clock_tree_built 1
+  read_sdc flow/$block/func.sdc
+  apply_dont_use
+  set_global_routing_layer_adjustment M2 $m2
+  set_global_routing_layer_adjustment M3 $m3
+  set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+  global_route -congestion_report_file $reports/5_fix.congestion.rpt
+  detailed_route -output_drc $reports/5_fix.drc.rpt -verbose 1
+  finish_eco $block $reports $::env(ECO_CHANGED)
+  exit
+}
+
 # hold misses and slew over the limit that threshold swaps could not mend take buffers, and the
-# block is routed again along its guides
+# block is routed anew
 read_corners
 read_db build/$block/5_eco.odb
 set_layers
@@ -50,6 +86,10 @@ if {$hold_before >= $eco_hold_target && !$slew_before && !$route_violations} {
 # Hold is repaired on the extracted parasitics. repair_design reads wire load on every net after
 # read_spef (EST-0027) and left three pins up to 327 ps against the 320 ps limit, so it works on the
 # placement estimate with a 10% slew margin instead.
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3 0.35
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+global_route -start_incremental
 repair_hold_modes flow/$block $eco_hold_margin 5
 estimate_parasitics -placement
 repair_design -slew_margin 10
@@ -66,11 +106,20 @@ foreach inst [$db_block getInsts] {
 }
 puts "eco: $changed_cells cells new, moved or resized"
 
+# The block keeps its guides, and only the nets whose pins changed are routed globally again, before
+# any wire is taken off: with every wire off first, the incremental router took every net as changed
+# and gave up on the REC's congestion (GRT-0232), and a fresh global route of the slice doubled the
+# routed length of some nets (155 to 334 um), which cost 50 ps of setup at SS and left 175 pins over
+# the slew limit.
+set incremental [expr {![catch {global_route -end_incremental -congestion_report_file $reports/5_fix.congestion.rpt} message]}]
+if {!$incremental} {
+  puts "eco: incremental global route stopped ($message)"
+}
+
 # The detailed router lays every net again when it runs on a routed block, over the wires that it
 # finds, which gave a second set of wires and over a million violations; a route of the touched nets
 # alone stopped on pins left without access (DRT-1231), and routing again in that session stalled
-# at hundreds of violations. Every signal wire is therefore taken off, and the block is routed again
-# along its guides in one run.
+# at hundreds of violations. Every signal wire is therefore taken off, and the router lays the block again.
 set rerouted 0
 if {$changed_cells || $route_violations} {
   foreach net [$db_block getNets] {
@@ -84,29 +133,36 @@ if {$changed_cells || $route_violations} {
     }
   }
 }
-# Every wire is laid again, so the block is routed globally anew with the layer adjustments of its
-# global route stage. The incremental router gave up on the REC's congestion after 827 cells had
-# changed (GRT-0232), 25 minutes in.
-set_global_routing_layer_adjustment M2 0.4
-set_global_routing_layer_adjustment M3 0.35
-set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
-global_route -congestion_report_file $reports/5_fix.congestion.rpt
+if {!$rerouted} {
+  file copy -force $reports/5_route.drc.rpt $reports/5_fix.drc.rpt
+  finish_eco $block $reports $changed_cells
+  exit
+}
 
-if {$rerouted} {
+if {$incremental} {
   set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
   detailed_route -output_drc $reports/5_fix.drc.rpt -verbose 1
-} else {
-  file copy -force $reports/5_route.drc.rpt $reports/5_fix.drc.rpt
+  finish_eco $block $reports $changed_cells
+  exit
 }
-set handle [open $reports/5_fix.drc.rpt a+]
-seek $handle 0
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
-puts "eco: $violations routing violations after the buffer round"
-write_db build/$block/5_fix.odb
 
-estimate_parasitics -global_routing
-report_stages $timing_stages $reports/5_fix.stages.txt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $reports/5_fix.hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_fix.electrical.txt
-write_metrics $reports/5_fix.metrics [concat [design_metrics] [list eco_cells $changed_cells drc_violations $violations]]
+# Where the incremental route stops, the block is routed anew, one process an attempt: the
+# adjustments of the global route stage first, then a little more and a little less held back on
+# M2 and M3. FastRoute's 3D maze stopped the slice's fresh route on a signal net (GRT-0183).
+write_db build/$block/5_fix_placed.odb
+file delete -force build/$block/5_fix.odb
+set attempt 0
+foreach adjust {{0.4 0.35} {0.45 0.4} {0.35 0.3}} {
+  incr attempt
+  set log build/$block/logs/5_fix_route_$attempt.log
+  set status [catch {
+    exec env ECO_ADJUST=$adjust ECO_CHANGED=$changed_cells BLOCK=$block \
+      openroad -no_init -exit -threads [thread_count] flow/lib/eco_route.tcl > $log 2>@1
+  } message]
+  if {!$status && [file exists build/$block/5_fix.odb]} {
+    puts "eco: routed with M2 and M3 held back by $adjust ($log)"
+    exit
+  }
+  puts "eco: route with M2 and M3 held back by $adjust failed ($log): [exec tail -n 3 $log]"
+}
+error "eco: every routing attempt failed"
