@@ -27,15 +27,15 @@ rec,synth_cells,22658
 rec,timed_endpoints,20011
 rec,wire_length_um,252269
 slc,bench_update_rate_ppm,937500
-slc,cell_area_um2,4991.22
+slc,cell_area_um2,5023.87
 slc,core_area_um2,11085.5
 slc,die_area_um2,11551.3
 slc,excepted_endpoints,0
 slc,exceptions,4
-slc,hold_slack_ns,0.004176
+slc,hold_slack_ns,0.007364
 slc,period_ns,1
-slc,power_mw,37.8505
-slc,setup_slack_ns,0.018459
+slc,power_mw,38.1747
+slc,setup_slack_ns,0.008121
 slc,synth_cells,23459
 slc,timed_endpoints,29385
-slc,wire_length_um,252195
+slc,wire_length_um,249010
