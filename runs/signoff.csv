@@ -14,18 +14,18 @@ darter,synth_cells,3532
 darter,timed_endpoints,9360
 darter,wire_length_um,119780
 rec,bench_update_rate_ppm,937500
-rec,cell_area_um2,4078.52
+rec,cell_area_um2,4305.28
 rec,core_area_um2,17531
 rec,die_area_um2,18135.2
 rec,excepted_endpoints,0
 rec,exceptions,4
-rec,hold_slack_ns,0.000667
+rec,hold_slack_ns,0.008166
 rec,period_ns,1
-rec,power_mw,31.9224
-rec,setup_slack_ns,0.010476
+rec,power_mw,32.3545
+rec,setup_slack_ns,0.005217
 rec,synth_cells,22658
 rec,timed_endpoints,20011
-rec,wire_length_um,252269
+rec,wire_length_um,259887
 slc,bench_update_rate_ppm,937500
 slc,cell_area_um2,5023.87
 slc,core_area_um2,11085.5
