@@ -429,19 +429,45 @@ inside the REC. The contract is kept in three places.
    * - ``rec``
      - mean register arrival of ``clk`` against ``aclk``
      - 10 ps
-     - 6.8 ps at SS, 5.1 ps at FF after the tree (rec-route-5)
+     - 6.8 ps at SS, 5.1 ps at FF after the tree (rec-route-5); 16.5 ps at
+       SS and 8.4 ps at FF in the final views, after the ECO's buffers and
+       reroute (rec-route-6), over the bound
    * - ``darter``
      - the top's ``clk`` registers against its ``aclk`` registers
      - 15 ps
-     - 13.6 ps on the views of the second pass (darter-cts-2)
+     - 4.7 ps at SS after the tree, on the third pass's views (darter-route-5)
    * - ``darter``
      - each partition pin's arrival plus its view's mean against the top's
        registers of that clock
      - 15 ps
-     - 12.4 ps at most on the views of the second pass (darter-cts-2)
+     - 14.3 ps at most at SS after the tree (u_slc1 and u_slc3; the REC
+       5.5 ps on ``clk`` and 9.0 ps on ``aclk``) (darter-route-5)
 
-The insertion delays of the final partition views, and the flat timing that
-checks the contract, have not been measured on a top built to it.
+Mean register arrival from an ideal edge at the pin, in the final views of
+the third pass (slc-route-6, rec-route-6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - clock
+     - SS
+     - FF
+   * - ``slc``
+     - ``clk``
+     - 427.9 ps
+     - 225.5 ps
+   * - ``rec``
+     - ``clk``
+     - 473.0 ps
+     - 248.8 ps
+   * - ``rec``
+     - ``aclk``
+     - 489.5 ps
+     - 257.2 ps
+
+Flat timing, which checks the contract across the levels, has not been run
+on a top built to these views.
 
 Clock gates are ICGx1 cells behind a wrapper, with SE tied to ``scan_en``. The
 clock enters in the north channel, and the clock pin of each slice sits at its

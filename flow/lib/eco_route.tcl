@@ -85,21 +85,14 @@ if {$hold_before >= $eco_hold_target && !$slew_before && !$route_violations} {
 
 # Hold is repaired on the extracted parasitics. repair_design reads wire load on every net after
 # read_spef (EST-0027) and left three pins up to 327 ps against the 320 ps limit, so it works on the
-# placement estimate instead. That estimate with a 10% margin missed 45 pins of the slice, up to
-# 415 ps, on nets routed 108 to 296 um long from x1 to x5 drivers (slc-route-6), so nets are also
-# buffered beyond 100 um, with a 20% margin. The REC met the limit with the 10% margin alone
-# (rec-route-6) and keeps it.
+# placement estimate with a 10% slew margin instead.
 set_global_routing_layer_adjustment M2 0.4
 set_global_routing_layer_adjustment M3 0.35
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 global_route -start_incremental
 repair_hold_modes flow/$block $eco_hold_margin 5
 estimate_parasitics -placement
-if {$block eq "slc"} {
-  repair_design -slew_margin 20 -max_wire_length 100
-} else {
-  repair_design -slew_margin 10
-}
+repair_design -slew_margin 10
 detailed_placement
 set_case_analysis 0 [get_ports scan_en]
 
