@@ -33,3 +33,6 @@ darter-route-3,darter,droute,,,,0,1071,,9376c49
 darter-route-4,darter,final,0.000,0.000,-0.011,0,0,957.1,f41d894
 slc-route-5,slc,eco,0.000,0.000,0.003,0,0,5011.7,ce631a9
 rec-route-5,rec,eco,0.000,0.000,0.007,0,0,4300.8,ce631a9
+slc-route-6,slc,signoff,0.008,0.000,0.007,0,0,5023.9,b58d2e9
+rec-route-6,rec,signoff,0.005,0.000,0.008,0,0,4305.3,b58d2e9
+slc-route-7,slc,final,0.005,0.000,0.010,0,0,,2b966e2

@@ -14,49 +14,46 @@ engines, the error log and the AXI4-Lite slave).
 
 ## Status
 
-This is milestone A0 after its second full pass, with a third pass under
-way. The figures below are still those of the second pass, commit f41d894
-(runs slc-route-4, rec-route-4, darter-route-4), where every level is routed
-at full size at 1.0 GHz, streamed to GDS and run through `signoff run` in
-full. No level is signed off, and every miss stands in signoff/pending with
-its figure.
+This is milestone A0 in its third full pass. No level is signed off, and
+every miss stands in signoff/pending with its figure.
 
-The third pass (commits 32d3f83 to df2940d) puts a clocking contract
-between the levels (darter-cts-2 and the specification's "Clock contract
-between levels") and a fix for each open item into the flow. Its partitions
-reached the threshold-swap ECO (slc-route-5, rec-route-5: both routed with
-no violation, the slice's register-file short gone, the REC's two trees
-within 6.8 ps), and then their buffer-and-reroute ECO failed three times
-and was stopped by the end of the session. The top was not rebuilt in this
-pass, so none of the top's fixes has been run on a routed top.
-runs/runs.csv gives the commit of every run.
+The partitions of the third pass are routed, through both ECO stages, to
+GDS and views, and were run through `signoff run` in full at commit b58d2e9
+(runs slc-route-6 and rec-route-6). Each misses one check: the slice 45
+pins over the slew limit, the REC the port skew of its `clk` registers at
+SS. Their M4 short, VSS drop and clock pins of the second pass are gone.
+The top of the third pass (darter-route-5) was built on those views, and its
+ECO stage was still running when these figures were written, so its column
+gives the flow's own figures up to detailed route and no sign-off. The
+darter figures of the second pass (commit f41d894, darter-route-4) stand in
+runs/darter-route-4.rst. runs/runs.csv gives the commit of every run.
 
-| target (the specification's) | slc | rec | darter | run |
+| target (the specification's) | slc | rec | darter (flow figures, no sign-off) | run |
 |---|---|---|---|---|
-| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +18.5 ps | +10.5 ps | +130.5 ps, east lanes +341.9 ps | sign-off at each level |
-| AXI clock 500 MHz | | met (in the figure above) | met (in the figure above) | sign-off |
-| hold at FF, 10 ps uncertainty | +4.2 ps | +0.7 ps | -11.2 ps (4 reset paths into the AXI slice); shift -49.9 ps at SS (12 scan inputs) | sign-off |
-| flat timing over the hierarchy | | | fails: setup -79.3 ps at SS, hold -59.2 ps at FF | make verify |
-| utilization 56% with spares | 55.7% | 55.7% | | make targets |
-| top outline 2:1, channels at most 10 um | | | 381.24 x 190.62 um, channels 7.99 to 8.10 um, edge strips 6.34 to 6.38 um | make targets |
-| SLVT at most 25% of cells | 0.00% | 0.00% | 0.00% | make targets |
-| update rate 15/16 per pool, at least 937,500 ppm | | | 937,500 ppm | bench, +test=workload |
-| detailed route violations | 1 (short at a macro pin) | 0 | 0; 696 DRC marks of the M6 and M7 maximum width at grid via stacks | router and sign-off |
-| static IR drop, each level's share (0.4%, 0.4%, 1.6%) | VDD 0.287%, VSS 0.536% | VDD 0.282%, VSS 0.280% | VDD 1.340%, VSS 1.421% | sign-off |
-| static IR drop summed, at most 2% per rail | | | VDD 1.628%, VSS 1.957% | make targets |
-| spare cells about 2% of cell area | 1.73% | 1.67% | 1.90% | make targets |
+| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +8.1 ps | +5.2 ps | +36.8 ps after the tree, +75.4 ps at global route | sign-off (slc, rec); flow reports (darter) |
+| AXI clock 500 MHz | | met (in the figure above) | met (in the figure above) | as above |
+| hold at FF, 10 ps uncertainty | +7.4 ps | +8.2 ps | +5.0 ps at global route; -1.6 ps in func and shift after detailed route, which its ECO repairs | as above |
+| flat timing over the hierarchy | | | not run on the third pass | make verify |
+| utilization 56% with spares | 55.96% | 57.02% | | sign-off |
+| top outline 2:1, channels at most 10 um | | | 381.24 x 190.62 um (unchanged floorplan; channels measured in darter-route-4: 7.99 to 8.10 um) | make targets |
+| SLVT at most 25% of cells | 0.0% | 0.0% | 0.0% | flow reports |
+| update rate 15/16 per pool, at least 937,500 ppm | 937,500 ppm | 937,500 ppm | | bench, +test=workload |
+| detailed route violations | 0 | 0 | 3 after detailed route (shorts and spacing in a dense cluster of bus registers in the channel east of the REC), routed again by the ECO | router |
+| static IR drop, each level's share (0.4%, 0.4%, 1.6%) | VDD 0.287%, VSS 0.290% | VDD 0.290%, VSS 0.293% | not run | sign-off |
+| clock pins at most 60 ps at TT, port skew at most 50 ps | pass | port skew 75.0 ps at SS (145 of 1,128 port registers) | | sign-off |
+| slew at most 320 ps | 45 pins over at SS, worst 415.5 ps | pass | 1 pin over after detailed route | sign-off; flow reports |
 | cells (estimates 22,000, 18,000, 9,000) | 23,459 synthesised | 22,658 synthesised | 3,532 own cells synthesised | signoff size |
-| sign-off | OPEN: routing, ir, clocks, electrical | OPEN: clocks (one pin, 1.2 ps) | OPEN: slack, clocks, electrical, drc, levels | signoff run, in full |
+| sign-off | OPEN: electrical (24 checks pass) | FAIL: clocks (27 checks pass) | not run on the third pass | signoff run, in full |
 
-Testbench: the bench passed at every level in the sign-off runs above, with
-100% of lines and branches covered at the slice, 97.4% and 96.7% at the
-REC and 98.3% and 97.5% at the top, and every event's write at its macro
-lands eight edges after its pin edge on every lane (`make bench-latency`).
-Mutants caught: 90.0% at the slice, 86.7% at the REC and at the top, with
-95%, 90% and 95% in control logic. The gate-level bench passes on the final
-netlists of every level. Scan shift passes through every chain at every
-level (2, 2 and 10 chains), and the four-state run leaves no control output
-unknown after reset, on the RTL and on the final netlists.
+Testbench: the bench and the gate-level bench passed in the sign-off runs
+of slc and rec at commit b58d2e9, with 100% of lines and branches covered at
+the slice and 97.4% and 96.7% at the REC, and mutants caught 90.0% and
+86.7% (95% and 90% in control logic). At the top, in darter-route-4: 98.3%
+and 97.5% covered, 86.7% of mutants (95% in control logic). Every event's
+write at its macro lands eight edges after its pin edge on every lane
+(`make bench-latency`, run by `make test`). Scan shift through every chain
+(2, 2 and 10 chains) and the four-state run passed on the second pass's
+netlists (`make verify`); they have not been run on the third pass's.
 
 ## RTL freeze
 
@@ -83,51 +80,60 @@ Closed:
   global and detailed routing, two ECO stages on the routed partitions
   (threshold swaps, then buffers with the block routed again), fill, GDS,
   and the partitions' hand-off views (LEF, Liberty at SS, TT and FF, netlist,
-  SPEF, SDC). The top's detailed route now ends clean.
+  SPEF, SDC).
 - The project's own checks, each seen to fail on its case in tests/cases/:
   `make targets` (SLVT share, utilization, channels, spare share, clusters
-  and map, clock-tree record, summed IR drop), all passing, and `make verify`
-  (scan shift through every chain, the four-state Icarus run, flat timing),
-  of which flat timing fails.
+  and map, clock-tree record, summed IR drop), all passing on the second
+  pass, and `make verify` (scan shift through every chain, the four-state
+  Icarus run, flat timing), of which flat timing failed on the second pass.
+  Neither has been run on the third pass.
 - The landing checks (`make test`), which CI runs, with coverage and the
   latency bench.
 
-Closed in the third pass, as committed flow or scripts (run as far as the
-records say):
+Closed in the third pass (runs slc-route-5 to -7, rec-route-5 and -6,
+darter-cts-2, darter-route-5):
 
+- The clocking contract between the levels (the specification's "Clock
+  contract between levels"): a buffer at each partition clock pin, the
+  REC's trees balanced after it, each view's mean register arrival written
+  beside it, and the top's tree corrected to those means. On the third
+  pass's views the top's registers of both clocks and every partition's
+  registers meet within 14.3 ps at SS after the tree.
+- The top's stages hash the partitions' final views and build them first.
 - Flat timing checks setup and hold at both corners in both modes.
-- The top's stages hash the partitions' final views and build them first,
-  so the top can no longer run on older views.
-- The clocking contract: a buffer at each partition clock pin, the REC's
-  trees balanced after it with BUFx8 cells, each view's mean register
-  arrival written beside it, and the top's tree corrected to those means
-  (tried on the second pass's views in darter-cts-2).
-- Top: input ports buffered (insert_buffer for those under case analysis),
-  hold repaired in both modes, an ECO stage on the routed top, and grid via
-  stacks whose M6 and M7 pads (0.40 and 0.63 um) are within the 0.64 um
-  width limit.
+- The partitions' buffer-and-reroute ECO: incremental global route before
+  any wire comes off, so the block keeps its guides (a fresh global route
+  doubled some nets' length and cost 50 ps of setup), and each fallback
+  route in a process of its own (GRT-0183 leaves the router unusable).
+- slc: the M4 short at the register file (M5 blocked over the pin edges),
+  the VSS drop at the register-file clock buffer, and the clock pins over
+  60 ps all pass sign-off. rec: its clock pin over 60 ps passes.
+- Top: input ports buffered, hold repaired in both modes, an ECO stage on
+  the routed top, grid via stacks within the M6 and M7 width limit
+  (measured on the grid stage; the top's DRC has not run on this pass).
 - Revision A1: RTL, bench and model patches in eco/, ECO scripts for slc,
   rec and darter, sign-off configurations with [frozen] tables, the
   base-layer comparison, gate count and spare map with their bad cases, and
-  `make handoff`, all prototyped on the second pass's databases (runs
+  `make handoff`, prototyped on the second pass's databases (runs
   slc-a1-proto-1, rec-a1-proto-1). The A1 plan was reviewed (rows A1R-1 to
   A1R-9 of the design review).
 
-Open, with the figures in signoff/pending:
+Open, with the figures and attempts in signoff/pending:
 
-- The partitions' buffer-and-reroute ECO has not finished on the third
-  pass: the router lays every net again on a routed block, a route of the
-  touched nets stopped on DRT-1231, an incremental global route gave up on
-  the REC (GRT-0232), and a clean reroute of the slice was lost to a
-  leftover line in the script, now taken out (slc-route-5, rec-route-5).
-- Every item of the second pass below stays open until a finished pass is
-  signed off: flat timing, the top's hold, slew, clock pin, port buffers and
-  M6/M7 width marks, the slice's short, slew, clock pins and VSS drop, and
-  the REC's clock pin.
-- A1: sign-off of A1 made from the final A0 databases has not run. On the
-  prototype the REC's ECO routing leaves two corner-spacing marks, the A1
-  levels inherit A0's open items, and the top's A1 has not been signed off.
-- `make signoff` from a clean checkout has not been run.
+- slc: 45 pins over the slew limit at SS (worst 415.5 ps). The worst net is
+  routed 296 um for 45 um of half-perimeter, a router detour that no slew
+  repair on the placement estimate sees (slc-route-7).
+- rec: port skew of the `clk` registers at SS, 75.0 ps against 50 ps;
+  the late registers hang on one leaf and behind a wire repeater of the
+  clock tree.
+- Top: the third pass's top has not finished its ECO, GDS, sign-off or
+  flat timing; its detailed route ended with 3 violations in a dense
+  cluster of bus registers. The second pass's top items (hold, slew, clock
+  pin, port buffers, M6/M7 width marks) stay open until it is signed off.
+- A1: not yet built from or signed off on the third pass's A0. On the
+  prototype the REC's ECO routing left two corner-spacing marks.
+- `make signoff` from a clean checkout has not been run; release 1.0 is
+  not made.
 
 ## Building and testing
 
