@@ -155,13 +155,13 @@ a1-timing: a1-slc-timing a1-rec-timing
 # sign-off of A1 at each level, on the A1 databases made from A1_BASE
 .PHONY: signoff-slc-a1 signoff-rec-a1 signoff-darter-a1
 signoff-slc-a1: a1-slc
-	signoff run signoff/slc-a1.toml -D base=$(A1_BASE) --out $(A1)/signoff/slc-a1
+	signoff run signoff/slc-a1.toml -D base=$(A1_BASE) --out $(A1)/signoff/slc-a1 --record
 
 signoff-rec-a1: a1-rec
-	signoff run signoff/rec-a1.toml -D base=$(A1_BASE) --out $(A1)/signoff/rec-a1
+	signoff run signoff/rec-a1.toml -D base=$(A1_BASE) --out $(A1)/signoff/rec-a1 --record
 
 signoff-darter-a1: a1-darter
-	signoff run signoff/darter-a1.toml -D base=$(A1_BASE) --out $(A1)/signoff/darter-a1
+	signoff run signoff/darter-a1.toml -D base=$(A1_BASE) --out $(A1)/signoff/darter-a1 --record
 
 # the pipeline model with the A1 rule, outside CI as make model is
 model-a1: $(A1)/rtl.sums
