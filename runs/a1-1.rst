@@ -28,7 +28,12 @@ pass at both levels. Setup +8.1 ps and hold +7.4 ps at slc-a1, +5.5 ps and
 the REC's clk port skew, now listed for slc-a1 and rec-a1 in
 signoff/pending), and ``record``: the make targets of the A1 sign-off runs
 lacked ``--record``. They now pass it, and both runs were made again with
-it. The REC's corner-spacing marks of the prototype did not come back.
+it and the pending rows (commit a23003b)::
+
+  SIGNOFF OPEN slc-a1 (not signed off): 28 passed; open: electrical
+  SIGNOFF OPEN rec-a1 (not signed off): 29 passed; open: clocks
+
+The REC's corner-spacing marks of the prototype did not come back.
 
 Not run: the top's A1 and the base-layer comparison, which needs the A0
 top's GDS of darter-route-5; release 1.0.

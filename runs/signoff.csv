@@ -26,6 +26,19 @@ rec,setup_slack_ns,0.005217
 rec,synth_cells,22658
 rec,timed_endpoints,20011
 rec,wire_length_um,259887
+rec-a1,bench_update_rate_ppm,937500
+rec-a1,cell_area_um2,4305.28
+rec-a1,core_area_um2,17531
+rec-a1,die_area_um2,18135.2
+rec-a1,excepted_endpoints,0
+rec-a1,exceptions,4
+rec-a1,hold_slack_ns,0.008093
+rec-a1,period_ns,1
+rec-a1,power_mw,32.3547
+rec-a1,setup_slack_ns,0.005476
+rec-a1,synth_cells,22667
+rec-a1,timed_endpoints,20013
+rec-a1,wire_length_um,260072
 slc,bench_update_rate_ppm,937500
 slc,cell_area_um2,5023.87
 slc,core_area_um2,11085.5
@@ -39,3 +52,16 @@ slc,setup_slack_ns,0.008121
 slc,synth_cells,23459
 slc,timed_endpoints,29385
 slc,wire_length_um,249010
+slc-a1,bench_update_rate_ppm,937500
+slc-a1,cell_area_um2,5023.87
+slc-a1,core_area_um2,11085.5
+slc-a1,die_area_um2,11551.3
+slc-a1,excepted_endpoints,0
+slc-a1,exceptions,4
+slc-a1,hold_slack_ns,0.007364
+slc-a1,period_ns,1
+slc-a1,power_mw,38.175
+slc-a1,setup_slack_ns,0.008114
+slc-a1,synth_cells,23463
+slc-a1,timed_endpoints,29385
+slc-a1,wire_length_um,249024
