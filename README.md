@@ -130,8 +130,11 @@ Open, with the figures and attempts in signoff/pending:
   flat timing; its detailed route ended with 3 violations in a dense
   cluster of bus registers. The second pass's top items (hold, slew, clock
   pin, port buffers, M6/M7 width marks) stay open until it is signed off.
-- A1: not yet built from or signed off on the third pass's A0. On the
-  prototype the REC's ECO routing left two corner-spacing marks.
+- A1 (run a1-1, on the third pass's A0 partitions): slc-a1 and rec-a1 are
+  OPEN only on A0's own misses (28 and 29 checks pass, equivalence to the
+  patched RTL and the frozen comparison with A0 among them); change 1 uses
+  2 spares per slice and change 2 six. The top's A1 and the base-layer
+  comparison wait for the A0 top's GDS.
 - `make signoff` from a clean checkout has not been run; release 1.0 is
   not made.
 
