@@ -35,3 +35,9 @@ and leave the router a narrow path past them.
 ECO stage: hold -1.6 ps in func and in shift, 1 pin over the slew limit and
 3 routing violations, so the ECO inserted 2 hold buffers and 2 slew buffers
 (7 cells new, moved or resized), and lays the top again along its guides.
+
+The ECO's reroute took 81 minutes and ended with 2 violations. The final
+report (flow, extracted, both corners) reads func hold +5.2 ps at FF and
+setup met, but shift hold -28.9 ps at SS and -17.1 ps at FF: the ECO
+repaired hold before the reroute, which changed the scan paths' wiring.
+GDS was written; sign-off, flat timing and ``make targets`` were not run.

@@ -36,3 +36,4 @@ rec-route-5,rec,eco,0.000,0.000,0.007,0,0,4300.8,ce631a9
 slc-route-6,slc,signoff,0.008,0.000,0.007,0,0,5023.9,b58d2e9
 rec-route-6,rec,signoff,0.005,0.000,0.008,0,0,4305.3,b58d2e9
 slc-route-7,slc,final,0.005,0.000,0.010,0,0,,2b966e2
+darter-route-5,darter,final,0.000,0.000,-0.029,0,2,,b58d2e9

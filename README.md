@@ -22,9 +22,9 @@ GDS and views, and were run through `signoff run` in full at commit b58d2e9
 (runs slc-route-6 and rec-route-6). Each misses one check: the slice 45
 pins over the slew limit, the REC the port skew of its `clk` registers at
 SS. Their M4 short, VSS drop and clock pins of the second pass are gone.
-The top of the third pass (darter-route-5) was built on those views, and its
-ECO stage was still running when these figures were written, so its column
-gives the flow's own figures up to detailed route and no sign-off. The
+The top of the third pass (darter-route-5) was built on those views through
+its ECO stage to GDS; its column gives the flow's own figures, since its
+sign-off run could not be made in this session. The
 darter figures of the second pass (commit f41d894, darter-route-4) stand in
 runs/darter-route-4.rst. runs/runs.csv gives the commit of every run.
 
@@ -32,13 +32,13 @@ runs/darter-route-4.rst. runs/runs.csv gives the commit of every run.
 |---|---|---|---|---|
 | core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +8.1 ps | +5.2 ps | +36.8 ps after the tree, +75.4 ps at global route | sign-off (slc, rec); flow reports (darter) |
 | AXI clock 500 MHz | | met (in the figure above) | met (in the figure above) | as above |
-| hold at FF, 10 ps uncertainty | +7.4 ps | +8.2 ps | +5.0 ps at global route; -1.6 ps in func and shift after detailed route, which its ECO repairs | as above |
+| hold at FF, 10 ps uncertainty | +7.4 ps | +8.2 ps | func +5.2 ps; shift -28.9 ps at SS and -17.1 ps at FF after the ECO (final report) | as above |
 | flat timing over the hierarchy | | | not run on the third pass | make verify |
 | utilization 56% with spares | 55.96% | 57.02% | | sign-off |
 | top outline 2:1, channels at most 10 um | | | 381.24 x 190.62 um (unchanged floorplan; channels measured in darter-route-4: 7.99 to 8.10 um) | make targets |
 | SLVT at most 25% of cells | 0.0% | 0.0% | 0.0% | flow reports |
 | update rate 15/16 per pool, at least 937,500 ppm | 937,500 ppm | 937,500 ppm | | bench, +test=workload |
-| detailed route violations | 0 | 0 | 3 after detailed route (shorts and spacing in a dense cluster of bus registers in the channel east of the REC), routed again by the ECO | router |
+| detailed route violations | 0 | 0 | 2 after the ECO's reroute (M3 shorts to grid via stacks in a dense cluster of bus registers in the channel east of the REC) | router |
 | static IR drop, each level's share (0.4%, 0.4%, 1.6%) | VDD 0.287%, VSS 0.290% | VDD 0.290%, VSS 0.293% | not run | sign-off |
 | clock pins at most 60 ps at TT, port skew at most 50 ps | pass | port skew 75.0 ps at SS (145 of 1,128 port registers) | | sign-off |
 | slew at most 320 ps | 45 pins over at SS, worst 415.5 ps | pass | 1 pin over after detailed route | sign-off; flow reports |
