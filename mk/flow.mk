@@ -1,6 +1,7 @@
 NUM_THREADS ?= 4
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 FLOW_LIB := flow/lib/settings.tcl flow/lib/open.tcl
+REROUTE_FILES := flow/lib/reroute.tcl flow/a1/route.tcl flow/a1/patches.py flow/a1/wiring.py
 
 .PHONY: FORCE
 FORCE:
@@ -91,7 +92,7 @@ build/$(1)/5_eco.odb: build/$(1)/stamps/eco
 	$$(call openroad_stage,$(1),flow/lib/extract.tcl,5_extract,STAGE=5_route SPEF=build/$(1)/reports/5_eco.spef)
 	$$(call openroad_stage,$(1),flow/lib/eco.tcl,5_eco,ECO_SPEF=build/$(1)/reports/5_eco.spef)
 
-build/$(1)/stamps/eco_route: build/$(1)/5_eco.odb $(FLOW_LIB) flow/lib/report.tcl flow/lib/eco_route.tcl \
+build/$(1)/stamps/eco_route: build/$(1)/5_eco.odb $(FLOW_LIB) $(REROUTE_FILES) flow/lib/report.tcl flow/lib/eco_route.tcl \
     flow/$(1)/setup.tcl flow/$(1)/timing_groups.tcl flow/$(1)/func.sdc flow/$(1)/shift.sdc FORCE
 	$$(call stamp,$(NUM_THREADS))
 

@@ -1,7 +1,7 @@
 TARGETS_OPENROAD := openroad -threads 2 -no_init -exit
 TARGETS_LOG := build/targets-log
 TARGETS_TEST := build/targets-test
-TARGET_CHECKS := target-slvt target-utilization target-channels target-spares target-clock-tree target-ir
+TARGET_CHECKS := target-slvt target-utilization target-channels target-outline target-spares target-clock-tree target-ir
 TARGET_CASES := $(addsuffix -bad,$(TARGET_CHECKS))
 
 # one session for each level: levels, script, and the interpreter if not openroad
@@ -62,6 +62,12 @@ target-channels:
 
 target-channels-bad:
 	$(call target_case,tests/cases/channels_rec_east.tcl,darter,scripts/channels.tcl,channel 12\.[0-9]+ um wide.* wider than 10 um,$(TARGETS_TOP_DB))
+
+target-outline:
+	$(call target_levels,darter,scripts/outline.tcl)
+
+target-outline-bad:
+	$(call target_case,tests/cases/outline_wide.tcl,darter,scripts/outline.tcl,outline .* aspect ratio of [0-9.]+. outside,$(TARGETS_TOP_DB))
 
 # writes each level's spare-cell map, build/<level>/spares.csv
 target-spares:

@@ -81,7 +81,7 @@ route-darter: grt-darter
 .PHONY: eco-darter
 eco-darter: route-darter $(darter_view_files)
 	@$(STAGE) $(DARTER)/7_eco.stamp $(DARTER)/7_route.odb $(darter_view_files) $(darter_setup) $(darter_report) \
-		flow/darter/eco.tcl flow/darter/func.sdc flow/darter/shift.sdc -- \
+		flow/darter/eco.tcl flow/lib/extract.tcl flow/darter/func.sdc flow/darter/shift.sdc $(REROUTE_FILES) -- \
 		sh -c '$(darter_openroad) flow/darter/eco.tcl > $(DARTER)/7_eco.log 2>&1 || { tail -20 $(DARTER)/7_eco.log; exit 1; }'
 
 final-darter: eco-darter

@@ -1,5 +1,6 @@
 source flow/lib/settings.tcl
 source flow/lib/open.tcl
+source flow/lib/reroute.tcl
 set block_name $::env(BLOCK)
 source flow/$block_name/setup.tcl
 set base $::env(A1_BASE)/$block_name
@@ -207,68 +208,6 @@ proc write_patched {} {
   puts $handle [join $::used \n]
   close $handle
   puts "a1: [llength $names] nets to route: [join [lsort $names] {, }]"
-}
-
-# The routed wiring of the touched nets is encoded onto the A0 database, which keeps the
-# module hierarchy that sign-off's parasitics need and that a design read from DEF loses.
-proc import_wiring {file} {
-  set tech [ord::get_db_tech]
-  set encoder [odb::dbWireEncoder]
-  set net ""
-  set handle [open $file]
-  while {[gets $handle line] >= 0} {
-    set values [lassign $line kind]
-    switch $kind {
-      net {
-        if {$net ne ""} {
-          $encoder end
-        }
-        set net [$::block findNet [string map {[ \\[ ] \\]} [lindex $values 0]]]
-        if {$net eq "NULL"} {
-          set net [$::block findNet [lindex $values 0]]
-        }
-        if {$net eq "NULL" || [$net getWire] ne "NULL"} {
-          error "net [lindex $values 0] is missing or still wired"
-        }
-        $encoder begin [odb::dbWire_create $net]
-        set rule NULL
-      }
-      rule {
-        set rule [$::block findNonDefaultRule [lindex $values 0]]
-        if {$rule eq "NULL"} {
-          set rule [$tech findNonDefaultRule [lindex $values 0]]
-        }
-        if {$rule eq "NULL"} {
-          error "non-default rule [lindex $values 0] is not in the design"
-        }
-      }
-      path {
-        set layer [$tech findLayer [lindex $values 0]]
-        if {$rule ne "NULL" && [lindex $values 1] ne "taper" && [$rule getLayerRule $layer] ne "NULL"} {
-          $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
-        } else {
-          $encoder newPath $layer ROUTED
-        }
-      }
-      point {
-        $encoder addPoint {*}$values
-      }
-      via {
-        set via [$tech findVia [lindex $values 0]]
-        if {$via eq "NULL"} {
-          error "via [lindex $values 0] is not in the technology"
-        }
-        $encoder addTechVia $via
-      }
-      rect {
-        $encoder addRect {*}$values
-      }
-    }
-  }
-  if {$net ne ""} {
-    $encoder end
-  }
-  close $handle
 }
 
 proc write_a1 {} {

@@ -4,9 +4,16 @@ set block_name $::env(BLOCK)
 source flow/$block_name/setup.tcl
 set out $::env(A1_OUT)
 
-read_physical
-read_def $out/patched.def
-read_timing SS
+# the top reads the partitions' views with the cells
+if {$block_name eq "darter"} {
+  read_views
+  read_def $out/patched.def
+  read_corner SS
+} else {
+  read_physical
+  read_def $out/patched.def
+  read_timing SS
+}
 set block [ord::get_db_block]
 set handle [open $out/touched.txt]
 set touched [split [string trim [read $handle]] \n]

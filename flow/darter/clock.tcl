@@ -46,10 +46,12 @@ puts "clock: clk trunks take [dict get $moved west] sinks west and [dict get $mo
 
 # The partitions' clock pins are sinks with the insertion delay of their views (max_clock_tree_path), so the
 # tree builder puts them on a tree of their own and holds the top's registers back by that delay.
+clear_blockages
 clock_tree_synthesis -sink_clustering_enable -buf_list $clock_buffers
 estimate_parasitics -placement
 repair_clock_nets
 own_leaves $macro_clock_buffer
+block_stack_columns
 
 # port budgets follow the tree, so the constraints are read again with it built
 set ::clock_tree_built 1

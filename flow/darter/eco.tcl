@@ -1,6 +1,7 @@
 source flow/darter/setup.tcl
 source flow/darter/report.tcl
 source flow/darter/timing_groups.tcl
+source flow/lib/reroute.tcl
 
 # routed top on its extracted parasitics
 read_corners
@@ -10,7 +11,11 @@ apply_dont_use
 set_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 set block [ord::get_db_block]
 set reports $out_dir/reports
-extract $out_dir/7_route.spef
+
+# A database written after extraction in the same session failed sign-off's routing rules (thousands of
+# Min_Area marks on M2 in darter-route-6), so the extraction runs in a session that writes only the SPEF.
+exec env BLOCK=darter STAGE=7_route SPEF=$out_dir/7_route.spef openroad -no_init -exit -threads [thread_count] \
+    flow/lib/extract.tcl > $out_dir/7_extract.log 2>@1
 foreach corner {slow fast} {
     read_spef -corner $corner $out_dir/7_route.spef
 }
@@ -47,18 +52,21 @@ set_global_routing_layer_adjustment M4-$max_layer 0.0
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 global_route -start_incremental
 repair_hold_modes flow/darter 3 5
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design -slew_margin 10
 detailed_placement -max_displacement {160 90}
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-set changed 0
+set changed_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-        incr changed
+        lappend changed_insts $inst
     }
 }
+set changed [llength $changed_insts]
 puts "eco: $changed cells new, moved or resized"
 
 # The top keeps its guides, and only the nets whose pins changed are routed globally again, before
@@ -67,6 +75,22 @@ puts "eco: $changed cells new, moved or resized"
 set incremental [expr {![catch {global_route -end_incremental -congestion_report_file $reports/7_eco.congestion.rpt} message]}]
 if {!$incremental} {
     puts "eco: incremental global route stopped ($message)"
+}
+
+# The nets of the changed cells and those in the route's violations are routed with every other net
+# held as it is. Where that leaves violations, the top is routed again in full.
+if {$changed || $route_violations} {
+    set touched [concat [nets_of $changed_insts] [nets_in_report $reports/7_route.drc.rpt]]
+    if {[catch {reroute_touched darter $out_dir/eco_reroute $touched} violations]} {
+        puts "eco: the route of the touched nets stopped ($violations)"
+    } elseif {!$violations} {
+        file copy -force $out_dir/eco_reroute/route.drc.rpt $reports/7_eco.drc.rpt
+        puts "eco: 0 routing violations after the buffer round"
+        write_metrics $reports/7_eco.metrics [list eco_cells $changed drc_violations 0]
+        write_db $out_dir/7_eco.odb
+        exit
+    }
+    puts "eco: every net is routed again"
 }
 
 # The detailed router lays every net again when it runs on a routed block, over the wires that it

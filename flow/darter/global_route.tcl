@@ -19,9 +19,11 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc flow/darter/func.sdc
 
-# repair on the routed estimate, with the scan enable free as in the tree stage
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+# Repair on the routed estimate, with the scan enable free as in the tree stage. repair_design takes a net
+# under case analysis as a constant, which left the test_mode net of 250 um on its port buffer (352 ps of
+# slew at SS in darter-route-5), so test_mode is free while it runs.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
 repair_design
 bridge_north
 repair_design
@@ -39,7 +41,7 @@ global_route -end_incremental -congestion_report_file $reports/6_grt.congestion_
 # diodes on the global route, so that detailed routing starts with them in place
 repair_antennas -iterations 5
 check_placement -verbose
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -global_routing
 
 # reports

@@ -23,6 +23,13 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
+
+# The grid's via stacks drop to every channel rail in one column under each M9 strap, and their M3 pads
+# left the detailed router shorts against signals of the cells beneath (darter-route-5). No cell other
+# than a tap sits under a column, which keeps the pins away from the pads. The columns are blocked only
+# for legalization, since global placement with fences counted them as filling the fences (GPL-0301).
+block_stack_columns
+
 source flow/lib/scan.tcl
 
 # spare kits over the channel rows, their flops on clk, so that the tree gives them leaves and

@@ -13,6 +13,96 @@ set_thread_count $threads
 
 source flow/darter/settings.tcl
 
+# Functional mode takes the scan ports' paths out with false paths, and read_sdc adds to the constraints that
+# a session holds, so the shift constraints read after the functional ones left the scan inputs without a
+# hold check, and no repair saw their -25 ps at SS in darter-route-5. The functional exceptions come off
+# before the shift constraints are read.
+proc read_mode {mode} {
+    if {$mode eq "shift"} {
+        unset_path_exceptions -from [get_ports scan_in*]
+        unset_path_exceptions -to [get_ports scan_out*]
+    }
+    read_sdc flow/darter/$mode.sdc
+}
+
+# placement blockages under the grid's via stack columns in the channel rows, except where a tap stands
+proc block_stack_columns {} {
+    set block [ord::get_db_block]
+    set stack_clearance [ord::microns_to_dbu 0.25]
+    set columns {}
+    foreach supply {VDD VSS} {
+        foreach swire [[$block findNet $supply] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia]} continue
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                if {[[$via getBottomLayer] getName] ne "M2"} continue
+                set key [list [$box xMin] [$box xMax]]
+                if {[dict exists $columns $key]} {
+                    lassign [dict get $columns $key] low high
+                    dict set columns $key [list [expr {min($low, [$box yMin])}] [expr {max($high, [$box yMax])}]]
+                } else {
+                    dict set columns $key [list [$box yMin] [$box yMax]]
+                }
+            }
+        }
+    }
+    set fixed_cells {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            dict lappend fixed_cells [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+    }
+    set blocked 0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set bottom [$row_box yMin]
+        dict for {key span} $columns {
+            lassign $key left right
+            lassign $span low high
+            set left [expr {$left - $stack_clearance}]
+            set right [expr {$right + $stack_clearance}]
+            if {[$row_box yMax] <= $low || $bottom >= $high || [$row_box xMax] <= $left || [$row_box xMin] >= $right} continue
+            set clear 1
+            if {[dict exists $fixed_cells $bottom]} {
+                foreach cell [dict get $fixed_cells $bottom] {
+                    if {[lindex $cell 1] > $left && [lindex $cell 0] < $right} { set clear 0 }
+                }
+            }
+            if {$clear} {
+                odb::dbBlockage_create $block $left $bottom $right [$row_box yMax]
+                incr blocked
+            }
+        }
+    }
+    puts "stack columns: [dict size $columns] columns, $blocked row segments kept free of cells"
+}
+
+# The tree builder takes placement blockages as obstructions and carried the lanes' leaf buffers 60 um
+# out of the centre channel, past its first stack column (clk port skew 96 ps in darter-route-6), so the
+# columns come off while the tree is built.
+proc clear_blockages {} {
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+proc mode_hold {sdc_dir mode} {
+    read_mode $mode
+    set worst [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
+    read_mode func
+    return $worst
+}
+
+proc repair_hold_modes {sdc_dir margin percent} {
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
+    read_mode shift
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
+    read_mode func
+    unset_case_analysis [get_ports scan_en]
+}
+
 proc read_views {} {
     global tech_lef cell_lefs partition_lef
     read_lef $tech_lef

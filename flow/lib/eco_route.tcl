@@ -1,6 +1,7 @@
 source flow/lib/settings.tcl
 source flow/lib/open.tcl
 source flow/lib/report.tcl
+source flow/lib/reroute.tcl
 set block $::env(BLOCK)
 source flow/$block/setup.tcl
 source flow/$block/timing_groups.tcl
@@ -97,13 +98,14 @@ detailed_placement
 set_case_analysis 0 [get_ports scan_en]
 
 # cells that are new, moved or resized
-set changed_cells 0
+set changed_insts {}
 foreach inst [$db_block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-    incr changed_cells
+    lappend changed_insts $inst
   }
 }
+set changed_cells [llength $changed_insts]
 puts "eco: $changed_cells cells new, moved or resized"
 
 # The block keeps its guides, and only the nets whose pins changed are routed globally again, before
@@ -114,6 +116,20 @@ puts "eco: $changed_cells cells new, moved or resized"
 set incremental [expr {![catch {global_route -end_incremental -congestion_report_file $reports/5_fix.congestion.rpt} message]}]
 if {!$incremental} {
   puts "eco: incremental global route stopped ($message)"
+}
+
+# The nets of the changed cells and those in the route's violations are routed with every other net
+# held as it is. Where that leaves violations, the block is routed again in full.
+if {$changed_cells || $route_violations} {
+  set touched [concat [nets_of $changed_insts] [nets_in_report $reports/5_route.drc.rpt]]
+  if {[catch {reroute_touched $block build/$block/eco_reroute $touched} violations]} {
+    puts "eco: the route of the touched nets stopped ($violations)"
+  } elseif {!$violations} {
+    file copy -force build/$block/eco_reroute/route.drc.rpt $reports/5_fix.drc.rpt
+    finish_eco $block $reports $changed_cells
+    exit
+  }
+  puts "eco: every net is routed again"
 }
 
 # The detailed router lays every net again when it runs on a routed block, over the wires that it
