@@ -50,7 +50,7 @@ detailed_placement
 # Leaf clusters stay narrower than a macro with its keep-outs (10.4 um), since a leaf of 30 um
 # reached across a slice's macro and its far registers saw 106 ps of slew at TT.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_max_diameter 10 -sink_clustering_size 16 \
-  -buf_list $clock_buffers
+  -buf_list $clock_buffers -apply_ndr $clock_ndr
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 60
 

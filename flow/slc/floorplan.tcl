@@ -21,16 +21,20 @@ initialize_floorplan -site $site \
   -core_area [list $core_margin $core_margin $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 
-# pool macros: each pair faces across its pin channel, flush with the north edge, and the
-# byte macro of each pair is mirrored so that both pin edges face the channel
+# pool macros: each pair faces across its pin channel, and the byte macro of each pair is
+# mirrored so that both pin edges face the channel
+# The macros stand 5.4 um below the north edge, under a corridor of rows. Flush with the edge,
+# each pin channel was closed at its north end, and the 390 or so nets between a channel and the
+# cells beyond its macros could leave only by the channel mouth.
 set pool_x {0.0 59.0}
 set pin_channel 19.98
+set north_corridor 5.4
 foreach {pool names} [macro_groups fakeregfile_128x64 {g_pool\\?\[(\d+)}] {
   set master [[ord::get_db] findMaster fakeregfile_128x64]
   set width [expr {[$master getWidth] / 1000.0}]
   set height [expr {[$master getHeight] / 1000.0}]
   set x [expr {$core_margin + [lindex $pool_x $pool]}]
-  set y [expr {$core_margin + [snap_down [expr {$core_top - $height - $core_margin}] $row_height]}]
+  set y [expr {$core_margin + [snap_down [expr {$core_top - $height - $north_corridor - $core_margin}] $row_height]}]
   lassign $names west east
   place_macro -macro_name $west -location [list $x $y] -orientation MY
   place_macro -macro_name $east -location [list [expr {$x + $width + $pin_channel}] $y] -orientation R0
