@@ -141,6 +141,12 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc flow/$block/func.sdc
 
+if {[info exists branch_tolerance]} {
+  foreach clock $balanced_clocks {
+    balance_branches $clock $branch_tolerance [lindex $clock_buffers 1]
+  }
+}
+
 # the macro buffer takes the feed, from the leaf up, that clocks the macro closest to
 # 15 ps ahead of the register mean at SS, because the macro inputs need 50 ps of hold
 # and their launching registers sit near the mean
@@ -173,12 +179,16 @@ proc mean_latency {clock} {
   return [mean_clock_arrival $clock slow]
 }
 if {[llength $balanced_clocks] == 2} {
+  if {![info exists least_insertion]} {
+    set least_insertion 0
+  }
   lassign $balanced_clocks first second
   for {set step 0} {$step < 40} {incr step} {
     set gap [expr {[mean_latency $first] - [mean_latency $second]}]
     puts [format "clock: %s minus %s is %.1f ps at SS, %.1f ps at FF" $first $second $gap \
       [expr {[mean_clock_arrival $first fast] - [mean_clock_arrival $second fast]}]]
-    if {abs($gap) <= $balance_tolerance} {
+    set later [expr {max([mean_latency $first], [mean_latency $second])}]
+    if {abs($gap) <= $balance_tolerance && $later >= $least_insertion} {
       break
     }
     set early [expr {$gap > 0 ? $second : $first}]

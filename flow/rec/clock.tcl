@@ -4,4 +4,11 @@ set scan_chains {0 clk 1 aclk}
 set balanced_clocks {clk aclk}
 set balance_tolerance 10
 
+# The top's pin buffers are set to the insertion of the REC's views (clk 473 ps at SS routed,
+# about 493 ps on this stage's estimate), so the balanced trees are kept at least this late.
+set least_insertion 490
+
+# gated and free branches of each tree within 25 ps of its register mean at SS
+set branch_tolerance 25
+
 source flow/lib/clock.tcl
