@@ -53,6 +53,10 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_max_diameter 10 -s
   -buf_list $clock_buffers
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 60
+if {[info exists lift_channel_buffers] && $lift_channel_buffers} {
+  lift_channel_buffers
+  estimate_parasitics -placement
+}
 
 own_leaves $macro_clock_buffer
 estimate_parasitics -placement

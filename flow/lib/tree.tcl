@@ -23,7 +23,9 @@ proc iterm_center {iterm} {
 # The tree builder can hang a register on a mid-level net beside a dozen buffers, where it is
 # clocked a level early and its slew passes the limit, so each such register gets a leaf of its own.
 # Behind a repeater of repair_clock_nets that leaf would be a stage late (spare_grid_0 came out
-# 75 ps after the REC's mean at SS), so it is fed from the repeater's input.
+# 75 ps after the REC's mean at SS), so it is fed from the repeater's input. It is placed at the
+# repeater and drives the far wire itself, because placed at the register it hung 60 um of wire
+# on the repeater's input net and made the other leaves there 14 ps later at SS.
 proc own_leaves {master} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -44,13 +46,19 @@ proc own_leaves {master} {
       continue
     }
     set source $net
+    set repeater NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] && [string match wire* [[$iterm getInst] getName]]} {
-        set source [[[$iterm getInst] findITerm A] getNet]
+        set repeater [$iterm getInst]
+        set source [[$repeater findITerm A] getNet]
       }
     }
     foreach iterm $registers {
-      add_buffer clkbuf_own_$count clknet_own_$count $master $source [list $iterm] {*}[iterm_center $iterm]
+      set location [iterm_center $iterm]
+      if {$repeater ne "NULL"} {
+        set location [$repeater getLocation]
+      }
+      add_buffer clkbuf_own_$count clknet_own_$count $master $source [list $iterm] {*}$location
       incr count
     }
   }
@@ -174,4 +182,48 @@ proc remove_buffer {inst} {
     $iterm connect $input
   }
   odb::dbNet_destroy $output
+}
+
+# The tree builder places a mid-level buffer at the mean of its loads, so a few loads down in a
+# pin channel between macros can pull it into the channel, where its wires detour around the bus
+# wiring (the REC's clkbuf_4_9__f sat 8 um under the bank row, and its input and output nets took
+# 75 and 99 um of global route for spans of 27 and 46 um). Such a buffer is moved to the median
+# of its loads when most of them lie above the macro row.
+proc lift_channel_buffers {} {
+  set block [ord::get_db_block]
+  set row_top 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
+    }
+  }
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match {clkbuf_[0-9]*} [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$y >= $row_top} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [iterm_center $iterm] load_x load_y
+        lappend xs $load_x
+        lappend ys $load_y
+      }
+    }
+    set middle [expr {[llength $ys] / 2}]
+    set median_x [lindex [lsort -integer $xs] $middle]
+    set median_y [lindex [lsort -integer $ys] $middle]
+    if {$median_y > $row_top} {
+      $inst setLocation $median_x $median_y
+      puts [format "clock: %s moved out of a macro channel to (%.1f %.1f)" [$inst getName] \
+        [expr {$median_x / 1000.0}] [expr {$median_y / 1000.0}]]
+      incr count
+    }
+  }
+  puts "clock: $count tree buffers moved out of macro channels"
 }

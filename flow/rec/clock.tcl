@@ -8,6 +8,10 @@ set balance_tolerance 10
 # about 493 ps on this stage's estimate), so the balanced trees are kept at least this late.
 set least_insertion 490
 
+# the bank row's pin channels are full of bus wiring, so tree buffers serving the area above
+# the row are kept out of them
+set lift_channel_buffers 1
+
 # gated and free branches of each tree within 25 ps of its register mean at SS
 set branch_tolerance 25
 
