@@ -740,8 +740,12 @@ Slice
 
 The two macros of each pool face each other across a pin channel in the north
 half of the slice, with their pins facing inward, pool 0 on the west and pool
-1 on the east. The datapath of each pool lies between its macro pair and its
-event pins on the south edge. Request decode, return arbitration, scrub and
+1 on the east. The macros stand 5.4 um below the north edge, under a corridor of
+rows that opens each pin channel at its north end as well as at its mouth. With
+the macros flush against the edge, the nets between a channel and the logic
+beyond its macros could leave only by the mouth, and global routing sent some
+of them round the die edge (slc-route-6). The datapath of each pool lies
+between its macro pair and its event pins on the south edge. Request decode, return arbitration, scrub and
 injection lie on the east side toward the bus pins. The bus pins sit at the
 south end of the east edge, next to the corner nearest the die center, and the
 clock pin sits at that corner.

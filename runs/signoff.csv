@@ -14,18 +14,18 @@ darter,synth_cells,3532
 darter,timed_endpoints,9360
 darter,wire_length_um,119780
 rec,bench_update_rate_ppm,937500
-rec,cell_area_um2,4305.28
+rec,cell_area_um2,4234.67
 rec,core_area_um2,17531
 rec,die_area_um2,18135.2
 rec,excepted_endpoints,0
 rec,exceptions,4
-rec,hold_slack_ns,0.008166
+rec,hold_slack_ns,0.008483
 rec,period_ns,1
-rec,power_mw,32.3545
-rec,setup_slack_ns,0.005217
+rec,power_mw,32.4416
+rec,setup_slack_ns,0.00952
 rec,synth_cells,22658
 rec,timed_endpoints,20011
-rec,wire_length_um,259887
+rec,wire_length_um,256367
 rec-a1,bench_update_rate_ppm,937500
 rec-a1,cell_area_um2,4305.28
 rec-a1,core_area_um2,17531
@@ -40,18 +40,18 @@ rec-a1,synth_cells,22667
 rec-a1,timed_endpoints,20013
 rec-a1,wire_length_um,260072
 slc,bench_update_rate_ppm,937500
-slc,cell_area_um2,5023.87
+slc,cell_area_um2,4990.01
 slc,core_area_um2,11085.5
 slc,die_area_um2,11551.3
 slc,excepted_endpoints,0
 slc,exceptions,4
-slc,hold_slack_ns,0.007364
+slc,hold_slack_ns,0.000844
 slc,period_ns,1
-slc,power_mw,38.1747
-slc,setup_slack_ns,0.008121
+slc,power_mw,38.1575
+slc,setup_slack_ns,0.022963
 slc,synth_cells,23459
 slc,timed_endpoints,29385
-slc,wire_length_um,249010
+slc,wire_length_um,235599
 slc-a1,bench_update_rate_ppm,937500
 slc-a1,cell_area_um2,5023.87
 slc-a1,core_area_um2,11085.5

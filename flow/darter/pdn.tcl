@@ -47,7 +47,9 @@ add_pdn_connect -grid top -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 # as the 1.6 um strap left pads of that size on M6 and M7, whose widths the rules hold to 0.64 um, so each stack
 # takes at most four cuts across the M8 or M9 strap (pads of 0.40 um on M6 and 0.63 um on M7).
 define_pdn_grid -name slc_pins -macro -cells slc -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid slc_pins -layer M8 -width $strap_width -spacing $pair_spacing -pitch $grid_pitch -offset 2.0
+# The four-cut stacks alone left the slices 2.0% of VDD below the straps (darter-route-6), against the top's
+# 1.6% share, so M8 takes a pair every half pitch over the slices, which read 1.5% on the grid stage.
+add_pdn_stripe -grid slc_pins -layer M8 -width $strap_width -spacing $pair_spacing -pitch [expr {$grid_pitch / 2.0}] -offset 2.0
 add_pdn_connect -grid slc_pins -layers {M5 M8} -cut_pitch 0.114 -max_rows 4
 add_pdn_connect -grid slc_pins -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name rec_pins -macro -cells rec -voltage_domains CORE -grid_over_boundary

@@ -119,9 +119,11 @@ if {!$incremental} {
 }
 
 # The nets of the changed cells and those in the route's violations are routed with every other net
-# held as it is. Where that leaves violations, the block is routed again in full.
-if {$changed_cells || $route_violations} {
-  set touched [concat [nets_of $changed_insts] [nets_in_report $reports/5_route.drc.rpt]]
+# held as it is, where they are few. Where that leaves violations, the block is routed again in full.
+# Around held wiring the router converges slowly: 298 touched nets of the slice still had 39
+# violations after 60 passes and 45 minutes, against 10 minutes for the whole block (slc-route-8).
+set touched [concat [nets_of $changed_insts] [nets_in_report $reports/5_route.drc.rpt]]
+if {($changed_cells || $route_violations) && [llength $touched] <= 100} {
   if {[catch {reroute_touched $block build/$block/eco_reroute $touched} violations]} {
     puts "eco: the route of the touched nets stopped ($violations)"
   } elseif {!$violations} {
