@@ -10,50 +10,47 @@ counter pools and four 128x64 register files each) and a recovery partition
 (`rec`, placed once, with four 256x128 snapshot SRAMs, the scrape and rebuild
 engines, the error log and the AXI4-Lite slave).
 
-![darter's merged GDS with its partitions' cells and macros](runs/img/darter-route-4-merged.png)
+![darter's merged GDS with its partitions' cells and macros (darter-route-7)](runs/img/darter-route-7-merged.png)
 
 ## Status
 
-This is milestone A0 in its third full pass. No level is signed off, and
-every miss stands in signoff/pending with its figure.
+This is milestone A0 in its fourth pass. The REC is signed off (SIGNOFF
+PASS); the slice and the top are not, and every miss stands in
+signoff/pending with its figure.
 
-The partitions of the third pass are routed, through both ECO stages, to
-GDS and views, and were run through `signoff run` in full at commit b58d2e9
-(runs slc-route-6 and rec-route-6). Each misses one check: the slice 45
-pins over the slew limit, the REC the port skew of its `clk` registers at
-SS. Their M4 short, VSS drop and clock pins of the second pass are gone.
-The top of the third pass (darter-route-5) was built on those views through
-its ECO stage to GDS; its column gives the flow's own figures, since its
-sign-off run could not be made in this session. The
-darter figures of the second pass (commit f41d894, darter-route-4) stand in
-runs/darter-route-4.rst. runs/runs.csv gives the commit of every run.
+The partitions were rebuilt at commit 3f57bb3 (runs slc-route-8 and
+rec-route-7) and the top on their views (darter-route-7), each through its
+ECO stage to GDS, and all three were run through `signoff run` in full with
+`--record` (figures in runs/signoff.csv). The top's stages were run with the
+commands of mk/top.mk but outside make, and the slice's ECO stage was run
+before the ECO's touched-net threshold was added (its run took the path
+that the threshold now takes); see the run records.
 
-| target (the specification's) | slc | rec | darter (flow figures, no sign-off) | run |
+| target (the specification's) | slc | rec | darter | run |
 |---|---|---|---|---|
-| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +8.1 ps | +5.2 ps | +36.8 ps after the tree, +75.4 ps at global route | sign-off (slc, rec); flow reports (darter) |
-| AXI clock 500 MHz | | met (in the figure above) | met (in the figure above) | as above |
-| hold at FF, 10 ps uncertainty | +7.4 ps | +8.2 ps | func +5.2 ps; shift -28.9 ps at SS and -17.1 ps at FF after the ECO (final report) | as above |
-| flat timing over the hierarchy | | | not run on the third pass | make verify |
-| utilization 56% with spares | 55.96% | 57.02% | | sign-off |
-| top outline 2:1, channels at most 10 um | | | 381.24 x 190.62 um (unchanged floorplan; channels measured in darter-route-4: 7.99 to 8.10 um) | make targets |
+| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +23.0 ps | +9.5 ps | met (flow: +120.3 ps) | sign-off |
+| AXI clock 500 MHz | | met (in the figure above) | met (in the figure above) | sign-off |
+| hold at SS and FF, 10 ps uncertainty, both modes | +0.8 ps | +8.5 ps | met (flow: +2.1 ps) | sign-off |
+| flat timing over the hierarchy | | | not run on this pass | make verify |
+| utilization 56% with spares | 55.67% | 56.62% | | sign-off |
+| top outline 2:1, channels at most 10 um | | | 381.24 x 190.62 um, ratio 2.0000 (make target-outline) | own checks |
 | SLVT at most 25% of cells | 0.0% | 0.0% | 0.0% | flow reports |
-| update rate 15/16 per pool, at least 937,500 ppm | 937,500 ppm | 937,500 ppm | | bench, +test=workload |
-| detailed route violations | 0 | 0 | 2 after the ECO's reroute (M3 shorts to grid via stacks in a dense cluster of bus registers in the channel east of the REC) | router |
-| static IR drop, each level's share (0.4%, 0.4%, 1.6%) | VDD 0.287%, VSS 0.290% | VDD 0.290%, VSS 0.293% | not run | sign-off |
-| clock pins at most 60 ps at TT, port skew at most 50 ps | pass | port skew 75.0 ps at SS (145 of 1,128 port registers) | | sign-off |
-| slew at most 320 ps | 45 pins over at SS, worst 415.5 ps | pass | 1 pin over after detailed route | sign-off; flow reports |
+| update rate 15/16 per pool, at least 937,500 ppm | 937,500 ppm | 937,500 ppm | 937,500 ppm | bench, +test=workload |
+| detailed route violations | 0 | 0 | 0 | router; sign-off routing |
+| static IR drop, each level's share (0.4%, 0.4%, 1.6%) | VDD 0.504% (fails) | 0.292% | VDD 1.669% (fails) | sign-off |
+| clock pins at most 60 ps at TT, port skew at most 50 ps | pass (port skew 37.0 ps) | pass (40.2 ps) | pass | sign-off |
+| slew at most 320 ps | 33 pins over at SS, worst 367.6 ps | pass | pass | sign-off |
 | cells (estimates 22,000, 18,000, 9,000) | 23,459 synthesised | 22,658 synthesised | 3,532 own cells synthesised | signoff size |
-| sign-off | OPEN: electrical (24 checks pass) | FAIL: clocks (27 checks pass) | not run on the third pass | signoff run, in full |
+| sign-off | FAIL: ir, open: electrical (26 checks pass) | PASS (28 checks) | FAIL: ir, open: levels | signoff run, in full |
 
 Testbench: the bench and the gate-level bench passed in the sign-off runs
-of slc and rec at commit b58d2e9, with 100% of lines and branches covered at
-the slice and 97.4% and 96.7% at the REC, and mutants caught 90.0% and
-86.7% (95% and 90% in control logic). At the top, in darter-route-4: 98.3%
-and 97.5% covered, 86.7% of mutants (95% in control logic). Every event's
-write at its macro lands eight edges after its pin edge on every lane
-(`make bench-latency`, run by `make test`). Scan shift through every chain
-(2, 2 and 10 chains) and the four-state run passed on the second pass's
-netlists (`make verify`); they have not been run on the third pass's.
+of all three levels of this pass, with 100% of lines and branches covered at
+the slice and 97.4% and 96.7% at the REC, and mutants caught 90.0% and 86.7%
+(95% and 90% in control logic). Every event's write at its macro lands eight
+edges after its pin edge on every lane (`make bench-latency`, run by `make
+test`). Scan shift through every chain, the four-state run and flat timing
+(`make verify`) ran last on the second pass's netlists; they have not been
+run on this pass's.
 
 ## RTL freeze
 
@@ -82,11 +79,11 @@ Closed:
   and the partitions' hand-off views (LEF, Liberty at SS, TT and FF, netlist,
   SPEF, SDC).
 - The project's own checks, each seen to fail on its case in tests/cases/:
-  `make targets` (SLVT share, utilization, channels, spare share, clusters
-  and map, clock-tree record, summed IR drop), all passing on the second
-  pass, and `make verify` (scan shift through every chain, the four-state
+  `make targets` (SLVT share, utilization, channels, the top's aspect
+  ratio, spare share, clusters and map, clock-tree record, summed IR drop),
+  all passing on the second pass, and `make verify` (scan shift through every chain, the four-state
   Icarus run, flat timing), of which flat timing failed on the second pass.
-  Neither has been run on the third pass.
+  Neither has been run in full since.
 - The landing checks (`make test`), which CI runs, with coverage and the
   latency bench.
 
@@ -96,47 +93,52 @@ darter-cts-2, darter-route-5):
 - The clocking contract between the levels (the specification's "Clock
   contract between levels"): a buffer at each partition clock pin, the
   REC's trees balanced after it, each view's mean register arrival written
-  beside it, and the top's tree corrected to those means. On the third
-  pass's views the top's registers of both clocks and every partition's
-  registers meet within 14.3 ps at SS after the tree.
+  beside it, and the top's tree corrected to those means.
 - The top's stages hash the partitions' final views and build them first.
 - Flat timing checks setup and hold at both corners in both modes.
-- The partitions' buffer-and-reroute ECO: incremental global route before
-  any wire comes off, so the block keeps its guides (a fresh global route
-  doubled some nets' length and cost 50 ps of setup), and each fallback
-  route in a process of its own (GRT-0183 leaves the router unusable).
-- slc: the M4 short at the register file (M5 blocked over the pin edges),
-  the VSS drop at the register-file clock buffer, and the clock pins over
-  60 ps all pass sign-off. rec: its clock pin over 60 ps passes.
-- Top: input ports buffered, hold repaired in both modes, an ECO stage on
-  the routed top, grid via stacks within the M6 and M7 width limit
-  (measured on the grid stage; the top's DRC has not run on this pass).
-- Revision A1: RTL, bench and model patches in eco/, ECO scripts for slc,
-  rec and darter, sign-off configurations with [frozen] tables, the
-  base-layer comparison, gate count and spare map with their bad cases, and
-  `make handoff`, prototyped on the second pass's databases (runs
-  slc-a1-proto-1, rec-a1-proto-1). The A1 plan was reviewed (rows A1R-1 to
-  A1R-9 of the design review).
+- Top: input ports buffered, grid via stacks within the M6 and M7 width
+  limit (the top's DRC passes in darter-route-7).
+
+Closed in the fourth pass (runs slc-route-8, rec-route-7, darter-route-6
+and -7):
+
+- rec: SIGNOFF PASS. The clk port skew came from two request clock gates
+  that the tree builder balanced too short and from a tree buffer pulled
+  into a bank pin channel; gated branches are now balanced to the register
+  mean and such buffers lifted above the bank row.
+- slc: the router's detours (a net of 45 um routed 296 um) came from a
+  global route that needed 60 rip-up passes: the pin channels were closed
+  at the north edge and the clock nets' double-spacing rule could not fit
+  around the slot clock gates. The macros now stand 5.4 um below the north
+  edge and the slice's clock nets take the default rule; global routing
+  ends in 5 passes with no detour and the detailed route takes 10 minutes
+  instead of 68.
+- Top: shift hold on the scan inputs (the functional false paths stayed in
+  force when the shift SDC was read after them), the channel shorts at the
+  grid's via stacks (cells kept from under the stack columns), the slew on
+  the test_mode net, the cut-off channel rail, hold in both modes, slew,
+  clock pins, port buffers, routing, LVS and DRC all pass sign-off.
+- ECOs route only the nets that they touch, with every other net held,
+  where those are few (the top's 16-cell ECO routed in three minutes
+  instead of 81), and the top's ECO extracts in a session of its own.
+- The top's aspect ratio is checked by the project (make target-outline),
+  since sign-off's goal formula cannot read its figures (a 'tool:' row).
 
 Open, with the figures and attempts in signoff/pending:
 
-- slc: 45 pins over the slew limit at SS (worst 415.5 ps). The worst net is
-  routed 296 um for 45 um of half-perimeter, a router detour that no slew
-  repair on the placement estimate sees (slc-route-7).
-- rec: port skew of the `clk` registers at SS, 75.0 ps against 50 ps;
-  the late registers hang on one leaf and behind a wire repeater of the
-  clock tree.
-- Top: the third pass's top has not finished its ECO, GDS, sign-off or
-  flat timing; its detailed route ended with 3 violations in a dense
-  cluster of bus registers. The second pass's top items (hold, slew, clock
-  pin, port buffers, M6/M7 width marks) stay open until it is signed off.
-- A1 (run a1-1, on the third pass's A0 partitions): slc-a1 and rec-a1 are
-  OPEN only on A0's own misses (28 and 29 checks pass, equivalence to the
-  patched RTL and the frozen comparison with A0 among them); change 1 uses
-  2 spares per slice and change 2 six. The top's A1 and the base-layer
-  comparison wait for the A0 top's GDS.
-- `make signoff` from a clean checkout has not been run; release 1.0 is
-  not made.
+- slc: 33 pins over the slew limit at SS (worst 367.6 ps), mostly scan
+  flops driving nets of about 100 um that the ECO's repair on the
+  placement estimate does not see; VDD drop 0.504% against 0.4% at a clock
+  buffer just below a register file, inside the macro grid's 2 um halo.
+- Top: VDD drop 1.669% against 1.6%, at the aclk delay chain of the
+  clocking contract packed into the top row at the aclk pin. The top is
+  signed off only with both partitions.
+- Flat timing, scan shift, the four-state run and `make targets` have not
+  been run on this pass.
+- A1 was made from the third pass's A0 (run a1-1) and is being rebuilt on
+  this pass's partitions; the top's A1 and the base-layer comparison wait
+  for it. `make signoff` from a clean checkout has not been run; release
+  1.0 is not made.
 
 ## Building and testing
 
