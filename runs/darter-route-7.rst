@@ -32,3 +32,12 @@ registers: legalization packs them into the top row at the aclk pin, where the
 rail is fed only by the north channel's stack columns, 10.7 um apart. The
 chain is left in signoff/pending; spreading it along the north channel has
 not been tried. The level check stays open until the slice signs off.
+
+Verdict::
+
+  SIGNOFF FAIL darter (not signed off): 26 passed; failed: ir; open: levels, goals
+
+Setup +120.0 ps and hold +2.1 ps at sign-off; routing, LVS, DRC, clocks,
+electrical and the benches pass. The drop was listed in signoff/pending
+after this run. ``goals`` is open on the 'tool:' row of the aspect ratio,
+and ``levels`` on the slice.

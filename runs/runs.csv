@@ -37,3 +37,7 @@ slc-route-6,slc,signoff,0.008,0.000,0.007,0,0,5023.9,b58d2e9
 rec-route-6,rec,signoff,0.005,0.000,0.008,0,0,4305.3,b58d2e9
 slc-route-7,slc,final,0.005,0.000,0.010,0,0,,2b966e2
 darter-route-5,darter,final,0.000,0.000,-0.029,0,2,,b58d2e9
+slc-route-8,slc,signoff,0.023,0.000,0.001,0,0,4990.0,3f57bb3
+rec-route-7,rec,signoff,0.010,0.000,0.008,0,0,4234.7,3f57bb3
+darter-route-6,darter,final,0.084,0.000,-0.002,0,0,,3f57bb3
+darter-route-7,darter,signoff,0.120,0.000,0.002,0,0,965.6,3f57bb3

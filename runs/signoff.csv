@@ -1,18 +1,18 @@
 name,figure,value
 darter,bench_update_rate_ppm,937500
-darter,cell_area_um2,957.046
+darter,cell_area_um2,965.59
 darter,core_area_um2,72672
 darter,die_area_um2,72672
 darter,excepted_endpoints,38
 darter,exceptions,10
-darter,hold_slack_ns,-0.049926
+darter,hold_slack_ns,0.002072
 darter,max_delays_ns,1
 darter,period_ns,1
-darter,power_mw,189.43
-darter,setup_slack_ns,0.130514
+darter,power_mw,191.334
+darter,setup_slack_ns,0.120042
 darter,synth_cells,3532
 darter,timed_endpoints,9360
-darter,wire_length_um,119780
+darter,wire_length_um,120919
 rec,bench_update_rate_ppm,937500
 rec,cell_area_um2,4234.67
 rec,core_area_um2,17531

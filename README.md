@@ -28,9 +28,9 @@ that the threshold now takes); see the run records.
 
 | target (the specification's) | slc | rec | darter | run |
 |---|---|---|---|---|
-| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +23.0 ps | +9.5 ps | met (flow: +120.3 ps) | sign-off |
+| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +23.0 ps | +9.5 ps | +120.0 ps | sign-off |
 | AXI clock 500 MHz | | met (in the figure above) | met (in the figure above) | sign-off |
-| hold at SS and FF, 10 ps uncertainty, both modes | +0.8 ps | +8.5 ps | met (flow: +2.1 ps) | sign-off |
+| hold at SS and FF, 10 ps uncertainty, both modes | +0.8 ps | +8.5 ps | +2.1 ps | sign-off |
 | flat timing over the hierarchy | | | not run on this pass | make verify |
 | utilization 56% with spares | 55.67% | 56.62% | | sign-off |
 | top outline 2:1, channels at most 10 um | | | 381.24 x 190.62 um, ratio 2.0000 (make target-outline) | own checks |
@@ -41,7 +41,7 @@ that the threshold now takes); see the run records.
 | clock pins at most 60 ps at TT, port skew at most 50 ps | pass (port skew 37.0 ps) | pass (40.2 ps) | pass | sign-off |
 | slew at most 320 ps | 33 pins over at SS, worst 367.6 ps | pass | pass | sign-off |
 | cells (estimates 22,000, 18,000, 9,000) | 23,459 synthesised | 22,658 synthesised | 3,532 own cells synthesised | signoff size |
-| sign-off | FAIL: ir, open: electrical (26 checks pass) | PASS (28 checks) | FAIL: ir, open: levels | signoff run, in full |
+| sign-off | FAIL: ir, open: electrical (26 checks pass) | PASS (28 checks) | FAIL: ir, open: levels, goals (26 checks pass) | signoff run, in full |
 
 Testbench: the bench and the gate-level bench passed in the sign-off runs
 of all three levels of this pass, with 100% of lines and branches covered at
