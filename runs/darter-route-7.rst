@@ -41,3 +41,8 @@ Setup +120.0 ps and hold +2.1 ps at sign-off; routing, LVS, DRC, clocks,
 electrical and the benches pass. The drop was listed in signoff/pending
 after this run. ``goals`` is open on the 'tool:' row of the aspect ratio,
 and ``levels`` on the slice.
+
+``make gds-darter report-darter NUM_THREADS=7`` afterwards rebuilt the top
+from placement through make (its stamps hash the command line, which the
+hand-run stages did not match) and gave a final DEF and netlist identical to
+the signed-off ones (same MD5).

@@ -27,18 +27,18 @@ rec,synth_cells,22658
 rec,timed_endpoints,20011
 rec,wire_length_um,256367
 rec-a1,bench_update_rate_ppm,937500
-rec-a1,cell_area_um2,4305.28
+rec-a1,cell_area_um2,4234.67
 rec-a1,core_area_um2,17531
 rec-a1,die_area_um2,18135.2
 rec-a1,excepted_endpoints,0
 rec-a1,exceptions,4
-rec-a1,hold_slack_ns,0.008093
+rec-a1,hold_slack_ns,0.008362
 rec-a1,period_ns,1
-rec-a1,power_mw,32.3547
-rec-a1,setup_slack_ns,0.005476
+rec-a1,power_mw,32.4418
+rec-a1,setup_slack_ns,0.009669
 rec-a1,synth_cells,22667
 rec-a1,timed_endpoints,20013
-rec-a1,wire_length_um,260072
+rec-a1,wire_length_um,256532
 slc,bench_update_rate_ppm,937500
 slc,cell_area_um2,4990.01
 slc,core_area_um2,11085.5

@@ -8,12 +8,12 @@ export BLOCK=$level A1_OUT=$out
 
 # A round reconnects the spares, routes the touched nets with every other net held, encodes
 # their wiring on the A0 database and checks around them, and nets found too close join the
-# next round. The router does not apply corner spacing to held wiring, so a rerouted neighbour
+# next round, up to five. The router does not apply corner spacing to held wiring, so a rerouted neighbour
 # can meet another one: the round with the fewest violations is kept, and sign-off's routing
 # check judges what is left.
 rm -f $out/neighbours.txt
 best=""
-for round in 1 2 3; do
+for round in 1 2 3 4 5; do
   A1_STEP=patch $openroad flow/a1/$level.tcl > $out/logs/eco.log 2>&1
   python3 flow/a1/patches.py $out/patched.def $out/patches.txt > $out/logs/patches.log
   $openroad flow/a1/route.tcl > $out/logs/route.log 2>&1

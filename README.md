@@ -21,10 +21,11 @@ signoff/pending with its figure.
 The partitions were rebuilt at commit 3f57bb3 (runs slc-route-8 and
 rec-route-7) and the top on their views (darter-route-7), each through its
 ECO stage to GDS, and all three were run through `signoff run` in full with
-`--record` (figures in runs/signoff.csv). The top's stages were run with the
-commands of mk/top.mk but outside make, and the slice's ECO stage was run
-before the ECO's touched-net threshold was added (its run took the path
-that the threshold now takes); see the run records.
+`--record` (figures in runs/signoff.csv). The top was first built with the
+commands of mk/top.mk run outside make; `make gds-darter report-darter
+NUM_THREADS=7` then rebuilt it to a byte-identical final DEF and netlist.
+The slice's ECO stage ran before the ECO's touched-net threshold was added,
+and make's rerun with the threshold gave an identical database.
 
 | target (the specification's) | slc | rec | darter | run |
 |---|---|---|---|---|
@@ -135,10 +136,15 @@ Open, with the figures and attempts in signoff/pending:
   signed off only with both partitions.
 - Flat timing, scan shift, the four-state run and `make targets` have not
   been run on this pass.
-- A1 was made from the third pass's A0 (run a1-1) and is being rebuilt on
-  this pass's partitions; the top's A1 and the base-layer comparison wait
-  for it. `make signoff` from a clean checkout has not been run; release
-  1.0 is not made.
+- A1 on this pass's partitions: the slice's A1 ECO rerouted its nets
+  with no violation in two rounds; the REC's left 2 corner spacing marks
+  after three rounds (signoff run of rec-a1, whose clk port skew now
+  passes), so the ECO now runs up to five rounds. Neither A1 partition has
+  been signed off on this pass, and the top's A1, the base-layer comparison
+  and `make handoff` have not been run on it. A1's figures of record are
+  still those of run a1-1 on the third pass.
+- `make signoff` from a clean checkout has not been run; release 1.0 is not
+  made.
 
 ## Building and testing
 
