@@ -87,14 +87,77 @@ proc delay_ahead {name net loads} {
 }
 
 set contract_tolerance 15
-for {set step 0} {$step < 20} {incr step} {
-    set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
-    puts [format "clock: top registers, clk minus aclk %.1f ps at SS" $gap]
-    if {abs($gap) <= $contract_tolerance} break
-    set early [expr {$gap > 0 ? "aclk" : "clk"}]
-    set net [[$block findBTerm $early] getNet]
-    delay_ahead ${early}_root_delay_$step $net [$net getITerms]
+proc balance_roots {first} {
+    set block [ord::get_db_block]
+    for {set step $first} {$step < $first + 20} {incr step} {
+        set gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
+        puts [format "clock: top registers, clk minus aclk %.1f ps at SS" $gap]
+        if {abs($gap) <= $::contract_tolerance} break
+        set early [expr {$gap > 0 ? "aclk" : "clk"}]
+        set net [[$block findBTerm $early] getNet]
+        delay_ahead ${early}_root_delay_$step $net [$net getITerms]
+    }
 }
+
+# The delay chains behind a clock pin (the tree builder's delay buffers and the root buffers above, 21
+# BUFx8 on aclk) were legalized into a knot in the top rows at the pin, whose rails fed it from stack
+# columns 10.7 um apart (VDD drop 1.67%). Every buffer of one load within 6 um of the pin is laid out
+# in three rows below the edge row instead, back and forth about the pin, 4 um a buffer.
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc knot_buffers {net pin_x pin_y radius} {
+    set buffers {}
+    foreach load [net_loads $net] {
+        set inst [$load getInst]
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > $radius} continue
+        if {[llength [net_loads [$output getNet]]] == 1} {
+            lappend buffers $inst
+        }
+        lappend buffers {*}[knot_buffers [$output getNet] $pin_x $pin_y $radius]
+    }
+    return $buffers
+}
+
+proc spread_knot {port} {
+    set block [ord::get_db_block]
+    set box [[$block findBTerm $port] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [$box yMin]
+    set buffers [knot_buffers [[$block findBTerm $port] getNet] $pin_x $pin_y [ord::microns_to_dbu 6.0]]
+    if {[llength $buffers] < 2} return
+    set pitch [ord::microns_to_dbu 4.0]
+    set row_step [ord::microns_to_dbu 1.08]
+    set per_row [expr {([llength $buffers] + 2) / 3}]
+    set index 0
+    foreach inst $buffers {
+        set row [expr {$index / $per_row}]
+        set column [expr {$index % $per_row}]
+        if {$row % 2} {
+            set column [expr {$per_row - 1 - $column}]
+        }
+        set x [expr {$pin_x + ($column - ($per_row - 1) / 2.0) * $pitch}]
+        $inst setLocation [expr {int($x)}] [expr {$pin_y - ($row + 1) * $row_step}]
+        incr index
+    }
+    puts "clock: [llength $buffers] buffers at the $port pin spread over [expr {$per_row * 4}] um"
+}
+
+balance_roots 0
+spread_knot clk
+spread_knot aclk
+estimate_parasitics -placement
+balance_roots 20
 
 set partition_pins {u_slc0 clk u_slc1 clk u_slc2 clk u_slc3 clk u_rec clk u_rec aclk}
 foreach {inst clock} $partition_pins {

@@ -77,65 +77,17 @@ if {!$incremental} {
     puts "eco: incremental global route stopped ($message)"
 }
 
-# Signal nets that the router's checker finds against a touched net, over the touched nets' extent. The
-# router applies no corner spacing to wiring held as special, so a rerouted net can end too close to a
-# held one (4 corner spacing marks in darter-route-6's sign-off). Marks within one net are left out: the
-# checker finds them on the encoded wiring (8 in darter-route-6), and sign-off, which merges each net's
-# shapes, did not.
-proc neighbours_of {touched report} {
-    set block [ord::get_db_block]
-    set names [lmap net $touched {$net getName}]
-    set xs {}
-    set ys {}
-    foreach net $touched {
-        foreach iterm [$net getITerms] {
-            set box [[$iterm getInst] getBBox]
-            lappend xs [$box xMin] [$box xMax]
-            lappend ys [$box yMin] [$box yMax]
-        }
-    }
-    set margin [ord::microns_to_dbu 2.0]
-    drt::check_drc -box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-        [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]] -output_file $report
-    set handle [open $report]
-    set text [read $handle]
-    close $handle
-    set found {}
-    foreach {all sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
-        set nets [lsort -unique [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]]
-        if {[llength $nets] < 2} continue
-        if {![llength [lmap name $nets {expr {$name in $names ? $name : [continue]}}]]} continue
-        foreach name $nets {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                lappend found $net
-            }
-        }
-    }
-    return [lsort -unique $found]
-}
-
 # The nets of the changed cells and those in the route's violations are routed with every other net
-# held as it is, and nets that the checker then finds too close join them in the next round. Where
-# three rounds leave violations, the top is routed again in full.
+# held as it is, in rounds (see reroute_rounds). Where three rounds leave violations, the top is routed
+# again in full.
 if {$changed || $route_violations} {
     set touched [lsort -unique [concat [nets_of $changed_insts] [nets_in_report $reports/7_route.drc.rpt]]]
-    for {set round 1} {$round <= 3} {incr round} {
-        if {[catch {reroute_touched darter $out_dir/eco_reroute $touched} violations]} {
-            puts "eco: the route of the touched nets stopped ($violations)"
-            break
-        }
-        if {$violations} break
-        set close [neighbours_of $touched $out_dir/eco_reroute/check.rpt]
-        puts "eco: round $round, [llength $touched] nets routed, [llength $close] nets in the checker's marks"
-        if {![llength $close]} {
-            file copy -force $out_dir/eco_reroute/route.drc.rpt $reports/7_eco.drc.rpt
-            puts "eco: 0 routing violations after the buffer round"
-            write_metrics $reports/7_eco.metrics [list eco_cells $changed drc_violations 0]
-            write_db $out_dir/7_eco.odb
-            exit
-        }
-        set touched [lsort -unique [concat $touched $close]]
+    if {[reroute_rounds darter $out_dir/eco_reroute $touched 3]} {
+        file copy -force $out_dir/eco_reroute/route.drc.rpt $reports/7_eco.drc.rpt
+        puts "eco: 0 routing violations after the buffer round"
+        write_metrics $reports/7_eco.metrics [list eco_cells $changed drc_violations 0]
+        write_db $out_dir/7_eco.odb
+        exit
     }
     puts "eco: every net is routed again"
 }

@@ -6,6 +6,38 @@ set block $::env(BLOCK)
 source flow/$block/setup.tcl
 source flow/$block/timing_groups.tcl
 
+# Every signal net with a pin over the target slew on the present parasitics is driven through a
+# buffer placed at its driver. Returns the count of nets buffered.
+proc buffer_slow_nets {file target buffer} {
+  set_max_transition $target [current_design]
+  report_check_types -max_slew -violators > $file
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set nets {}
+  foreach line $lines {
+    if {[lindex $line end] ne "(VIOLATED)"} continue
+    set net [get_nets -quiet -of_objects [get_pins [lindex $line 0]]]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} continue
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $buffer -net $name -buffer_name slew_$count -net_name slew_${count}_net \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr count
+  }
+  return $count
+}
+
 # routing violations, database and reports of the buffer round
 proc finish_eco {block reports changed_cells} {
   set handle [open $reports/5_fix.drc.rpt a+]
@@ -72,11 +104,14 @@ set hold_shift [mode_hold flow/$block shift]
 set hold_before [expr {min($hold_func, $hold_shift)}]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+if {[info exists eco_slew_target]} {
+  set_max_transition $eco_slew_target [current_design]
+}
 set slew_before [sta::max_slew_violation_count]
 set handle [open $reports/5_route.drc.rpt]
 set route_violations [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
-puts [format "eco: hold %.1f ps in func and %.1f ps in shift, %d pins over the slew limit, %d routing violations" \
+puts [format "eco: hold %.1f ps in func and %.1f ps in shift, %d pins over the slew target, %d routing violations" \
   $hold_func $hold_shift $slew_before $route_violations]
 if {$hold_before >= $eco_hold_target && !$slew_before && !$route_violations} {
   write_metrics $reports/5_fix.metrics [concat [design_metrics] [list eco_cells 0 drc_violations 0]]
@@ -86,15 +121,39 @@ if {$hold_before >= $eco_hold_target && !$slew_before && !$route_violations} {
 
 # Hold is repaired on the extracted parasitics. repair_design reads wire load on every net after
 # read_spef (EST-0027) and left three pins up to 327 ps against the 320 ps limit, so it works on the
-# placement estimate with a 10% slew margin instead.
+# placement estimate with a 10% slew margin instead, unless the block sets eco_slew_target.
 set_global_routing_layer_adjustment M2 0.4
 set_global_routing_layer_adjustment M3 0.35
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 global_route -start_incremental
-repair_hold_modes flow/$block $eco_hold_margin 5
-estimate_parasitics -placement
-repair_design -slew_margin 10
-detailed_placement
+if {![info exists eco_slew_target]} {
+  repair_hold_modes flow/$block $eco_hold_margin 5
+  estimate_parasitics -placement
+  repair_design -slew_margin 10
+  detailed_placement
+} else {
+  # The placement estimate missed the slice's nets routed at twice their half-perimeter, and a
+  # repair on it moved 161 cells, which sent the slice to a fresh route with new detours (33 pins
+  # over the limit after it, 12 before). Here every net whose extracted slew passes the target
+  # gets a buffer beside its driver, and only new cells may move, so that the other nets keep
+  # their wires.
+  foreach inst [$db_block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  repair_hold_modes flow/$block $eco_hold_margin 5
+  set buffered [buffer_slow_nets $reports/5_fix.slew.txt $eco_slew_target $eco_slew_buffer]
+  puts "eco: $buffered nets over $eco_slew_target ps on the extracted parasitics take a buffer"
+  read_sdc flow/$block/func.sdc
+  unset_case_analysis [get_ports scan_en]
+  detailed_placement
+  foreach inst [$db_block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # cells that are new, moved or resized
@@ -119,14 +178,13 @@ if {!$incremental} {
 }
 
 # The nets of the changed cells and those in the route's violations are routed with every other net
-# held as it is, where they are few. Where that leaves violations, the block is routed again in full.
+# held as it is, in rounds (see reroute_rounds), where they are few. Where three rounds leave
+# violations, the block is routed again in full.
 # Around held wiring the router converges slowly: 298 touched nets of the slice still had 39
 # violations after 60 passes and 45 minutes, against 10 minutes for the whole block (slc-route-8).
 set touched [concat [nets_of $changed_insts] [nets_in_report $reports/5_route.drc.rpt]]
 if {($changed_cells || $route_violations) && [llength $touched] <= 100} {
-  if {[catch {reroute_touched $block build/$block/eco_reroute $touched} violations]} {
-    puts "eco: the route of the touched nets stopped ($violations)"
-  } elseif {!$violations} {
+  if {[reroute_rounds $block build/$block/eco_reroute $touched 3]} {
     file copy -force build/$block/eco_reroute/route.drc.rpt $reports/5_fix.drc.rpt
     finish_eco $block $reports $changed_cells
     exit

@@ -121,3 +121,68 @@ proc nets_in_report {file} {
   }
   return [lsort -unique $nets]
 }
+
+# Signal nets that the router's checker finds against a touched net, over the touched nets' extent. The
+# router applies no corner spacing to wiring held as special, so a rerouted net can end too close to a
+# held one (4 corner spacing marks in darter-route-6's sign-off). Marks within one net are left out: the
+# checker finds them on the encoded wiring (8 in darter-route-6), and sign-off, which merges each net's
+# shapes, did not.
+proc neighbours_of {touched report} {
+  set block [ord::get_db_block]
+  set names [lmap net $touched {$net getName}]
+  set xs {}
+  set ys {}
+  foreach net $touched {
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+  }
+  set margin [ord::microns_to_dbu 2.0]
+  drt::check_drc -box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]] -output_file $report
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set found {}
+  foreach {all sources} [regexp -all -inline {srcs: ([^\n]*)} $text] {
+    set nets [lsort -unique [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]]
+    if {[llength $nets] < 2} continue
+    if {![llength [lmap name $nets {expr {$name in $names ? $name : [continue]}}]]} continue
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend found $net
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Rounds of the touched-net route: nets in the router's violations, or in the checker's marks beside a
+# touched net (the router does not apply corner spacing to held wiring), join the next round. Returns
+# 1 once a round leaves neither.
+proc reroute_rounds {block_name dir touched rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    if {[catch {reroute_touched $block_name $dir $touched} violations]} {
+      puts "reroute: the route of the touched nets stopped ($violations)"
+      return 0
+    }
+    if {$violations} {
+      set close [nets_in_report $dir/route.drc.rpt]
+    } else {
+      set close [neighbours_of $touched $dir/check.rpt]
+    }
+    puts "reroute: round $round, [llength $touched] nets routed, $violations violations, [llength $close] nets in the marks"
+    if {!$violations && ![llength $close]} {
+      return 1
+    }
+    set count [llength $touched]
+    set touched [lsort -unique [concat $touched $close]]
+    if {[llength $touched] == $count} {
+      return 0
+    }
+  }
+  return 0
+}

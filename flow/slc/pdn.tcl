@@ -15,6 +15,24 @@ define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
+
+# A row beside a macro's far edge begins or ends 1.06 um from the macro, beyond the strap that the
+# macro grid's halo takes the stacks off, so its end cells drew their current 2.5 um along the rails
+# to the next stack (VDD drop 0.50% at a clock buffer). Each such row end gets a strap pair of its own,
+# which pdngen leaves out where a strap of the pitch already lies there.
+set core_left [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set strap_x [expr {[ord::dbu_to_microns [$box xMax]] + 1.22}]
+  } else {
+    set strap_x [expr {[ord::dbu_to_microns [$box xMin]] - 1.22 - 0.312}]
+  }
+  if {$strap_x - $core_left < 1.0} continue
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset [expr {$strap_x - $core_left}] \
+    -number_of_straps 1
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
