@@ -41,3 +41,4 @@ slc-route-8,slc,signoff,0.023,0.000,0.001,0,0,4990.0,3f57bb3
 rec-route-7,rec,signoff,0.010,0.000,0.008,0,0,4234.7,3f57bb3
 darter-route-6,darter,final,0.084,0.000,-0.002,0,0,,3f57bb3
 darter-route-7,darter,signoff,0.120,0.000,0.002,0,0,965.6,3f57bb3
+slc-route-9,slc,signoff,0.022,0.000,0.008,0,0,4967.6,c7bb1b0

@@ -40,18 +40,18 @@ rec-a1,synth_cells,22667
 rec-a1,timed_endpoints,20013
 rec-a1,wire_length_um,256532
 slc,bench_update_rate_ppm,937500
-slc,cell_area_um2,4990.01
+slc,cell_area_um2,4967.61
 slc,core_area_um2,11085.5
 slc,die_area_um2,11551.3
 slc,excepted_endpoints,0
 slc,exceptions,4
-slc,hold_slack_ns,0.000844
+slc,hold_slack_ns,0.007547
 slc,period_ns,1
-slc,power_mw,38.1575
-slc,setup_slack_ns,0.022963
+slc,power_mw,38.1537
+slc,setup_slack_ns,0.022264
 slc,synth_cells,23459
 slc,timed_endpoints,29385
-slc,wire_length_um,235599
+slc,wire_length_um,234101
 slc-a1,bench_update_rate_ppm,937500
 slc-a1,cell_area_um2,5023.87
 slc-a1,core_area_um2,11085.5
