@@ -417,7 +417,9 @@ inside the REC. The contract is kept in three places.
   root of the earlier clock until its own ``clk`` and ``aclk`` registers meet
   within 15 ps, and then ahead of each partition pin until the pin's arrival
   and the partition's mean meet the top's registers of that clock within
-  15 ps at SS.
+  15 ps at SS. The delay buffers at a clock pin are laid out along the north
+  channel, 4 um apart, before the partition pins are balanced, because
+  packed at the pin they raised the top's VDD drop.
 
 .. list-table::
    :header-rows: 1
@@ -429,22 +431,22 @@ inside the REC. The contract is kept in three places.
    * - ``rec``
      - mean register arrival of ``clk`` against ``aclk``
      - 10 ps
-     - 6.8 ps at SS, 5.1 ps at FF after the tree (rec-route-5); 16.5 ps at
-       SS and 8.4 ps at FF in the final views, after the ECO's buffers and
-       reroute (rec-route-6), over the bound
+     - 11.4 ps at SS and 3.6 ps at FF in the final views of rec-route-7,
+       over the bound at SS
    * - ``darter``
      - the top's ``clk`` registers against its ``aclk`` registers
      - 15 ps
-     - 4.7 ps at SS after the tree, on the third pass's views (darter-route-5)
+     - 7.8 ps at SS after the tree, on the views of slc-route-9 and
+       rec-route-7 (darter-route-8)
    * - ``darter``
      - each partition pin's arrival plus its view's mean against the top's
        registers of that clock
      - 15 ps
-     - 14.3 ps at most at SS after the tree (u_slc1 and u_slc3; the REC
-       5.5 ps on ``clk`` and 9.0 ps on ``aclk``) (darter-route-5)
+     - 13.1 ps at most at SS after the tree (the REC 13.1 ps on ``clk`` and
+       12.8 ps on ``aclk``, the slices 1.6 to 3.8 ps) (darter-route-8)
 
 Mean register arrival from an ideal edge at the pin, in the final views of
-the third pass (slc-route-6, rec-route-6):
+slc-route-9 and rec-route-7:
 
 .. list-table::
    :header-rows: 1
@@ -455,16 +457,16 @@ the third pass (slc-route-6, rec-route-6):
      - FF
    * - ``slc``
      - ``clk``
-     - 427.9 ps
-     - 225.5 ps
+     - 450.4 ps
+     - 235.0 ps
    * - ``rec``
      - ``clk``
-     - 473.0 ps
-     - 248.8 ps
+     - 470.2 ps
+     - 251.1 ps
    * - ``rec``
      - ``aclk``
-     - 489.5 ps
-     - 257.2 ps
+     - 481.6 ps
+     - 254.7 ps
 
 Flat timing, which checks the contract across the levels, has not been run
 on a top built to these views.

@@ -42,3 +42,6 @@ rec-route-7,rec,signoff,0.010,0.000,0.008,0,0,4234.7,3f57bb3
 darter-route-6,darter,final,0.084,0.000,-0.002,0,0,,3f57bb3
 darter-route-7,darter,signoff,0.120,0.000,0.002,0,0,965.6,3f57bb3
 slc-route-9,slc,signoff,0.022,0.000,0.008,0,0,4967.6,c7bb1b0
+darter-route-8,darter,signoff,0.103,0.000,0.003,0,0,962.4,c7bb1b0
+a1-2,slc-a1,signoff,0.022,0.000,0.008,0,0,4967.6,c7bb1b0
+a1-2,rec-a1,signoff,0.010,0.000,0.008,0,2,4234.7,c7bb1b0

@@ -1,18 +1,32 @@
 name,figure,value
 darter,bench_update_rate_ppm,937500
-darter,cell_area_um2,965.59
+darter,cell_area_um2,962.367
 darter,core_area_um2,72672
 darter,die_area_um2,72672
 darter,excepted_endpoints,38
 darter,exceptions,10
-darter,hold_slack_ns,0.002072
+darter,hold_slack_ns,0.003044
 darter,max_delays_ns,1
 darter,period_ns,1
-darter,power_mw,191.334
-darter,setup_slack_ns,0.120042
+darter,power_mw,191.341
+darter,setup_slack_ns,0.102864
 darter,synth_cells,3532
 darter,timed_endpoints,9360
-darter,wire_length_um,120919
+darter,wire_length_um,120745
+darter-a1,bench_update_rate_ppm,937500
+darter-a1,cell_area_um2,962.367
+darter-a1,core_area_um2,72672
+darter-a1,die_area_um2,72672
+darter-a1,excepted_endpoints,38
+darter-a1,exceptions,10
+darter-a1,hold_slack_ns,0.003044
+darter-a1,max_delays_ns,1
+darter-a1,period_ns,1
+darter-a1,power_mw,191.342
+darter-a1,setup_slack_ns,0.102864
+darter-a1,synth_cells,3532
+darter-a1,timed_endpoints,9360
+darter-a1,wire_length_um,120745
 rec,bench_update_rate_ppm,937500
 rec,cell_area_um2,4234.67
 rec,core_area_um2,17531
@@ -53,15 +67,15 @@ slc,synth_cells,23459
 slc,timed_endpoints,29385
 slc,wire_length_um,234101
 slc-a1,bench_update_rate_ppm,937500
-slc-a1,cell_area_um2,5023.87
+slc-a1,cell_area_um2,4967.61
 slc-a1,core_area_um2,11085.5
 slc-a1,die_area_um2,11551.3
 slc-a1,excepted_endpoints,0
 slc-a1,exceptions,4
-slc-a1,hold_slack_ns,0.007364
+slc-a1,hold_slack_ns,0.007547
 slc-a1,period_ns,1
-slc-a1,power_mw,38.175
-slc-a1,setup_slack_ns,0.008114
+slc-a1,power_mw,38.1539
+slc-a1,setup_slack_ns,0.022266
 slc-a1,synth_cells,23463
 slc-a1,timed_endpoints,29385
-slc-a1,wire_length_um,249024
+slc-a1,wire_length_um,234118

@@ -10,48 +10,52 @@ counter pools and four 128x64 register files each) and a recovery partition
 (`rec`, placed once, with four 256x128 snapshot SRAMs, the scrape and rebuild
 engines, the error log and the AXI4-Lite slave).
 
-![darter's merged GDS with its partitions' cells and macros (darter-route-7)](runs/img/darter-route-7-merged.png)
+![darter's merged GDS with its partitions' cells and macros (darter-route-8)](runs/img/darter-route-8-merged.png)
 
 ## Status
 
-This is milestone A0 in its fourth pass. The REC is signed off (SIGNOFF
-PASS); the slice and the top are not, and every miss stands in
-signoff/pending with its figure.
+This is milestone A0 in its fifth pass, with the A1 respin made from it.
+Both partitions say SIGNOFF PASS. The top passes every check but its
+aspect-ratio goal, which sign-off cannot evaluate (a 'tool:' row, with the
+project's own check standing in), so it is not signed off. Flat timing
+fails hold on the paths from the partitions into the top. Every miss stands
+in signoff/pending with its figure.
 
-The partitions were rebuilt at commit 3f57bb3 (runs slc-route-8 and
-rec-route-7) and the top on their views (darter-route-7), each through its
-ECO stage to GDS, and all three were run through `signoff run` in full with
-`--record` (figures in runs/signoff.csv). The top was first built with the
-commands of mk/top.mk run outside make; `make gds-darter report-darter
-NUM_THREADS=7` then rebuilt it to a byte-identical final DEF and netlist.
-The slice's ECO stage ran before the ECO's touched-net threshold was added,
-and make's rerun with the threshold gave an identical database.
+The slice was rebuilt with the flow of commit c7bb1b0 (run slc-route-9) and
+the top on its views and those of rec-route-7 (darter-route-8), each
+through its ECO stage to GDS, and each was run through `signoff run` in
+full with `--record` (figures in runs/signoff.csv). The REC's database is
+that of rec-route-7. Its ECO stage was run again on this pass's ECO script
+before the touched-net rounds were added, and every later stamp was
+unchanged. The rounds do not apply to the REC, whose ECO routes in full, and
+its stage was not run again after them (make was given `-o
+build/rec/5_fix.odb`).
 
 | target (the specification's) | slc | rec | darter | run |
 |---|---|---|---|---|
-| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +23.0 ps | +9.5 ps | +120.0 ps | sign-off |
+| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +22.3 ps | +9.5 ps | +102.9 ps | sign-off |
 | AXI clock 500 MHz | | met (in the figure above) | met (in the figure above) | sign-off |
-| hold at SS and FF, 10 ps uncertainty, both modes | +0.8 ps | +8.5 ps | +2.1 ps | sign-off |
-| flat timing over the hierarchy | | | not run on this pass | make verify |
-| utilization 56% with spares | 55.67% | 56.62% | | sign-off |
+| hold at SS and FF, 10 ps uncertainty, both modes | +7.5 ps | +8.5 ps | +3.0 ps | sign-off |
+| flat timing over the hierarchy | | | setup met; hold -29.3 ps at FF, -27.7 ps at SS (fails) | make verify |
+| utilization 56% with spares | 55.46% | 56.62% | | sign-off |
 | top outline 2:1, channels at most 10 um | | | 381.24 x 190.62 um, ratio 2.0000 (make target-outline) | own checks |
 | SLVT at most 25% of cells | 0.0% | 0.0% | 0.0% | flow reports |
 | update rate 15/16 per pool, at least 937,500 ppm | 937,500 ppm | 937,500 ppm | 937,500 ppm | bench, +test=workload |
 | detailed route violations | 0 | 0 | 0 | router; sign-off routing |
-| static IR drop, each level's share (0.4%, 0.4%, 1.6%) | VDD 0.504% (fails) | 0.292% | VDD 1.669% (fails) | sign-off |
-| clock pins at most 60 ps at TT, port skew at most 50 ps | pass (port skew 37.0 ps) | pass (40.2 ps) | pass | sign-off |
-| slew at most 320 ps | 33 pins over at SS, worst 367.6 ps | pass | pass | sign-off |
+| static IR drop, each level's share (0.4%, 0.4%, 1.6%) | 0.318% | 0.292% | 1.432% | sign-off |
+| clock pins at most 60 ps at TT, port skew at most 50 ps | pass (port skew 35.1 ps) | pass (40.2 ps) | pass (40.3 ps) | sign-off |
+| slew at most 320 ps | pass (worst 307.1 ps) | pass | pass | sign-off |
 | cells (estimates 22,000, 18,000, 9,000) | 23,459 synthesised | 22,658 synthesised | 3,532 own cells synthesised | signoff size |
-| sign-off | FAIL: ir, open: electrical (26 checks pass) | PASS (28 checks) | FAIL: ir, open: levels, goals (26 checks pass) | signoff run, in full |
+| sign-off A0 | PASS (28 checks) | PASS (28 checks) | OPEN: goals (tool row), 28 checks pass | signoff run, in full |
+| sign-off A1 | PASS (29 checks) | OPEN: routing, drc (2 corner spacing marks) | see below | signoff run, in full |
 
 Testbench: the bench and the gate-level bench passed in the sign-off runs
-of all three levels of this pass, with 100% of lines and branches covered at
-the slice and 97.4% and 96.7% at the REC, and mutants caught 90.0% and 86.7%
-(95% and 90% in control logic). Every event's write at its macro lands eight
-edges after its pin edge on every lane (`make bench-latency`, run by `make
-test`). Scan shift through every chain, the four-state run and flat timing
-(`make verify`) ran last on the second pass's netlists; they have not been
-run on this pass's.
+of all three levels, with 100% of lines and branches covered at the slice
+and 97.4% and 96.7% at the REC, and mutants caught 90.0% and 86.7% (95% and
+90% in control logic). Every event's write at its macro lands eight edges
+after its pin edge on every lane (`make bench-latency`, run by `make test`).
+`make verify` ran on this pass's final netlists: scan shift through every
+chain and the four-state runs pass, and flat timing fails hold.
 
 ## RTL freeze
 
@@ -125,26 +129,43 @@ and -7):
 - The top's aspect ratio is checked by the project (make target-outline),
   since sign-off's goal formula cannot read its figures (a 'tool:' row).
 
+Closed in the fifth pass (runs slc-route-9, darter-route-8):
+
+- slc: SIGNOFF PASS. The slew misses are repaired on the extracted
+  parasitics (a buffer beside the driver of each net over 300 ps, the other
+  cells held in place), and the VDD drop at the rows beside the register
+  files' far edges by a strap pair at each such row end (0.318%).
+- Top: the aclk delay chain is spread along the north channel, and the VDD
+  drop is 1.432% (the worst point is now the slices' supply pins). Every
+  check of the top passes except its aspect-ratio goal (a 'tool:' row).
+- ECOs: the touched-net route runs in rounds, shared by the partitions and
+  the top, with the nets of the router's violations and of the checker's
+  marks added each round.
+- A1 on this pass's partitions: slc-a1 says SIGNOFF PASS; the base-layer
+  comparison shows 0 differences at slc, rec and the merged top, and change
+  1 uses 2 spare inverters a slice (`make a1-base-layers a1-gates`).
+- Scan shift through every chain and the four-state runs pass on this
+  pass's final netlists. `make targets` passes every check but the
+  slice's spare clusters (below); the summed IR drop is 1.751% on VDD and
+  1.404% on VSS against 2%.
+
 Open, with the figures and attempts in signoff/pending:
 
-- slc: 33 pins over the slew limit at SS (worst 367.6 ps), mostly scan
-  flops driving nets of about 100 um that the ECO's repair on the
-  placement estimate does not see; VDD drop 0.504% against 0.4% at a clock
-  buffer just below a register file, inside the macro grid's 2 um halo.
-- Top: VDD drop 1.669% against 1.6%, at the aclk delay chain of the
-  clocking contract packed into the top row at the aclk pin. The top is
-  signed off only with both partitions.
-- Flat timing, scan shift, the four-state run and `make targets` have not
-  been run on this pass.
-- A1 on this pass's partitions: the slice's A1 ECO rerouted its nets
-  with no violation in two rounds; the REC's left 2 corner spacing marks
-  after three rounds (signoff run of rec-a1, whose clk port skew now
-  passes), so the ECO now runs up to five rounds. Neither A1 partition has
-  been signed off on this pass, and the top's A1, the base-layer comparison
-  and `make handoff` have not been run on it. A1's figures of record are
-  still those of run a1-1 on the third pass.
-- `make signoff` from a clean checkout has not been run; release 1.0 is not
-  made.
+- Flat timing fails hold on partition outputs into the top's registers:
+  -29.3 ps at FF and -27.7 ps at SS in func mode, -9.2 ps at FF in shift
+  mode (darter-route-8). The contract balances the mean register arrivals
+  at SS, and the early derate of the partition's clock path is not in the
+  top's timing on the views. Setup passes in every session.
+- `make target-spares` fails at the slice: the pool clusters reach 15.4
+  and 20.9 um from their stage against the specification's 15 um.
+- rec-a1: 2 corner spacing marks between nets of the A1 change and their
+  neighbours after five rounds of the A1 ECO (routing and DRC open), so
+  darter-a1's level check is open too.
+- The top's aspect-ratio goal at darter and darter-a1 (a 'tool:' row;
+  `make target-outline` passes at 2.0000).
+- `make signoff` from a clean checkout and `make handoff` have not been run
+  on this pass; release 1.0 is not made, since not every level of both
+  revisions says SIGNOFF PASS.
 
 ## Building and testing
 
