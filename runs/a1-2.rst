@@ -29,8 +29,7 @@ level     verdict                                      setup, hold
 ========  ===========================================  =========================
 slc-a1    PASS (29 checks)                             +22.3 ps, +7.5 ps
 rec-a1    OPEN: routing, drc (28 checks pass)          +9.7 ps, +8.4 ps
-darter-a1 see the README (goals is a 'tool:' row,      as darter-route-8
-          levels waits on rec-a1)
+darter-a1 OPEN: levels, goals (28 checks pass)       as darter-route-8
 ========  ===========================================  =========================
 
 The first slc-a1 run failed only on its two pending rows for A0's slew and
@@ -39,4 +38,5 @@ rec-a1 marks are the same two corner spacing marks as on the fourth pass
 (M2 between ``_11647_`` and ``net1282`` at 44.736, 146.709 um, M3 between
 ``_06370_`` and ``_11605_`` at 43.623, 147.282 um): the router applies no
 corner spacing to wiring held as special, and more rounds did not remove
-them.
+them. darter-a1's levels check waits on rec-a1, and its goals check is A0's
+aspect-ratio 'tool:' row.

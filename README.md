@@ -47,7 +47,7 @@ build/rec/5_fix.odb`).
 | slew at most 320 ps | pass (worst 307.1 ps) | pass | pass | sign-off |
 | cells (estimates 22,000, 18,000, 9,000) | 23,459 synthesised | 22,658 synthesised | 3,532 own cells synthesised | signoff size |
 | sign-off A0 | PASS (28 checks) | PASS (28 checks) | OPEN: goals (tool row), 28 checks pass | signoff run, in full |
-| sign-off A1 | PASS (29 checks) | OPEN: routing, drc (2 corner spacing marks) | see below | signoff run, in full |
+| sign-off A1 | PASS (29 checks) | OPEN: routing, drc (2 corner spacing marks) | OPEN: levels (waits on rec-a1), goals (tool row), 28 checks pass | signoff run, in full |
 
 Testbench: the bench and the gate-level bench passed in the sign-off runs
 of all three levels, with 100% of lines and branches covered at the slice
