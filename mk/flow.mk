@@ -136,9 +136,9 @@ build/$(1)/$(1)_tt.lib: build/$(1)/stamps/abstract
 build/$(1)/$(1)_ff.lib: build/$(1)/stamps/abstract
 	$$(call openroad_stage,$(1),flow/lib/abstract.tcl,7_abstract_ff,CORNER=FF)
 
-build/$(1)/$(1).lef build/$(1)/$(1)_ss.clocks: build/$(1)/$(1)_ss.lib
-build/$(1)/$(1)_tt.clocks: build/$(1)/$(1)_tt.lib
-build/$(1)/$(1)_ff.clocks: build/$(1)/$(1)_ff.lib
+build/$(1)/$(1).lef build/$(1)/$(1)_ss.clocks build/$(1)/$(1)_ss.early: build/$(1)/$(1)_ss.lib
+build/$(1)/$(1)_tt.clocks build/$(1)/$(1)_tt.early: build/$(1)/$(1)_tt.lib
+build/$(1)/$(1)_ff.clocks build/$(1)/$(1)_ff.early: build/$(1)/$(1)_ff.lib
 
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gpl-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) \
     gds-$(1) report-$(1) abstract-$(1) views-$(1) signoff-$(1) check-$(1)-gpl image-$(1)

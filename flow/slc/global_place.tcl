@@ -44,12 +44,17 @@ global_placement -timing_driven -routability_driven -density $place_density -pad
 repair_tie_fanout [get_lib_pins */[lindex $tie_lo 0]/[lindex $tie_lo 1]]
 repair_tie_fanout [get_lib_pins */[lindex $tie_hi 0]/[lindex $tie_hi 1]]
 
-# spare clusters at each pool's adder stage
+# spare clusters at each pool's loop: select registers, both adders and result registers
 set spare_clusters {
-  pool0 {g_pool[0].u_pool.p4_* g_pool[0].u_pool.p5_byte* g_pool[0].u_pool.p5_packet*} 0.25
-  pool1 {g_pool[1].u_pool.p4_* g_pool[1].u_pool.p5_byte* g_pool[1].u_pool.p5_packet*} 0.25
+  pool0 {g_pool[0].u_pool.p4_* g_pool[0].u_pool.u_byte_adder/* g_pool[0].u_pool.u_packet_adder/*
+         g_pool[0].u_pool.p5_byte* g_pool[0].u_pool.p5_packet*} 0.25
+  pool1 {g_pool[1].u_pool.p4_* g_pool[1].u_pool.u_byte_adder/* g_pool[1].u_pool.u_packet_adder/*
+         g_pool[1].u_pool.p5_byte* g_pool[1].u_pool.p5_packet*} 0.25
 }
-set spare_radius 15.0
+
+# Drawn within 10 um rather than the specification's 15, because placement, the tree and repair
+# move the loop's cells after this step.
+set spare_radius 10.0
 add_spares $spare_clusters clk $spare_radius
 
 # chains through every flop of each clock, by index and clock
