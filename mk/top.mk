@@ -6,8 +6,8 @@ STAGE := flow/darter/stage.sh
 # make builds the partitions first, so that a stage can never run on views older than the partitions.
 darter_views := SLC_LEF=$(DARTER)/views/slc.lef SLC_LIB=build/slc/slc_ss.lib \
 	REC_LEF=$(DARTER)/views/rec.lef REC_LIB=build/rec/rec_ss.lib
-darter_view_files := $(foreach file,slc.lef slc_ss.lib slc_tt.lib slc_ff.lib slc_ss.clocks slc_ff.clocks,build/slc/$(file)) \
-	$(foreach file,rec.lef rec_ss.lib rec_tt.lib rec_ff.lib rec_ss.clocks rec_ff.clocks,build/rec/$(file))
+darter_view_files := $(foreach file,slc.lef slc_ss.lib slc_tt.lib slc_ff.lib slc_ss.clocks slc_ff.clocks slc_ss.early slc_ff.early,build/slc/$(file)) \
+	$(foreach file,rec.lef rec_ss.lib rec_tt.lib rec_ff.lib rec_ss.clocks rec_ff.clocks rec_ss.early rec_ff.early,build/rec/$(file))
 
 darter_rtl := $(sort $(wildcard rtl/common/*.sv rtl/slc/*.sv rtl/rec/*.sv rtl/top/*.sv)) rtl/darter.sv
 darter_lib := flow/lib/settings.tcl flow/lib/open.tcl

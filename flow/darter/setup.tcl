@@ -89,13 +89,52 @@ proc clear_blockages {} {
 }
 
 proc mode_hold {sdc_dir mode} {
+    view_early_derates
     read_mode $mode
     set worst [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
     read_mode func
     return $worst
 }
 
+# A partition's view gives each output its latest arrival without derate, and the top's early derate of
+# 0.95 on that arc left hold 34 ps better than flat timing on the slice's return data at FF. Each view
+# lists every output's arc at 10 fF beside its earliest derated arrival, and the arcs of every instance
+# of the partition are timed early at the smallest ratio of the two over its outputs at SS and FF.
+proc view_early_derates {} {
+    global partition_lib
+    foreach block {slc rec} {
+        set ratio 1.0
+        foreach tag {ss ff} {
+            set file [string map [list _ss.lib _$tag.early] $partition_lib($block)]
+            set handle [open $file]
+            set outputs 0
+            while {[gets $handle line] >= 0} {
+                lassign $line port arc early
+                set ratio [expr {min($ratio, $early / $arc)}]
+                incr outputs
+            }
+            close $handle
+            if {!$outputs} {
+                error "view_early_derates: no output in $file"
+            }
+        }
+        set names {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] eq $block} {
+                lappend names [$inst getName]
+            }
+        }
+        set insts [get_cells $names]
+        if {![llength $names] || [llength $insts] != [llength $names]} {
+            error "view_early_derates: no instance of $block"
+        }
+        set_timing_derate -early -cell_delay $ratio $insts
+        puts [format "hold: %s arcs timed early at %.3f of the view" $block $ratio]
+    }
+}
+
 proc repair_hold_modes {sdc_dir margin percent} {
+    view_early_derates
     repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
     read_mode shift
     repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
