@@ -420,6 +420,15 @@ inside the REC. The contract is kept in three places.
   15 ps at SS. The delay buffers at a clock pin are laid out along the north
   channel, 4 um apart, before the partition pins are balanced, because
   packed at the pin they raised the top's VDD drop.
+* A partition's Liberty view gives each output one arc, the latest arrival
+  without derate, so the top's hold on that arc reads better than the
+  partition's earliest derated arrival (34 ps on the slice's return data at
+  FF). Each view lists, per output, its arc at a 10 fF load and that
+  earliest arrival (``slc_ss.early`` and the like), and the top's hold
+  repair times the arcs of each partition's instances early at the smallest
+  ratio of the two over the partition's outputs at SS and FF (about 0.83 for
+  the slice). Sign-off of the top reads the views unchanged, so its hold
+  figure is the view's, and flat timing gives the hold across the levels.
 
 .. list-table::
    :header-rows: 1
@@ -431,13 +440,13 @@ inside the REC. The contract is kept in three places.
    * - ``rec``
      - mean register arrival of ``clk`` against ``aclk``
      - 10 ps
-     - 11.4 ps at SS and 3.6 ps at FF in the final views of rec-route-7,
-       over the bound at SS
+     - 11.4 ps at SS and 3.6 ps at FF in the final views of rec-route-7
+       and rec-route-8, over the bound at SS
    * - ``darter``
      - the top's ``clk`` registers against its ``aclk`` registers
      - 15 ps
-     - 7.8 ps at SS after the tree, on the views of slc-route-9 and
-       rec-route-7 (darter-route-8)
+     - 7.6 ps at SS after the tree, on the views of slc-route-10 and
+       rec-route-8 (darter-route-9)
    * - ``darter``
      - each partition pin's arrival plus its view's mean against the top's
        registers of that clock
@@ -446,7 +455,7 @@ inside the REC. The contract is kept in three places.
        12.8 ps on ``aclk``, the slices 1.6 to 3.8 ps) (darter-route-8)
 
 Mean register arrival from an ideal edge at the pin, in the final views of
-slc-route-9 and rec-route-7:
+slc-route-10 and rec-route-8:
 
 .. list-table::
    :header-rows: 1
@@ -457,8 +466,8 @@ slc-route-9 and rec-route-7:
      - FF
    * - ``slc``
      - ``clk``
-     - 450.4 ps
-     - 235.0 ps
+     - 454.1 ps
+     - 237.8 ps
    * - ``rec``
      - ``clk``
      - 470.2 ps
@@ -468,8 +477,14 @@ slc-route-9 and rec-route-7:
      - 481.6 ps
      - 254.7 ps
 
-Flat timing, which checks the contract across the levels, has not been run
-on a top built to these views.
+Flat timing across the levels (darter-route-9) fails hold by 30.6 ps at FF
+on the partition outputs, because the views carry no early arrival. With the
+top's hold repaired on the ratio above (darter-route-10, before its ECO), the
+misses left at FF are inside the REC on its ``aclk``-to-``clk`` crossings
+(-15.1 ps). The REC's constraints give those crossings 40 ps for the skew
+between its two clock pins, and the top delivers ``clk`` 32 ps after
+``aclk`` at the REC's pins at FF with derates, in addition to the 40 ps
+allowed between the top's own clock ports.
 
 Clock gates are ICGx1 cells behind a wrapper, with SE tied to ``scan_en``. The
 clock enters in the north channel, and the clock pin of each slice sits at its

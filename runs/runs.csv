@@ -45,3 +45,5 @@ slc-route-9,slc,signoff,0.022,0.000,0.008,0,0,4967.6,c7bb1b0
 darter-route-8,darter,signoff,0.103,0.000,0.003,0,0,962.4,c7bb1b0
 a1-2,slc-a1,signoff,0.022,0.000,0.008,0,0,4967.6,c7bb1b0
 a1-2,rec-a1,signoff,0.010,0.000,0.008,0,2,4234.7,c7bb1b0
+slc-route-10,slc,signoff,0.018,0.000,0.007,0,0,4973.7,91d2d17
+rec-route-8,rec,signoff,0.010,0.000,0.008,0,0,4234.7,91d2d17

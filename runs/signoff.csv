@@ -54,28 +54,28 @@ rec-a1,synth_cells,22667
 rec-a1,timed_endpoints,20013
 rec-a1,wire_length_um,256532
 slc,bench_update_rate_ppm,937500
-slc,cell_area_um2,4967.61
+slc,cell_area_um2,4973.68
 slc,core_area_um2,11085.5
 slc,die_area_um2,11551.3
 slc,excepted_endpoints,0
 slc,exceptions,4
-slc,hold_slack_ns,0.007547
+slc,hold_slack_ns,0.007474
 slc,period_ns,1
-slc,power_mw,38.1537
-slc,setup_slack_ns,0.022264
+slc,power_mw,38.1744
+slc,setup_slack_ns,0.018428
 slc,synth_cells,23459
 slc,timed_endpoints,29385
-slc,wire_length_um,234101
+slc,wire_length_um,234461
 slc-a1,bench_update_rate_ppm,937500
-slc-a1,cell_area_um2,4967.61
+slc-a1,cell_area_um2,4973.68
 slc-a1,core_area_um2,11085.5
 slc-a1,die_area_um2,11551.3
 slc-a1,excepted_endpoints,0
 slc-a1,exceptions,4
-slc-a1,hold_slack_ns,0.007547
+slc-a1,hold_slack_ns,0.007474
 slc-a1,period_ns,1
-slc-a1,power_mw,38.1539
-slc-a1,setup_slack_ns,0.022266
+slc-a1,power_mw,38.1747
+slc-a1,setup_slack_ns,0.018423
 slc-a1,synth_cells,23463
 slc-a1,timed_endpoints,29385
-slc-a1,wire_length_um,234118
+slc-a1,wire_length_um,234477
