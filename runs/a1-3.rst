@@ -18,6 +18,12 @@ first round with no violation::
 ``signoff run signoff/slc-a1.toml -D base=build --record`` says SIGNOFF PASS
 (29 checks), setup +18.4 ps and hold +7.5 ps, as A0.
 
+This slice run was made while the working copy held the first version of
+the wider round check described below, which reads each mark's box. With no
+mark in the first round, that check takes no other path than the committed
+one, but the A1 ECO stamp of the slice no longer matches, so the next make
+runs the slice's A1 ECO again.
+
 rec-a1
 ------
 
@@ -34,5 +40,7 @@ router's checker once around each rerouted net, had covered 300 of 1,729
 nets after 25 minutes. The run was stopped and the check was left as it
 was. Checking the region once instead of once per net is not yet written.
 
-The rec-a1 sign-off verdict is in runs/signoff.csv and the README. darter-a1
-was not built on this pass.
+``signoff run signoff/rec-a1.toml -D base=build --record`` says SIGNOFF OPEN:
+28 checks pass, and routing and drc are open on the two marks, which stand
+in signoff/pending. darter-a1 and the A1 own checks (``make a1-checks``)
+were not run on this pass.

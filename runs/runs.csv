@@ -47,3 +47,7 @@ a1-2,slc-a1,signoff,0.022,0.000,0.008,0,0,4967.6,c7bb1b0
 a1-2,rec-a1,signoff,0.010,0.000,0.008,0,2,4234.7,c7bb1b0
 slc-route-10,slc,signoff,0.018,0.000,0.007,0,0,4973.7,91d2d17
 rec-route-8,rec,signoff,0.010,0.000,0.008,0,0,4234.7,91d2d17
+darter-route-10,darter,route,0.083,0.000,0.004,0,0,1127.5,18d9d3a
+a1-3,slc-a1,signoff,0.018,0.000,0.007,0,0,4973.7,91d2d17
+a1-3,rec-a1,signoff,0.010,0.000,0.008,0,2,4234.7,91d2d17
+darter-route-9,darter,signoff,0.087,0.000,0.003,0,0,960.8,91d2d17

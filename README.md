@@ -10,52 +10,60 @@ counter pools and four 128x64 register files each) and a recovery partition
 (`rec`, placed once, with four 256x128 snapshot SRAMs, the scrape and rebuild
 engines, the error log and the AXI4-Lite slave).
 
-![darter's merged GDS with its partitions' cells and macros (darter-route-8)](runs/img/darter-route-8-merged.png)
+![darter's merged GDS with its partitions' cells and macros (darter-route-9)](runs/img/darter-route-9-merged.png)
 
 ## Status
 
-This is milestone A0 in its fifth pass, with the A1 respin made from it.
-Both partitions say SIGNOFF PASS. The top passes every check but its
-aspect-ratio goal, which sign-off cannot evaluate (a 'tool:' row, with the
-project's own check standing in), so it is not signed off. Flat timing
-fails hold on the paths from the partitions into the top. Every miss stands
-in signoff/pending with its figure.
+This is milestone A0 in its sixth pass, with the A1 respin made from it.
+Every level was rebuilt on a new machine from an empty build folder, stage
+by stage with make rather than in one `make signoff` run. Both partitions
+say SIGNOFF PASS (slc-route-10, rec-route-8), and so does slc-a1. The top
+of record is darter-route-9, built with the flow of commit 91d2d17 on those
+views. It passes every check of its own, but its aspect-ratio goal cannot be
+evaluated by sign-off (a 'tool:' row, tried again on this pass, with the
+project's own check standing in), and flat timing fails hold on the paths
+from the partitions into the top. rec-a1 is open on two corner spacing
+marks. Nothing is signed off at the top, and release 1.0 is not made.
 
-The slice was rebuilt with the flow of commit c7bb1b0 (run slc-route-9) and
-the top on its views and those of rec-route-7 (darter-route-8), each
-through its ECO stage to GDS, and each was run through `signoff run` in
-full with `--record` (figures in runs/signoff.csv). The REC's database is
-that of rec-route-7. Its ECO stage was run again on this pass's ECO script
-before the touched-net rounds were added, and every later stamp was
-unchanged. The rounds do not apply to the REC, whose ECO routes in full, and
-its stage was not run again after them (make was given `-o
-build/rec/5_fix.odb`).
+The top flow of the present commit (darter-route-10) repairs the top's hold
+against the partitions' earliest arrivals, which the views leave out. Flat
+timing on its routed top before the ECO passes at SS (hold +18.1 ps) and
+fails at FF by 15.1 ps (TNS -172.8 ps against -8,518.5 ps), on the REC's
+own clock crossings. Its ECO stage had not finished when the session ended,
+and no sign-off run was made on it.
 
-| target (the specification's) | slc | rec | darter | run |
+Every miss stands in signoff/pending with its figure and attempts. The
+partitions' figures are from sign-off runs with `--record` (runs/signoff.csv)
+on the flow of commit 91d2d17.
+
+| target (the specification's) | slc (slc-route-10) | rec (rec-route-8) | darter (darter-route-9) | run |
 |---|---|---|---|---|
-| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +22.3 ps | +9.5 ps | +102.9 ps | sign-off |
+| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +18.4 ps | +9.5 ps | +86.9 ps | sign-off |
 | AXI clock 500 MHz | | met (in the figure above) | met (in the figure above) | sign-off |
-| hold at SS and FF, 10 ps uncertainty, both modes | +7.5 ps | +8.5 ps | +3.0 ps | sign-off |
-| flat timing over the hierarchy | | | setup met; hold -29.3 ps at FF, -27.7 ps at SS (fails) | make verify |
-| utilization 56% with spares | 55.46% | 56.62% | | sign-off |
+| hold at SS and FF, 10 ps uncertainty, both modes | +7.5 ps | +8.5 ps | +3.2 ps | sign-off |
+| flat timing over the hierarchy | | | setup met (+3.4 ps at SS); hold -30.6 ps at FF, -28.8 ps at SS in func mode, -10.8 ps at FF in shift mode (fails) | make verify sessions |
+| utilization 56% with spares | 55.52% | 56.62% | | sign-off |
 | top outline 2:1, channels at most 10 um | | | 381.24 x 190.62 um, ratio 2.0000 (make target-outline) | own checks |
-| SLVT at most 25% of cells | 0.0% | 0.0% | 0.0% | flow reports |
+| SLVT at most 25% of cells | 0.00% | 0.00% | 0.0% | own checks, flow reports |
+| spare clusters within 15 um | 10.0 and 11.5 um | 10.0 um | | make target-spares |
 | update rate 15/16 per pool, at least 937,500 ppm | 937,500 ppm | 937,500 ppm | 937,500 ppm | bench, +test=workload |
 | detailed route violations | 0 | 0 | 0 | router; sign-off routing |
-| static IR drop, each level's share (0.4%, 0.4%, 1.6%) | 0.318% | 0.292% | 1.432% | sign-off |
-| clock pins at most 60 ps at TT, port skew at most 50 ps | pass (port skew 35.1 ps) | pass (40.2 ps) | pass (40.3 ps) | sign-off |
-| slew at most 320 ps | pass (worst 307.1 ps) | pass | pass | sign-off |
+| static IR drop, each level's share (0.4%, 0.4%, 1.6%) | 0.318% | 0.292% | 1.433% (VSS 1.088%) | sign-off |
+| clock pins at most 60 ps at TT, port skew at most 50 ps | pass (port skew 33.9 ps) | pass (40.2 ps) | pass (43.4 ps) | sign-off |
+| slew at most 320 ps | pass (worst 306.2 ps) | pass (worst 309.4 ps) | pass (worst 287.6 ps) | sign-off |
 | cells (estimates 22,000, 18,000, 9,000) | 23,459 synthesised | 22,658 synthesised | 3,532 own cells synthesised | signoff size |
-| sign-off A0 | PASS (28 checks) | PASS (28 checks) | OPEN: goals (tool row), 28 checks pass | signoff run, in full |
-| sign-off A1 | PASS (29 checks) | OPEN: routing, drc (2 corner spacing marks) | OPEN: levels (waits on rec-a1), goals (tool row), 28 checks pass | signoff run, in full |
+| sign-off A0 | PASS (28 checks) | PASS (28 checks) | OPEN: goals (tool row), 27 checks pass (lock not compared in its work tree) | signoff run, in full |
+| sign-off A1 | PASS (29 checks) | OPEN: routing, drc (2 corner spacing marks), 28 checks pass | not run on this pass | signoff run, in full |
 
 Testbench: the bench and the gate-level bench passed in the sign-off runs
 of all three levels, with 100% of lines and branches covered at the slice
 and 97.4% and 96.7% at the REC, and mutants caught 90.0% and 86.7% (95% and
 90% in control logic). Every event's write at its macro lands eight edges
 after its pin edge on every lane (`make bench-latency`, run by `make test`).
-`make verify` ran on this pass's final netlists: scan shift through every
-chain and the four-state runs pass, and flat timing fails hold.
+On this pass only the flat timing sessions of `make verify` were run (on
+darter-route-9, and on darter-route-10 before its ECO). Scan shift through
+every chain and the four-state runs last passed on the fifth pass's
+netlists and were not run again.
 
 ## RTL freeze
 
@@ -149,23 +157,39 @@ Closed in the fifth pass (runs slc-route-9, darter-route-8):
   slice's spare clusters (below); the summed IR drop is 1.751% on VDD and
   1.404% on VSS against 2%.
 
+Closed in the sixth pass (runs slc-route-10, rec-route-8, darter-route-9
+and -10, a1-3):
+
+- Every level rebuilt from an empty build folder on a new machine.
+- slc: the spare clusters are drawn about the loop's own cells, adders
+  included, within 10 um, and reach 10.0 and 11.5 um from their stage
+  (15.4 and 20.9 um before), and the spare check passes at the slice and
+  the REC. The slice still says SIGNOFF PASS.
+- Each partition view lists every output's arc beside its earliest derated
+  arrival, and the top's hold repair in the present flow uses the smallest
+  ratio of the two (the specification's "Clock contract between levels").
+
 Open, with the figures and attempts in signoff/pending:
 
-- Flat timing fails hold on partition outputs into the top's registers:
-  -29.3 ps at FF and -27.7 ps at SS in func mode, -9.2 ps at FF in shift
-  mode (darter-route-8). The contract balances the mean register arrivals
-  at SS, and the early derate of the partition's clock path is not in the
-  top's timing on the views. Setup passes in every session.
-- `make target-spares` fails at the slice: the pool clusters reach 15.4
-  and 20.9 um from their stage against the specification's 15 um.
+- Flat timing fails hold on darter-route-9: -30.6 ps at FF and -28.8 ps at
+  SS in func mode, on partition outputs into the top's registers. The
+  present flow's top (darter-route-10) removes those misses before its ECO
+  and leaves -15.1 ps at FF on the REC's aclk-to-clk crossings, whose 40 ps
+  pin-skew budget does not cover the top's tree between its clock ports and
+  the REC's pins. Its ECO did not finish in the session.
 - rec-a1: 2 corner spacing marks between nets of the A1 change and their
-  neighbours after five rounds of the A1 ECO (routing and DRC open), so
-  darter-a1's level check is open too.
-- The top's aspect-ratio goal at darter and darter-a1 (a 'tool:' row;
-  `make target-outline` passes at 2.0000).
-- `make signoff` from a clean checkout and `make handoff` have not been run
-  on this pass; release 1.0 is not made, since not every level of both
-  revisions says SIGNOFF PASS.
+  neighbours after five rounds of the A1 ECO (routing and DRC open). A
+  wider release around the marks was stopped for its run time (a1-3).
+- darter-a1 and the A1 own checks (base layers, gate count, spare map)
+  were not run on this pass.
+- The top's aspect-ratio goal at darter and darter-a1 (a 'tool:' row,
+  tried again on this pass with the same result; `make target-outline`
+  passes at 2.0000).
+- Of `make targets`, only the spare, SLVT, utilization and clock-tree
+  scripts were run, at the slice and the REC. `make signoff` has not been
+  run as one command, and `make handoff` was not run on this pass.
+  Release 1.0 is not made, since not every level of both revisions says
+  SIGNOFF PASS.
 
 ## Building and testing
 
