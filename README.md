@@ -154,7 +154,7 @@ Closed in the fifth pass (runs slc-route-9, darter-route-8):
   1 uses 2 spare inverters a slice (`make a1-base-layers a1-gates`).
 - Scan shift through every chain and the four-state runs pass on this
   pass's final netlists. `make targets` passes every check but the
-  slice's spare clusters (below); the summed IR drop is 1.751% on VDD and
+  slice's spare clusters (closed in the sixth pass); the summed IR drop is 1.751% on VDD and
   1.404% on VSS against 2%.
 
 Closed in the sixth pass (runs slc-route-10, rec-route-8, darter-route-9
