@@ -78,11 +78,12 @@ if {!$incremental} {
 }
 
 # The nets of the changed cells and those in the route's violations are routed with every other net
-# held as it is, in rounds (see reroute_rounds). Where three rounds leave violations, the top is routed
-# again in full.
+# held as it is, in one round (see reroute_rounds). Where it leaves violations or checker marks, the top
+# is routed again in full: on darter-route-10 a second round of 215 nets spent 97 minutes in the router's
+# stubborn-tile iterations and still left 3 violations, while the first took 13.
 if {$changed || $route_violations} {
     set touched [lsort -unique [concat [nets_of $changed_insts] [nets_in_report $reports/7_route.drc.rpt]]]
-    if {[reroute_rounds darter $out_dir/eco_reroute $touched 3]} {
+    if {[reroute_rounds darter $out_dir/eco_reroute $touched 1]} {
         file copy -force $out_dir/eco_reroute/route.drc.rpt $reports/7_eco.drc.rpt
         puts "eco: 0 routing violations after the buffer round"
         write_metrics $reports/7_eco.metrics [list eco_cells $changed drc_violations 0]
