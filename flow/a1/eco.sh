@@ -9,8 +9,9 @@ export BLOCK=$level A1_OUT=$out
 # A round reconnects the spares, routes the touched nets with every other net held, encodes
 # their wiring on the A0 database and checks around them, and nets found too close join the
 # next round, up to five. The router does not apply corner spacing to held wiring, so a rerouted neighbour
-# can meet another one: the round with the fewest violations is kept, and sign-off's routing
-# check judges what is left.
+# can meet another one. From the fourth round on, every net with a wire point within 1 um of a mark
+# joins too (A1_NEAR_FROM): on rec-route-8 the pairs alone went 10, 5, 2, 5 and 11. The round with
+# the fewest violations is kept, and sign-off's routing check judges what is left.
 rm -f $out/neighbours.txt
 best=""
 for round in 1 2 3 4 5; do
@@ -19,7 +20,7 @@ for round in 1 2 3 4 5; do
   $openroad flow/a1/route.tcl > $out/logs/route.log 2>&1
   python3 flow/a1/wiring.py $out/routed.def $out/touched.txt $out/wiring.txt > $out/logs/wiring.log
   A1_STEP=final $openroad flow/a1/$level.tcl > $out/logs/final.log 2>&1
-  $openroad flow/a1/check.tcl > $out/logs/check.log 2>&1
+  A1_ROUND=$round A1_NEAR_FROM=4 $openroad flow/a1/check.tcl > $out/logs/check.log 2>&1
   grep -h '^a1:' $out/logs/eco.log $out/logs/route.log $out/logs/check.log | sed "s/^/round $round: /"
   count=$(sed -n 's/^a1: \([0-9]*\) violations on rerouted nets.*/\1/p' $out/logs/check.log)
   if [ -z "$best" ] || [ "$count" -lt "$best" ]; then
