@@ -84,8 +84,15 @@ eco-darter: route-darter $(darter_view_files)
 		flow/darter/eco.tcl flow/lib/extract.tcl flow/darter/func.sdc flow/darter/shift.sdc $(REROUTE_FILES) -- \
 		sh -c '$(darter_openroad) flow/darter/eco.tcl > $(DARTER)/7_eco.log 2>&1 || { tail -20 $(DARTER)/7_eco.log; exit 1; }'
 
-final-darter: eco-darter
-	@$(STAGE) $(DARTER)/final.stamp $(DARTER)/7_eco.odb $(darter_setup) flow/darter/finish.tcl -- \
+# a second round on the parasitics of the first round's result, whose full reroute moves every wire
+.PHONY: eco-fix-darter
+eco-fix-darter: eco-darter $(darter_view_files)
+	@$(STAGE) $(DARTER)/7_fix.stamp $(DARTER)/7_eco.odb $(darter_view_files) $(darter_setup) $(darter_report) \
+		flow/darter/eco_fix.tcl flow/lib/extract.tcl flow/darter/func.sdc flow/darter/shift.sdc $(REROUTE_FILES) -- \
+		sh -c '$(darter_openroad) flow/darter/eco_fix.tcl > $(DARTER)/7_fix.log 2>&1 || { tail -20 $(DARTER)/7_fix.log; exit 1; }'
+
+final-darter: eco-fix-darter
+	@$(STAGE) $(DARTER)/final.stamp $(DARTER)/7_fix.odb $(darter_setup) flow/darter/finish.tcl -- \
 		sh -c '$(darter_openroad) flow/darter/finish.tcl > $(DARTER)/final.log 2>&1 || { tail -20 $(DARTER)/final.log; exit 1; }'
 
 # Each block instance takes its partition's own layout, so the stage waits for both partitions' GDS.

@@ -1,6 +1,6 @@
 source flow/darter/setup.tcl
 
-read_db $out_dir/7_eco.odb
+read_db $out_dir/7_fix.odb
 set block [ord::get_db_block]
 
 # The via stack columns were kept free of cells only for legalization. Filler goes under them too, since
