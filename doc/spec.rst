@@ -392,6 +392,9 @@ uncertainty of every path between the two clocks.
    * - between ``clk`` and ``aclk``
      - 70 ps
      - 50 ps
+   * - between ``clk`` and ``aclk`` inside the REC (its own constraints)
+     - 70 ps
+     - 90 ps
 
 Clock contract between levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -420,6 +423,18 @@ inside the REC. The contract is kept in three places.
   15 ps at SS. The delay buffers at a clock pin are laid out along the north
   channel, 4 um apart, before the partition pins are balanced, because
   packed at the pin they raised the top's VDD drop.
+* The REC's crossings between ``clk`` and ``aclk`` carry, for hold, the
+  top's tree between its clock ports and the REC's pins as well as the
+  40 ps between the ports: 90 ps of hold uncertainty in the REC's own
+  constraints. The two clocks reach the REC's pins through branches of
+  their own of about 180 to 200 ps at FF, balanced at SS within 15 ps, and
+  the early and late derates alone open 0.1 x 190 = 19 ps between them.
+  Flat timing of darter-route-10 at FF read the REC's ``clk`` pin 32 ps
+  after its ``aclk`` pin with derates, and failed hold by 15.1 ps on
+  ``aclk``-to-``clk`` crossings that passed inside the REC with 50 ps.
+  Setup keeps 70 ps: at SS the top delivers ``clk`` after ``aclk`` (27 ps
+  in darter-route-10), which favours the ``aclk``-to-``clk`` setup paths, and
+  flat timing checks setup across the levels.
 * A partition's Liberty view gives each output one arc, the latest arrival
   without derate, so the top's hold on that arc reads better than the
   partition's earliest derated arrival (34 ps on the slice's return data at

@@ -6,12 +6,19 @@ create_clock -name aclk -period 10000 -waveform {0 5000} [get_ports aclk]
 set_clock_uncertainty -setup 30 [get_clocks {clk aclk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk aclk}]
 
-# the two clock pins may be 40 ps apart, which is checked at the top, so the crossings
+# the two clock pins may be 40 ps apart at the chip's ports, which the top checks, so the crossings
 # carry it on top of the uncertainty within a clock
 set_clock_uncertainty -setup 70 -from [get_clocks clk] -to [get_clocks aclk]
 set_clock_uncertainty -setup 70 -from [get_clocks aclk] -to [get_clocks clk]
-set_clock_uncertainty -hold 50 -from [get_clocks clk] -to [get_clocks aclk]
-set_clock_uncertainty -hold 50 -from [get_clocks aclk] -to [get_clocks clk]
+# For hold, the top's tree between its ports and these pins adds to that: two branches of its own of
+# about 180 to 200 ps at FF, balanced at SS within 15 ps, whose early and late derates alone open
+# 0.1 x 190 = 19 ps. Flat timing of darter-route-10 at FF read the REC's clk pin 32 ps after its aclk
+# pin, derates included, and failed hold by 15.1 ps on aclk-to-clk crossings that passed here with
+# the 40 ps. The crossings' hold therefore carries another 40 ps. Setup keeps the 70 ps: at SS the top
+# delivers clk after aclk (27 ps in darter-route-10), which favours the aclk-to-clk setup paths, and
+# flat timing checks setup across the levels.
+set_clock_uncertainty -hold 90 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold 90 -from [get_clocks aclk] -to [get_clocks clk]
 
 # every flop shifts, its SI selected by the held scan enable
 set_case_analysis 1 [get_ports scan_en]
