@@ -51,3 +51,5 @@ darter-route-10,darter,route,0.083,0.000,0.004,0,0,1127.5,18d9d3a
 a1-3,slc-a1,signoff,0.018,0.000,0.007,0,0,4973.7,91d2d17
 a1-3,rec-a1,signoff,0.010,0.000,0.008,0,2,4234.7,91d2d17
 darter-route-9,darter,signoff,0.087,0.000,0.003,0,0,960.8,91d2d17
+darter-route-10,darter,signoff,0.089,0.000,0.004,0,0,1128.4,3a388ad
+rec-route-9,rec,signoff,0.005,0.000,0.008,0,0,4256.5,b0a918a

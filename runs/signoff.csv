@@ -1,18 +1,18 @@
 name,figure,value
 darter,bench_update_rate_ppm,937500
-darter,cell_area_um2,960.822
+darter,cell_area_um2,1128.36
 darter,core_area_um2,72672
 darter,die_area_um2,72672
 darter,excepted_endpoints,38
 darter,exceptions,10
-darter,hold_slack_ns,0.003224
+darter,hold_slack_ns,0.003677
 darter,max_delays_ns,1
 darter,period_ns,1
-darter,power_mw,191.409
-darter,setup_slack_ns,0.086866
+darter,power_mw,191.414
+darter,setup_slack_ns,0.089036
 darter,synth_cells,3532
 darter,timed_endpoints,9360
-darter,wire_length_um,120758
+darter,wire_length_um,140543
 darter-a1,bench_update_rate_ppm,937500
 darter-a1,cell_area_um2,962.367
 darter-a1,core_area_um2,72672

@@ -10,38 +10,41 @@ counter pools and four 128x64 register files each) and a recovery partition
 (`rec`, placed once, with four 256x128 snapshot SRAMs, the scrape and rebuild
 engines, the error log and the AXI4-Lite slave).
 
-![darter's merged GDS with its partitions' cells and macros (darter-route-9)](runs/img/darter-route-9-merged.png)
+![darter's merged GDS with its partitions' cells and macros (darter-route-10)](runs/img/darter-route-10-merged.png)
 
 ## Status
 
-This is milestone A0 in its sixth pass, with the A1 respin made from it.
-Every level was rebuilt on a new machine from an empty build folder, stage
-by stage with make rather than in one `make signoff` run. Both partitions
-say SIGNOFF PASS (slc-route-10, rec-route-8), and so does slc-a1. The top
-of record is darter-route-9, built with the flow of commit 91d2d17 on those
-views. It passes every check of its own, but its aspect-ratio goal cannot be
-evaluated by sign-off (a 'tool:' row, tried again on this pass, with the
-project's own check standing in), and flat timing fails hold on the paths
-from the partitions into the top. rec-a1 is open on two corner spacing
-marks. Nothing is signed off at the top, and release 1.0 is not made.
+This is milestone A0 in its seventh pass, with the A1 respin made from it.
+Both partitions say SIGNOFF PASS (slc-route-10 and rec-route-8, flow of
+commit 91d2d17), and so does slc-a1. The top of record is now
+darter-route-10, built with the present top flow (its ECO and second ECO
+round of commits 25bdafd and 3a388ad) on those views. It passes 28 checks
+of sign-off, the lock included, and is SIGNOFF OPEN only on its
+aspect-ratio goal, which sign-off cannot evaluate (a 'tool:' row, tried
+again with signoff 1.6d, with the project's own check standing in at
+2.0000). Nothing is signed off at the top, and release 1.0 is not made.
 
-The top flow of the present commit (darter-route-10) repairs the top's hold
-against the partitions' earliest arrivals, which the views leave out. Flat
-timing on its routed top before the ECO passes at SS (hold +18.1 ps) and
-fails at FF by 15.1 ps (TNS -172.8 ps against -8,518.5 ps), on the REC's
-own clock crossings. Its ECO stage had not finished when the session ended,
-and no sign-off run was made on it.
+Flat timing on darter-route-10 passes setup in both modes and hold at SS,
+and fails hold at FF only inside the REC, on its aclk-to-clk crossings
+(-15.7 ps in func mode, -8.2 ps in shift mode), whose constraints left no
+margin for the top's tree between its clock ports and the REC's pins. The
+REC's constraints of the present commit give those crossings 90 ps of hold
+uncertainty: that REC (rec-route-9) says SIGNOFF PASS in a build of its
+own, but no top has been built on it yet, so the table below keeps
+rec-route-8, on which the top of record rests.
 
-Every miss stands in signoff/pending with its figure and attempts. The
-partitions' figures are from sign-off runs with `--record` (runs/signoff.csv)
-on the flow of commit 91d2d17.
+rec-a1 is open on two corner spacing marks; darter-a1, the A1 own checks
+and `make handoff` were not run on this pass. Every miss stands in
+signoff/pending with its figure and attempts. The figures are from sign-off
+runs with `--record` (runs/signoff.csv) and from the run records named in
+the table.
 
-| target (the specification's) | slc (slc-route-10) | rec (rec-route-8) | darter (darter-route-9) | run |
+| target (the specification's) | slc (slc-route-10) | rec (rec-route-8) | darter (darter-route-10) | run |
 |---|---|---|---|---|
-| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +18.4 ps | +9.5 ps | +86.9 ps | sign-off |
+| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +18.4 ps | +9.5 ps | +89.0 ps | sign-off |
 | AXI clock 500 MHz | | met (in the figure above) | met (in the figure above) | sign-off |
-| hold at SS and FF, 10 ps uncertainty, both modes | +7.5 ps | +8.5 ps | +3.2 ps | sign-off |
-| flat timing over the hierarchy | | | setup met (+3.4 ps at SS); hold -30.6 ps at FF, -28.8 ps at SS in func mode, -10.8 ps at FF in shift mode (fails) | make verify sessions |
+| hold at SS and FF, 10 ps uncertainty, both modes | +7.5 ps | +8.5 ps | +3.7 ps | sign-off |
+| flat timing over the hierarchy | | | setup met (+2.7 ps at SS); hold met at SS (+18.0 ps), -15.7 ps at FF in func mode and -8.2 ps in shift mode, inside the REC (fails) | make verify sessions |
 | utilization 56% with spares | 55.52% | 56.62% | | sign-off |
 | top outline 2:1, channels at most 10 um | | | 381.24 x 190.62 um, ratio 2.0000 (make target-outline) | own checks |
 | SLVT at most 25% of cells | 0.00% | 0.00% | 0.0% | own checks, flow reports |
@@ -49,10 +52,10 @@ on the flow of commit 91d2d17.
 | update rate 15/16 per pool, at least 937,500 ppm | 937,500 ppm | 937,500 ppm | 937,500 ppm | bench, +test=workload |
 | detailed route violations | 0 | 0 | 0 | router; sign-off routing |
 | static IR drop, each level's share (0.4%, 0.4%, 1.6%) | 0.318% | 0.292% | 1.433% (VSS 1.088%) | sign-off |
-| clock pins at most 60 ps at TT, port skew at most 50 ps | pass (port skew 33.9 ps) | pass (40.2 ps) | pass (43.4 ps) | sign-off |
+| clock pins at most 60 ps at TT, port skew at most 50 ps | pass (port skew 33.9 ps) | pass (40.2 ps) | pass (25.2 ps) | sign-off |
 | slew at most 320 ps | pass (worst 306.2 ps) | pass (worst 309.4 ps) | pass (worst 287.6 ps) | sign-off |
 | cells (estimates 22,000, 18,000, 9,000) | 23,459 synthesised | 22,658 synthesised | 3,532 own cells synthesised | signoff size |
-| sign-off A0 | PASS (28 checks) | PASS (28 checks) | OPEN: goals (tool row), 27 checks pass (lock not compared in its work tree) | signoff run, in full |
+| sign-off A0 | PASS (28 checks) | PASS (28 checks) | OPEN: goals (tool row), 28 checks pass | signoff run, in full |
 | sign-off A1 | PASS (29 checks) | OPEN: routing, drc (2 corner spacing marks), 28 checks pass | not run on this pass | signoff run, in full |
 
 Testbench: the bench and the gate-level bench passed in the sign-off runs
@@ -60,8 +63,8 @@ of all three levels, with 100% of lines and branches covered at the slice
 and 97.4% and 96.7% at the REC, and mutants caught 90.0% and 86.7% (95% and
 90% in control logic). Every event's write at its macro lands eight edges
 after its pin edge on every lane (`make bench-latency`, run by `make test`).
-On this pass only the flat timing sessions of `make verify` were run (on
-darter-route-9, and on darter-route-10 before its ECO). Scan shift through
+On the sixth and seventh passes only the flat timing sessions of `make
+verify` were run (on darter-route-9 and darter-route-10). Scan shift through
 every chain and the four-state runs last passed on the fifth pass's
 netlists and were not run again.
 
@@ -169,27 +172,39 @@ and -10, a1-3):
   arrival, and the top's hold repair in the present flow uses the smallest
   ratio of the two (the specification's "Clock contract between levels").
 
+Closed in the seventh pass (runs darter-route-10, rec-route-9):
+
+- The top's ECO finished: one touched-net round, then the top routed again
+  in full with no violation, and a second ECO round (7_fix) on the
+  parasitics of that result, which mended the one hold miss that the full
+  reroute left (3 cells, 5 nets, 49 s). darter-route-10 passes every check
+  of sign-off but the aspect-ratio 'tool:' row.
+- Flat timing: the misses on partition outputs into the top's registers
+  are gone (func FF -30.6 ps on darter-route-9), and hold at SS passes.
+- The REC's clock crossings carry the top's tree in their hold budget
+  (90 ps), written in the specification's clock contract; rec-route-9 says
+  SIGNOFF PASS with it.
+- The A1 round check runs the router's checker once over the region of the
+  rerouted nets (6 minutes on rec-a1) and, from the fourth round, releases
+  the nets beside each mark. It has not yet been run in an A1 ECO.
+
 Open, with the figures and attempts in signoff/pending:
 
-- Flat timing fails hold on darter-route-9: -30.6 ps at FF and -28.8 ps at
-  SS in func mode, on partition outputs into the top's registers. The
-  present flow's top (darter-route-10) removes those misses before its ECO
-  and leaves -15.1 ps at FF on the REC's aclk-to-clk crossings, whose 40 ps
-  pin-skew budget does not cover the top's tree between its clock ports and
-  the REC's pins. Its ECO did not finish in the session.
+- Flat timing fails hold at FF inside the REC on darter-route-10 (-15.7 ps
+  func, -8.2 ps shift), on the aclk-to-clk crossings. The fix
+  (rec-route-9) is signed off at the REC, but no top has been built on it.
 - rec-a1: 2 corner spacing marks between nets of the A1 change and their
-  neighbours after five rounds of the A1 ECO (routing and DRC open). A
-  wider release around the marks was stopped for its run time (a1-3).
-- darter-a1 and the A1 own checks (base layers, gate count, spare map)
-  were not run on this pass.
+  neighbours after five rounds of the A1 ECO on rec-route-8 (routing and
+  DRC open). The new round check was not run on it.
+- darter-a1, the A1 own checks (base layers, gate count, spare map) and
+  `make handoff` were not run on the sixth or seventh pass.
 - The top's aspect-ratio goal at darter and darter-a1 (a 'tool:' row,
-  tried again on this pass with the same result; `make target-outline`
+  tried again with signoff 1.6d with the same result; `make target-outline`
   passes at 2.0000).
 - Of `make targets`, only the spare, SLVT, utilization and clock-tree
-  scripts were run, at the slice and the REC. `make signoff` has not been
-  run as one command, and `make handoff` was not run on this pass.
-  Release 1.0 is not made, since not every level of both revisions says
-  SIGNOFF PASS.
+  scripts were run on the sixth pass, at the slice and the REC. `make
+  signoff` has not been run as one command. Release 1.0 is not made, since
+  not every level of both revisions says SIGNOFF PASS.
 
 ## Building and testing
 
