@@ -58,7 +58,7 @@ $(A1)/stamps/synth-$(1): $(A1)/rtl.sums designs/$(1).json flow/lib/synth.tcl flo
 $(A1)/$(1)/1_synth.v: $(A1)/stamps/synth-$(1) | $(A1_ROOT)/links
 	$$(call a1_stage,$(1),1_synth,BLOCK=$(1) SYNTH_OUT=build/$(1)/1_synth.v TMPDIR=/tmp yosys -q -c flow/lib/synth.tcl)
 
-$(A1)/stamps/eco-$(1): $(A1_BASE)/$(1)/final.odb flow/a1/eco.tcl flow/a1/$(1).tcl flow/a1/route.tcl flow/a1/patches.py flow/a1/wiring.py flow/lib/reroute.tcl \
+$(A1)/stamps/eco-$(1): $(A1_BASE)/$(1)/final.odb flow/a1/eco.tcl flow/a1/$(1).tcl flow/a1/route.tcl flow/a1/full_route.tcl flow/a1/patches.py flow/a1/wiring.py flow/lib/reroute.tcl \
     flow/a1/check.tcl flow/a1/eco.sh flow/lib/settings.tcl flow/lib/open.tcl flow/$(1)/setup.tcl FORCE
 	$$(call stamp,$(A1_BASE))
 
