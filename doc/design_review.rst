@@ -227,9 +227,13 @@ by level and stage.
      - The touched nets are routed with every other net held as fixed
        wiring, their wiring is encoded onto the A0 database, and the
        router's checker runs around them. A net found too close is routed
-       again with them in the next round.
-     - frozen of ``slc-a1`` and ``rec-a1`` (only the touched nets change),
-       sign-off routing, ``a1-base-layers``, slc-a1-proto-1, rec-a1-proto-1
+       again with them in the next round. Where five rounds leave marks,
+       only the nets of the change are routed globally again, every
+       signal wire is taken off and the block is routed again in detail
+       on that global route.
+     - frozen of ``slc-a1`` and ``rec-a1`` (cells, places and the clock
+       tree's cells kept), sign-off routing, ``a1-base-layers``,
+       slc-a1-proto-1, rec-a1-proto-1, a1-4
    * - A1R-1
      - serious
      - equiv compares the A1 layout with a netlist that the ECO scripts write

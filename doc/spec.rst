@@ -1098,7 +1098,14 @@ arrive last from the AXI read address and are left alone.
 The router's checker runs around the rerouted nets on the A1 database after
 each routing round, because the router does not apply corner spacing to the
 wiring that it holds. A net found too close is routed again with them in the
-next round, and the round with the fewest marks out of three is kept.
+next round, from the fourth round every net with a wire within 1 um of a
+mark as well, and the round with the fewest marks out of five is kept. Where
+marks remain, the A1 connections are made again on the A0 database, only the
+nets of the change are routed globally again, every signal wire is taken off,
+and the block is routed again in detail on that global route, so that the
+router applies every spacing rule between all nets. A fresh global route
+lengthens nets, and A1 can add no buffer to make up for it. Only metal and
+via layers change either way.
 
 The spare kits hold INVx2, NAND2x1, NOR2x1, AO22x1 and SDFHx1. The library
 has no MUX2, so AO22x1 is the kit's mux. The REC uses it as an AND-OR.

@@ -58,7 +58,7 @@ $(A1)/stamps/synth-$(1): $(A1)/rtl.sums designs/$(1).json flow/lib/synth.tcl flo
 $(A1)/$(1)/1_synth.v: $(A1)/stamps/synth-$(1) | $(A1_ROOT)/links
 	$$(call a1_stage,$(1),1_synth,BLOCK=$(1) SYNTH_OUT=build/$(1)/1_synth.v TMPDIR=/tmp yosys -q -c flow/lib/synth.tcl)
 
-$(A1)/stamps/eco-$(1): $(A1_BASE)/$(1)/final.odb flow/a1/eco.tcl flow/a1/$(1).tcl flow/a1/route.tcl flow/a1/full_route.tcl flow/a1/patches.py flow/a1/wiring.py flow/lib/reroute.tcl \
+$(A1)/stamps/eco-$(1): $(A1_BASE)/$(1)/final.odb flow/a1/eco.tcl flow/a1/$(1).tcl flow/a1/route.tcl flow/a1/patches.py flow/a1/wiring.py flow/lib/reroute.tcl \
     flow/a1/check.tcl flow/a1/eco.sh flow/lib/settings.tcl flow/lib/open.tcl flow/$(1)/setup.tcl FORCE
 	$$(call stamp,$(A1_BASE))
 
@@ -129,10 +129,12 @@ a1_view_files := $(foreach block,slc rec,$(foreach file,$(block).lef $(block)_ss
 
 $(A1)/stamps/darter: $(a1_view_files) $(A1)/slc/final.gds $(A1)/rec/final.gds flow/a1/darter.tcl \
     flow/darter/access_pins.tcl flow/darter/stream.py flow/darter/final_report.tcl flow/darter/func.sdc \
-    flow/darter/shift.sdc FORCE
-	$(call stamp,$(A1_BASE))
+    flow/darter/shift.sdc FORCE | $(a1_top_base)
+	$(call stamp,$(A1_BASE) $$(sha1sum $(A1_BASE)/darter/final.odb $(A1_BASE)/darter/darter.v))
 
-$(A1)/darter/final.gds: $(A1)/stamps/darter $(a1_top_base) | $(A1_ROOT)/links
+# The A0 top is brought up to date first, and the stamp follows the content of its database, so
+# that the phony target of the A0 top does not make the A1 top again on every make.
+$(A1)/darter/final.gds: $(A1)/stamps/darter | $(a1_top_base) $(A1_ROOT)/links
 	@mkdir -p $(A1)/darter/views
 	@cp $(A1_BASE)/darter/final.odb $(A1)/darter/final.odb
 	@cp $(A1_BASE)/darter/darter.v $(A1)/darter/darter.v

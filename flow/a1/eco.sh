@@ -36,7 +36,7 @@ echo "a1 $level: kept the round with $best violations on rerouted nets"
 # Marks that the rounds leave are between held wiring and rerouted nets, so the block is then
 # routed again in full on the A1 connections, where the router applies every rule between all nets.
 if [ "$best" -gt 0 ]; then
-  $openroad flow/a1/full_route.tcl > $out/logs/full_route.log 2>&1
+  A1_STEP=full $openroad flow/a1/$level.tcl > $out/logs/full_route.log 2>&1
   grep -h '^a1:' $out/logs/full_route.log | sed "s/^/full route: /"
   count=$(sed -n 's/^a1: \([0-9]*\) violations on rerouted nets.*/\1/p' $out/logs/full_route.log)
   [ -n "$count" ] || { echo "a1 $level: the full route gave no violation count"; exit 1; }

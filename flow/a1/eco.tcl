@@ -22,6 +22,18 @@ if {$step eq "synth"} {
 } else {
   read_db $base/final.odb
 }
+
+# The full step keeps the A0 global route of every net whose pins the spares do not change. A fresh
+# global route of the REC lengthened nets enough to cost 105 ps of setup at SS and put 42 pins over
+# the slew limit, and A1 may add no buffer.
+if {$step eq "full"} {
+  read_timing SS
+  set_layers
+  set_global_routing_layer_adjustment M2 0.4
+  set_global_routing_layer_adjustment M3 0.35
+  set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+  global_route -start_incremental
+}
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set touched {}
@@ -221,6 +233,10 @@ proc write_a1 {} {
   import_wiring $out/wiring.txt
   write_db $out/final.odb
   write_def $out/final.def
+  write_netlist
+}
+
+proc write_netlist {} {
   set physical {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -229,13 +245,38 @@ proc write_a1 {} {
       }
     }
   }
-  write_verilog -remove_cells $physical $out/$block_name.v
+  write_verilog -remove_cells $physical $::out/$::block_name.v
+}
+
+# Every signal wire is taken off and the block is routed again in full on the A1 connections, with
+# the cells where A0 placed them, so that the router applies every spacing rule between all nets.
+proc write_full {} {
+  global out block_name
+  global_route -end_incremental -congestion_report_file $out/full_route.congestion.rpt
+  set taken 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  puts "a1: wires of $taken nets taken off"
+  detailed_route -output_drc $out/full_route.drc.rpt -verbose 1
+  set handle [open $out/full_route.drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  puts "a1: $violations violations on rerouted nets after the full route"
+  write_db $out/final.odb
+  write_def $out/final.def
+  write_netlist
 }
 
 proc finish {} {
   switch $::step {
     patch { write_patched }
     final { write_a1 }
+    full { write_full }
     synth { write_verilog $::out/1_synth_mapped.v }
   }
 }
