@@ -42,3 +42,12 @@ on it, which is what shows whether 90 ps covers the top's tree. The top of
 record (darter-route-10) and the A1 REC stay on rec-route-8, and
 runs/signoff.csv keeps rec-route-8's rows, since the top's sign-off reads
 them.
+
+Sign-off in the main checkout
+-----------------------------
+
+``make signoff-rec NUM_THREADS=7`` on the same database, with the locked
+limits in place (commit a461ab2): SIGNOFF PASS, 28 checks, the lock
+included, with the figures above (setup +4.6 ps, hold +8.4 ps, VDD 0.289%,
+VSS 0.292%, port skew 43.3 ps). runs/signoff.csv now holds its figures.
+The top of the eighth pass, darter-route-11, is built on it.

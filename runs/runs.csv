@@ -53,3 +53,6 @@ a1-3,rec-a1,signoff,0.010,0.000,0.008,0,2,4234.7,91d2d17
 darter-route-9,darter,signoff,0.087,0.000,0.003,0,0,960.8,91d2d17
 darter-route-10,darter,signoff,0.089,0.000,0.004,0,0,1128.4,3a388ad
 rec-route-9,rec,signoff,0.005,0.000,0.008,0,0,4256.5,b0a918a
+darter-route-11,darter,signoff,0.095,0.000,0.004,0,0,1143.9,a461ab2
+a1-4,slc-a1,signoff,0.018,0.000,0.007,0,0,4973.7,48619d1
+a1-4,rec-a1,signoff,0.003,0.000,0.009,0,0,4256.5,48619d1

@@ -1,58 +1,58 @@
 name,figure,value
 darter,bench_update_rate_ppm,937500
-darter,cell_area_um2,1128.36
+darter,cell_area_um2,1143.86
 darter,core_area_um2,72672
 darter,die_area_um2,72672
 darter,excepted_endpoints,38
 darter,exceptions,10
-darter,hold_slack_ns,0.003677
+darter,hold_slack_ns,0.004326
 darter,max_delays_ns,1
 darter,period_ns,1
-darter,power_mw,191.414
-darter,setup_slack_ns,0.089036
+darter,power_mw,191.397
+darter,setup_slack_ns,0.095247
 darter,synth_cells,3532
 darter,timed_endpoints,9360
-darter,wire_length_um,140543
+darter,wire_length_um,141079
 darter-a1,bench_update_rate_ppm,937500
-darter-a1,cell_area_um2,962.367
+darter-a1,cell_area_um2,1143.86
 darter-a1,core_area_um2,72672
 darter-a1,die_area_um2,72672
 darter-a1,excepted_endpoints,38
 darter-a1,exceptions,10
-darter-a1,hold_slack_ns,0.003044
+darter-a1,hold_slack_ns,0.004326
 darter-a1,max_delays_ns,1
 darter-a1,period_ns,1
-darter-a1,power_mw,191.342
-darter-a1,setup_slack_ns,0.102864
+darter-a1,power_mw,38.7183
+darter-a1,setup_slack_ns,0.095247
 darter-a1,synth_cells,3532
 darter-a1,timed_endpoints,9360
-darter-a1,wire_length_um,120745
+darter-a1,wire_length_um,141079
 rec,bench_update_rate_ppm,937500
-rec,cell_area_um2,4234.67
+rec,cell_area_um2,4256.51
 rec,core_area_um2,17531
 rec,die_area_um2,18135.2
 rec,excepted_endpoints,0
 rec,exceptions,4
-rec,hold_slack_ns,0.008483
+rec,hold_slack_ns,0.008448
 rec,period_ns,1
-rec,power_mw,32.4416
-rec,setup_slack_ns,0.00952
+rec,power_mw,32.4449
+rec,setup_slack_ns,0.004595
 rec,synth_cells,22658
 rec,timed_endpoints,20011
-rec,wire_length_um,256367
+rec,wire_length_um,257564
 rec-a1,bench_update_rate_ppm,937500
-rec-a1,cell_area_um2,4234.67
+rec-a1,cell_area_um2,4256.51
 rec-a1,core_area_um2,17531
 rec-a1,die_area_um2,18135.2
 rec-a1,excepted_endpoints,0
 rec-a1,exceptions,4
-rec-a1,hold_slack_ns,0.008362
+rec-a1,hold_slack_ns,0.008973
 rec-a1,period_ns,1
-rec-a1,power_mw,32.4418
-rec-a1,setup_slack_ns,0.009669
+rec-a1,power_mw,32.446
+rec-a1,setup_slack_ns,0.002701
 rec-a1,synth_cells,22667
 rec-a1,timed_endpoints,20013
-rec-a1,wire_length_um,256532
+rec-a1,wire_length_um,257757
 slc,bench_update_rate_ppm,937500
 slc,cell_area_um2,4973.68
 slc,core_area_um2,11085.5
