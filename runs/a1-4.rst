@@ -74,6 +74,13 @@ against +4.6 ps and +8.4 ps on rec-route-9. ``make signoff-slc-a1`` was run
 again, since the changed ECO scripts made the slice's A1 once more with the
 same result, and says SIGNOFF PASS (29 checks).
 
+``make signoff-darter-a1`` on the A0 top streamed with the A1 partitions
+says SIGNOFF OPEN: 29 checks pass, the levels check on both partitions'
+A1 runs included, and the only open item is the aspect-ratio goal, the same
+'tool:' row as A0 (setup +95.2 ps, hold +4.3 ps). An earlier run of it
+failed the levels check only because it ran while the partitions' A1
+sign-off was being run again.
+
 Own checks
 ----------
 

@@ -56,3 +56,4 @@ rec-route-9,rec,signoff,0.005,0.000,0.008,0,0,4256.5,b0a918a
 darter-route-11,darter,signoff,0.095,0.000,0.004,0,0,1143.9,a461ab2
 a1-4,slc-a1,signoff,0.018,0.000,0.007,0,0,4973.7,48619d1
 a1-4,rec-a1,signoff,0.003,0.000,0.009,0,0,4256.5,48619d1
+a1-4,darter-a1,signoff,0.095,0.000,0.004,0,0,1143.9,48619d1

@@ -22,7 +22,7 @@ darter-a1,exceptions,10
 darter-a1,hold_slack_ns,0.004326
 darter-a1,max_delays_ns,1
 darter-a1,period_ns,1
-darter-a1,power_mw,38.7183
+darter-a1,power_mw,191.399
 darter-a1,setup_slack_ns,0.095247
 darter-a1,synth_cells,3532
 darter-a1,timed_endpoints,9360

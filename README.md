@@ -10,63 +10,64 @@ counter pools and four 128x64 register files each) and a recovery partition
 (`rec`, placed once, with four 256x128 snapshot SRAMs, the scrape and rebuild
 engines, the error log and the AXI4-Lite slave).
 
-![darter's merged GDS with its partitions' cells and macros (darter-route-10)](runs/img/darter-route-10-merged.png)
+![darter's merged GDS with its partitions' cells and macros (darter-route-11)](runs/img/darter-route-11-merged.png)
 
 ## Status
 
-This is milestone A0 in its seventh pass, with the A1 respin made from it.
-Both partitions say SIGNOFF PASS (slc-route-10 and rec-route-8, flow of
-commit 91d2d17), and so does slc-a1. The top of record is now
-darter-route-10, built with the present top flow (its ECO and second ECO
-round of commits 25bdafd and 3a388ad) on those views. It passes 28 checks
-of sign-off, the lock included, and is SIGNOFF OPEN only on its
-aspect-ratio goal, which sign-off cannot evaluate (a 'tool:' row, tried
-again with signoff 1.6d, with the project's own check standing in at
+This is milestone A0 in its eighth pass, with the A1 respin made from it.
+Both partitions say SIGNOFF PASS: slc-route-10 (flow of commit 91d2d17) and
+rec-route-9 (the REC flow of commit b0a918a, whose clock crossings carry 90 ps of hold
+uncertainty for the top's tree), and so does slc-a1. The top of record is
+darter-route-11, built with the top flow of commit a461ab2 on those views.
+It passes 28 checks of sign-off, the lock included, and is SIGNOFF OPEN only
+on its aspect-ratio goal, which sign-off cannot evaluate (a 'tool:' row,
+tried again with signoff 1.6d, with the project's own check standing in at
 2.0000). Nothing is signed off at the top, and release 1.0 is not made.
 
-Flat timing on darter-route-10 passes setup in both modes and hold at SS,
-and fails hold at FF only inside the REC, on its aclk-to-clk crossings
-(-15.7 ps in func mode, -8.2 ps in shift mode), whose constraints left no
-margin for the top's tree between its clock ports and the REC's pins. The
-REC's constraints of the present commit give those crossings 90 ps of hold
-uncertainty: that REC (rec-route-9) says SIGNOFF PASS in a build of its
-own, but no top has been built on it yet, so the table below keeps
-rec-route-8, on which the top of record rests.
+Flat timing on darter-route-11 fails on two paths, -4.0 ps of setup at SS
+inside the REC and -0.3 ps of hold at FF from a REC output into a top
+register (see runs/darter-route-11.rst). The REC's crossing hold at FF,
+-15.7 ps on darter-route-10, now reads +21.7 ps, and shift mode passes.
+`make targets`, scan shift through every chain and the four-state runs pass
+on this pass's netlists.
 
-rec-a1 is open on two corner spacing marks; darter-a1, the A1 own checks
-and `make handoff` were not run on this pass. Every miss stands in
-signoff/pending with its figure and attempts. The figures are from sign-off
-runs with `--record` (runs/signoff.csv) and from the run records named in
-the table.
+The A1 ECO now routes the REC again in full where its touched-net rounds
+leave corner spacing marks (runs/a1-4.rst). rec-a1 now says SIGNOFF PASS
+(A1 flow of commit 48619d1, setup +2.7 ps, hold +9.0 ps), and the base layers of A0 and A1 show no
+difference at any level. darter-a1 passes 29 checks, its partitions' A1
+sign-off included, and is open only on the same aspect-ratio row as the A0
+top. `make handoff` builds the views of both revisions (64 files).
 
-| target (the specification's) | slc (slc-route-10) | rec (rec-route-8) | darter (darter-route-10) | run |
+Every miss stands in signoff/pending with its figure and attempts. The
+figures are from sign-off runs with `--record` (runs/signoff.csv) and from
+the run records named in the table.
+
+| target (the specification's) | slc (slc-route-10) | rec (rec-route-9) | darter (darter-route-11) | run |
 |---|---|---|---|---|
-| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +18.4 ps | +9.5 ps | +89.0 ps | sign-off |
+| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +18.4 ps | +4.6 ps | +95.2 ps | sign-off |
 | AXI clock 500 MHz | | met (in the figure above) | met (in the figure above) | sign-off |
-| hold at SS and FF, 10 ps uncertainty, both modes | +7.5 ps | +8.5 ps | +3.7 ps | sign-off |
-| flat timing over the hierarchy | | | setup met (+2.7 ps at SS); hold met at SS (+18.0 ps), -15.7 ps at FF in func mode and -8.2 ps in shift mode, inside the REC (fails) | make verify sessions |
-| utilization 56% with spares | 55.52% | 56.62% | | sign-off |
-| top outline 2:1, channels at most 10 um | | | 381.24 x 190.62 um, ratio 2.0000 (make target-outline) | own checks |
-| SLVT at most 25% of cells | 0.00% | 0.00% | 0.0% | own checks, flow reports |
-| spare clusters within 15 um | 10.0 and 11.5 um | 10.0 um | | make target-spares |
+| hold at SS and FF, 10 ps uncertainty, both modes | +7.5 ps | +8.4 ps | +4.3 ps | sign-off |
+| flat timing over the hierarchy | | | setup -4.0 ps at SS inside the REC, hold -0.3 ps at FF into a top register, shift mode met (fails) | make flat-timing |
+| utilization 56% with spares | 55.52% | 56.74% | | sign-off |
+| top outline 2:1, channels at most 10 um | | | 381.24 x 190.62 um, ratio 2.0000, channels 8.1 um at most | make targets |
+| SLVT at most 25% of cells | 0.00% | 0.00% | 0.00% | make targets |
+| spare clusters within 15 um | 10.0 and 11.5 um | 10.0 um | | make targets |
 | update rate 15/16 per pool, at least 937,500 ppm | 937,500 ppm | 937,500 ppm | 937,500 ppm | bench, +test=workload |
 | detailed route violations | 0 | 0 | 0 | router; sign-off routing |
-| static IR drop, each level's share (0.4%, 0.4%, 1.6%) | 0.318% | 0.292% | 1.433% (VSS 1.088%) | sign-off |
-| clock pins at most 60 ps at TT, port skew at most 50 ps | pass (port skew 33.9 ps) | pass (40.2 ps) | pass (25.2 ps) | sign-off |
-| slew at most 320 ps | pass (worst 306.2 ps) | pass (worst 309.4 ps) | pass (worst 287.6 ps) | sign-off |
+| static IR drop, each level's share (0.4%, 0.4%, 1.6%) | 0.318% | 0.292% | 1.482% (VSS 1.088%) | sign-off |
+| static IR drop summed, at most 2% | | | VDD 1.800%, VSS 1.404% | make target-ir |
+| clock pins at most 60 ps at TT, port skew at most 50 ps | pass (port skew 33.9 ps) | pass (43.3 ps) | pass (39.9 ps) | sign-off |
+| slew at most 320 ps | pass (worst 306.2 ps) | pass (worst 308.0 ps) | pass (worst 286.6 ps) | sign-off |
 | cells (estimates 22,000, 18,000, 9,000) | 23,459 synthesised | 22,658 synthesised | 3,532 own cells synthesised | signoff size |
 | sign-off A0 | PASS (28 checks) | PASS (28 checks) | OPEN: goals (tool row), 28 checks pass | signoff run, in full |
-| sign-off A1 | PASS (29 checks) | OPEN: routing, drc (2 corner spacing marks), 28 checks pass | not run on this pass | signoff run, in full |
+| sign-off A1 | PASS (29 checks) | PASS (30 checks) | OPEN: goals (tool row), 29 checks pass | signoff run, in full |
+| A1 base layers against A0 | 0 differences | 0 differences | 0 differences | make a1-checks |
 
 Testbench: the bench and the gate-level bench passed in the sign-off runs
 of all three levels, with 100% of lines and branches covered at the slice
 and 97.4% and 96.7% at the REC, and mutants caught 90.0% and 86.7% (95% and
 90% in control logic). Every event's write at its macro lands eight edges
 after its pin edge on every lane (`make bench-latency`, run by `make test`).
-On the sixth and seventh passes only the flat timing sessions of `make
-verify` were run (on darter-route-9 and darter-route-10). Scan shift through
-every chain and the four-state runs last passed on the fifth pass's
-netlists and were not run again.
 
 ## RTL freeze
 
@@ -188,23 +189,35 @@ Closed in the seventh pass (runs darter-route-10, rec-route-9):
   rerouted nets (6 minutes on rec-a1) and, from the fourth round, releases
   the nets beside each mark. It has not yet been run in an A1 ECO.
 
+Closed in the eighth pass (runs rec-route-9, darter-route-11, a1-4):
+
+- The top built on rec-route-9: the REC's crossing hold in flat timing
+  went from -15.7 ps to +21.7 ps at FF, shift mode passes at SS and FF, and
+  darter-route-11 passes every check of sign-off but the aspect-ratio
+  'tool:' row.
+- `make targets` passes every check at every level (summed drop VDD
+  1.800%, VSS 1.404%), and scan shift and the four-state runs pass on this
+  pass's netlists.
+- A1: where the touched-net rounds leave marks, the A1 ECO routes the block
+  again in full on the A0 global route. The corner spacing marks of rec-a1
+  are gone, and the base layers of all three levels show 0 differences
+  (`make a1-checks`). rec-a1 says SIGNOFF PASS. The A1 top's stamp follows
+  the A0 top's database, so make no longer makes the A1 top again on every
+  run. `make handoff` builds both revisions' views in build/handoff.
+
 Open, with the figures and attempts in signoff/pending:
 
-- Flat timing fails hold at FF inside the REC on darter-route-10 (-15.7 ps
-  func, -8.2 ps shift), on the aclk-to-clk crossings. The fix
-  (rec-route-9) is signed off at the REC, but no top has been built on it.
-- rec-a1: 2 corner spacing marks between nets of the A1 change and their
-  neighbours after five rounds of the A1 ECO on rec-route-8 (routing and
-  DRC open). The new round check was not run on it.
-- darter-a1, the A1 own checks (base layers, gate count, spare map) and
-  `make handoff` were not run on the sixth or seventh pass.
+- Flat timing fails on darter-route-11 by -4.0 ps of setup at SS inside
+  the REC (an aclk-to-clk path into a clock gate's enable, +4.6 ps in the
+  REC alone) and -0.3 ps of hold at FF from a REC output into a top register
+  (the views' earliest arrivals are measured at a 10 fF load). The fixes
+  each need the REC or the top built again.
 - The top's aspect-ratio goal at darter and darter-a1 (a 'tool:' row,
   tried again with signoff 1.6d with the same result; `make target-outline`
   passes at 2.0000).
-- Of `make targets`, only the spare, SLVT, utilization and clock-tree
-  scripts were run on the sixth pass, at the slice and the REC. `make
-  signoff` has not been run as one command. Release 1.0 is not made, since
-  not every level of both revisions says SIGNOFF PASS.
+- `make signoff` has not been run as one command from an empty build
+  folder. Release 1.0 is not made, since not every level of both revisions
+  says SIGNOFF PASS.
 
 ## Building and testing
 
