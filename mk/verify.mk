@@ -12,7 +12,7 @@ endif
 
 verify: scan fourstate flat-timing
 
-verify-bad: scan-slc-bad fourstate-bad flat-timing-bad
+verify-bad: scan-slc-bad fourstate-bad flat-timing-bad flat-boundary-bad
 
 verify-dev-netlists:
 	@mkdir -p build/scan/dev
@@ -71,7 +71,7 @@ fourstate-bad:
 	fi
 
 # flat timing across the hierarchy, setup and hold at SS and FF in both modes, one corner a session
-.PHONY: flat-timing flat-func-ss flat-func-ff flat-shift-ss flat-shift-ff flat-timing-bad
+.PHONY: flat-timing flat-func-ss flat-func-ff flat-shift-ss flat-shift-ff flat-timing-bad flat-boundary-bad
 flat_sessions := flat-func-ss flat-func-ff flat-shift-ss flat-shift-ff
 
 flat-timing:
@@ -100,4 +100,20 @@ flat-timing-bad:
 		echo "flat-timing-bad: the check failed as it must"; \
 	else \
 		echo "flat-timing-bad: the check did not fail on the negative setup slack"; exit 1; \
+	fi
+
+# the func session at FF must fail when the stitched file misses the net of one REC output
+flat-boundary-bad:
+	@mkdir -p build/flat/bad_boundary
+	@python3 scripts/flat/stitch.py build/darter/darter_ff.spef $(foreach inst,u_slc0 u_slc1 u_slc2 u_slc3,$(inst)=build/slc/slc_ff.spef) \
+		u_rec=build/rec/rec_ff.spef > build/flat/bad_boundary/stitched.spef
+	@sed -f tests/cases/flat_boundary_drop_net.sed build/flat/bad_boundary/stitched.spef > build/flat/bad_boundary/boundary.spef
+	@! cmp -s build/flat/bad_boundary/stitched.spef build/flat/bad_boundary/boundary.spef || { echo "the bad case did not apply"; exit 1; }
+	@FLAT_BOUNDARY=build/flat/bad_boundary/boundary.spef scripts/flat/run.sh func FF build/flat/bad_boundary \
+		> build/flat/bad_boundary.log 2>&1; \
+	status=$$?; grep '^FAULT' build/flat/bad_boundary.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAULT 1 drivers reach only part of their loads' build/flat/bad_boundary.log; then \
+		echo "flat-boundary-bad: the check failed as it must"; \
+	else \
+		echo "flat-boundary-bad: the check passed a net with the wire of one side only"; exit 1; \
 	fi

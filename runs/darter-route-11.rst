@@ -94,3 +94,48 @@ these figures.
 
 This is the top of record of the eighth pass. Its merged picture is
 runs/img/darter-route-11-merged.png (flow/darter/picture.py).
+
+Flat timing again, with the boundary nets stitched
+--------------------------------------------------
+
+The hold diagnosis above was wrong. A probe of the flat session at FF
+(report_dcalc on the REC's ``_30978_``, the INVx1 behind ``s2_req_slot[1]``)
+gave the inverter 0.58 fF of load and 7.1 ps, and
+``report_parasitic_annotation`` listed it among 2,564 partially annotated
+drivers. sta keys the parasitics of a net across a partition pin on the
+top's net, whose file has only the top's wire and no node for the driver
+inside the REC, so every such net was timed on pin capacitances alone. The
+view was right: in the REC alone that inverter drives 6.6 fF of its own wire
+plus the port load.
+
+scripts/flat/stitch.py now writes the 2,574 top nets that reach a partition
+pin again, with the partition's wire joined to the top's at the pin, and
+flat timing reads that file last and fails if any driver still reaches only
+part of its loads (``make flat-boundary-bad`` drops one stitched net and
+sees it fail). An abstract change that measured the views' earliest
+arrivals at the tables' smallest load was tried first and undone: sta kept
+the constraints' load on the ports, so the early figures did not move, and
+the ratio rose from 0.835 to 0.879.
+
+::
+
+    Pi model C2=1.30 Rpi=0.71 C1=8.88, Ceff=8.60
+    total_output_net_capacitance = 8.60
+    Delay = 28.55
+    Found 0 partially unannotated drivers.
+
+=========  ======================  ==========================
+session    darter-route-11         darter-route-11, stitched
+=========  ======================  ==========================
+func SS    setup -4.0, hold +27.2  setup -4.2, hold +27.2 ps
+func FF    hold -0.3 ps            hold +7.5 ps
+shift SS   hold +30.2 ps           hold +30.3 ps
+shift FF   hold +4.0 ps            hold +7.5 ps
+=========  ======================  ==========================
+
+The REC output's path into ``g_bus[2].u_bus.slice_req_slot[1]`` now reads
++39.4 ps at FF. The setup miss inside the REC stays (-4.2 ps), and it is
+real: the top's tree reaches the REC's ``clk`` pin 10.6 ps ahead of its
+``aclk`` pin at SS with the derates, while the REC's crossings carry only
+the 40 ps between the chip's ports. darter-route-12 adds a buffer ahead of
+the REC's ``clk`` pin for it.

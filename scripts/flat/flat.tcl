@@ -78,6 +78,14 @@ if {$development && $::env(FLAT_SPEF_darter) eq ""} {
   }
   lappend lines "spef darter $spef"
 
+  # sta keys a net across a partition pin on the top's net, whose file holds the top's wire alone,
+  # so the stitched file gives those nets the wire on both sides of the pin
+  set spef [need $::env(FLAT_SPEF_boundary) "parasitics of the boundary nets"]
+  if {[catch {read_spef $spef} error]} {
+    stop "read_spef of $spef: $error"
+  }
+  lappend lines "spef boundary $spef"
+
   # every net with a load must carry parasitics, or a copy's file missed its path; drivers
   # of nets without loads (spare cells, unused outputs) have none in any file
   set report [file rootname $summary].annotation.txt
@@ -111,8 +119,14 @@ if {$development && $::env(FLAT_SPEF_darter) eq ""} {
   if {[llength $unread]} {
     stop "[llength $unread] loaded nets have no parasitics, first [lindex $unread 0]"
   }
-  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-  lappend lines "parasitics on every loaded net, [expr {$unannotated}] drivers without loads, [expr {[info exists partial] ? $partial : "unknown"}] partially annotated"
+  if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    stop "no count of partially annotated drivers in $report"
+  }
+  if {$partial} {
+    regexp {partially unannotated drivers\.\s+(\S+)} $annotation -> first
+    stop "$partial drivers reach only part of their loads through parasitics, first $first"
+  }
+  lappend lines "parasitics on every loaded net, [expr {$unannotated}] drivers without loads, none partially annotated"
 }
 
 # constraints of the mode, after the parasitics as sign-off reads them; a development

@@ -22,6 +22,18 @@ else
   # FLAT_TOP_SPEF can name another file, with {corner} standing for ss or ff
   top_spef=${FLAT_TOP_SPEF:-build/darter/darter_\{corner\}.spef}
   export FLAT_SPEF_darter=${top_spef//\{corner\}/$suffix}
+
+  # nets across a partition pin, with the wire on both sides; FLAT_BOUNDARY can name another file
+  boundary=${FLAT_BOUNDARY:-$out/boundary_$suffix.spef}
+  if [ -z "${FLAT_BOUNDARY:-}" ]; then
+    copies=
+    for inst in u_slc0 u_slc1 u_slc2 u_slc3; do copies="$copies $inst=$FLAT_SPEF_slc"; done
+    if ! python3 scripts/flat/stitch.py "$FLAT_SPEF_darter" $copies u_rec=$FLAT_SPEF_rec > "$boundary" 2> "$out/$name.stitch.log"; then
+      echo "FAULT $mode $corner: the boundary nets were not stitched, see $out/$name.stitch.log"
+      exit 1
+    fi
+  fi
+  export FLAT_SPEF_boundary=$boundary
 fi
 
 FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_SUMMARY=$out/$name.txt \
