@@ -432,16 +432,26 @@ inside the REC. The contract is kept in three places.
   Flat timing of darter-route-10 at FF read the REC's ``clk`` pin 32 ps
   after its ``aclk`` pin with derates, and failed hold by 15.1 ps on
   ``aclk``-to-``clk`` crossings that passed inside the REC with 50 ps.
-  Setup keeps 70 ps: at SS the top delivers ``clk`` after ``aclk`` (27 ps
-  in darter-route-10), which favours the ``aclk``-to-``clk`` setup paths, and
-  flat timing checks setup across the levels.
+  Setup keeps 70 ps, which covers the ports alone, so the top must not
+  reach the REC's ``clk`` pin ahead of its ``aclk`` pin at SS with the
+  early derate on the ``clk`` branch and the late derate on the ``aclk``
+  branch. Balanced to the contract alone, ``clk`` reached the pin 10.6 ps
+  ahead in darter-route-11, and flat timing missed an ``aclk``-to-``clk``
+  path in the REC by 4.0 ps. After the partition pins are balanced, the
+  top therefore adds BUFx8 buffers ahead of the REC's ``clk`` pin until
+  that lead is gone. The REC's ``clk`` registers are then clocked up to
+  about 30 ps after the top's at SS, and the pins stay within the 40 ps
+  that the crossings' hold allows at FF, which the tree step reports.
 * A partition's Liberty view gives each output one arc, the latest arrival
   without derate, so the top's hold on that arc reads better than the
   partition's earliest derated arrival (34 ps on the slice's return data at
-  FF). Each view lists, per output, its arc at a 10 fF load and that
-  earliest arrival (``slc_ss.early`` and the like), and the top's hold
-  repair times the arcs of each partition's instances early at the smallest
-  ratio of the two over the partition's outputs at SS and FF (about 0.83 for
+  FF). Each view lists, per output, its slower arc and that earliest
+  arrival, both at the smallest load of the view's tables, since the
+  earliest arrival at the 10 fF of the partition's constraints was 40 ps
+  later than on the top, where an output drives one buffer
+  (``slc_ss.early`` and the like). The top's hold repair times the arcs of
+  each partition's instances early at the smallest ratio of the two over
+  the partition's outputs at SS and FF (about 0.83 for
   the slice). Sign-off of the top reads the views unchanged, so its hold
   figure is the view's, and flat timing gives the hold across the levels.
 
@@ -492,14 +502,16 @@ slc-route-10 and rec-route-8:
      - 481.6 ps
      - 254.7 ps
 
-Flat timing across the levels (darter-route-9) fails hold by 30.6 ps at FF
-on the partition outputs, because the views carry no early arrival. With the
-top's hold repaired on the ratio above (darter-route-10, before its ECO), the
-misses left at FF are inside the REC on its ``aclk``-to-``clk`` crossings
-(-15.1 ps). The REC's constraints give those crossings 40 ps for the skew
-between its two clock pins, and the top delivers ``clk`` 32 ps after
-``aclk`` at the REC's pins at FF with derates, in addition to the 40 ps
-allowed between the top's own clock ports.
+Flat timing reads the netlists of all three levels, each partition copy's
+parasitics on its own path and the top's own, one corner a session. sta keys
+the parasitics of a net that crosses a partition pin on the top's net, whose
+file holds only the top's wire, so on its own it timed the 2,574 such nets
+with the pin capacitances alone (a REC output's INVx1 at 7.1 ps instead of
+28.6 ps at FF). scripts/flat/stitch.py therefore writes each of those nets
+again with the wire on both sides of the pin, and the run fails if any driver
+still reaches only part of its loads. Ten REC inputs (the two low address
+bits of each AXI channel and ``axi_wdata[31:26]``) have no load inside the REC
+and are stitched with the top's wire alone.
 
 Clock gates are ICGx1 cells behind a wrapper, with SE tied to ``scan_en``. The
 clock enters in the north channel, and the clock pin of each slice sits at its

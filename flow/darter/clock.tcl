@@ -171,6 +171,22 @@ foreach {inst clock} $partition_pins {
     }
 }
 
+# The REC's crossings carry only the 40 ps by which the chip may deliver clk and aclk apart, so its clk
+# pin must not be reached ahead of its aclk pin at SS once the top's tree is derated, clk early and aclk
+# late. Balanced to the contract alone, clk reached the pin 10.6 ps ahead, and flat timing missed an
+# aclk-to-clk path in the REC by 4.0 ps (darter-route-11). The crossings' hold allows the pins 40 ps
+# apart the other way at FF, which is reported here and checked by flat timing.
+set tree_derate 0.05
+set rec_clk [[$block findInst u_rec] findITerm clk]
+for {set step 0} {$step < 4} {incr step} {
+    set lead [expr {(1 + $tree_derate) * [pin_arrival u_rec/aclk aclk slow] - (1 - $tree_derate) * [pin_arrival u_rec/clk clk slow]}]
+    puts [format "clock: u_rec/clk pin %.1f ps ahead of u_rec/aclk at SS, derates included" $lead]
+    if {$lead <= 0} break
+    delay_ahead u_rec_clk_crossing_delay_$step [$rec_clk getNet] [list $rec_clk]
+}
+set lag [expr {(1 + $tree_derate) * [pin_arrival u_rec/clk clk fast] - (1 - $tree_derate) * [pin_arrival u_rec/aclk aclk fast]}]
+puts [format "clock: u_rec/clk pin %.1f ps after u_rec/aclk at FF, derates included, against 40 ps" $lag]
+
 # Repair buffers land on the straight line between pins, often over a block, so legalization may carry them
 # up to half a block to the nearest channel row.
 detailed_placement -max_displacement {160 90}
