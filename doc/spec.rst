@@ -465,22 +465,27 @@ inside the REC. The contract is kept in three places.
    * - ``rec``
      - mean register arrival of ``clk`` against ``aclk``
      - 10 ps
-     - 11.4 ps at SS and 3.6 ps at FF in the final views of rec-route-7
-       and rec-route-8, over the bound at SS
+     - 6.0 ps at SS and 3.0 ps at FF in the final views of rec-route-9
    * - ``darter``
      - the top's ``clk`` registers against its ``aclk`` registers
      - 15 ps
-     - 7.6 ps at SS after the tree, on the views of slc-route-10 and
-       rec-route-8 (darter-route-9)
+     - 7.8 ps at SS after the tree (darter-route-12)
    * - ``darter``
      - each partition pin's arrival plus its view's mean against the top's
        registers of that clock
      - 15 ps
-     - 13.1 ps at most at SS after the tree (the REC 13.1 ps on ``clk`` and
-       12.8 ps on ``aclk``, the slices 1.6 to 3.8 ps) (darter-route-8)
+     - 8.6 ps at most at SS after the tree (the REC 2.9 ps on ``clk`` before the
+       buffer of the next row and 8.6 ps on ``aclk``, the slices 5.3 to
+       7.4 ps) (darter-route-12)
+   * - ``darter``
+     - the REC's ``clk`` pin, derated early, against its ``aclk`` pin,
+       derated late
+     - not ahead at SS, at most 40 ps after at FF
+     - 17.4 ps after at SS and 41.7 ps after at FF, 1.7 ps over the bound,
+       with one buffer added (darter-route-12)
 
 Mean register arrival from an ideal edge at the pin, in the final views of
-slc-route-10 and rec-route-8:
+slc-route-10 and rec-route-9:
 
 .. list-table::
    :header-rows: 1
@@ -495,12 +500,12 @@ slc-route-10 and rec-route-8:
      - 237.8 ps
    * - ``rec``
      - ``clk``
-     - 470.2 ps
-     - 251.1 ps
+     - 483.6 ps
+     - 254.3 ps
    * - ``rec``
      - ``aclk``
-     - 481.6 ps
-     - 254.7 ps
+     - 489.6 ps
+     - 257.3 ps
 
 Flat timing reads the netlists of all three levels, each partition copy's
 parasitics on its own path and the top's own, one corner a session. sta keys

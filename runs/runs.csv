@@ -57,3 +57,5 @@ darter-route-11,darter,signoff,0.095,0.000,0.004,0,0,1143.9,a461ab2
 a1-4,slc-a1,signoff,0.018,0.000,0.007,0,0,4973.7,48619d1
 a1-4,rec-a1,signoff,0.003,0.000,0.009,0,0,4256.5,48619d1
 a1-4,darter-a1,signoff,0.095,0.000,0.004,0,0,1143.9,48619d1
+darter-route-12,darter,signoff,0.074,0.000,0.002,0,0,1111.2,501b2a2
+darter-route-12,darter-a1,signoff,0.074,0.000,0.002,0,0,1111.2,501b2a2

@@ -10,54 +10,55 @@ counter pools and four 128x64 register files each) and a recovery partition
 (`rec`, placed once, with four 256x128 snapshot SRAMs, the scrape and rebuild
 engines, the error log and the AXI4-Lite slave).
 
-![darter's merged GDS with its partitions' cells and macros (darter-route-11)](runs/img/darter-route-11-merged.png)
+![darter's merged GDS with its partitions' cells and macros (darter-route-12)](runs/img/darter-route-12-merged.png)
 
 ## Status
 
-This is milestone A0 in its eighth pass, with the A1 respin made from it.
+This is milestone A0 in its ninth pass, with the A1 respin made from it.
 Both partitions say SIGNOFF PASS: slc-route-10 (flow of commit 91d2d17) and
 rec-route-9 (the REC flow of commit b0a918a, whose clock crossings carry 90 ps of hold
-uncertainty for the top's tree), and so does slc-a1. The top of record is
-darter-route-11, built with the top flow of commit a461ab2 on those views.
-It passes 28 checks of sign-off, the lock included, and is SIGNOFF OPEN only
-on its aspect-ratio goal, which sign-off cannot evaluate (a 'tool:' row,
-tried again with signoff 1.6d, with the project's own check standing in at
-2.0000). Nothing is signed off at the top, and release 1.0 is not made.
+uncertainty for the top's tree), and so do slc-a1 and rec-a1. The top of
+record is darter-route-12, built with the top flow of commit 501b2a2 on
+those views. It passes 28 checks of sign-off, the lock included, and is
+SIGNOFF OPEN only on its aspect-ratio goal, which sign-off cannot evaluate
+(a 'tool:' row, tried again with signoff 1.6d, with the project's own check
+standing in at 2.0000). Nothing is signed off at the top, and release 1.0
+is not made.
 
-Flat timing on darter-route-11 fails on two paths, -4.0 ps of setup at SS
-inside the REC and -0.3 ps of hold at FF from a REC output into a top
-register (see runs/darter-route-11.rst). The REC's crossing hold at FF,
--15.7 ps on darter-route-10, now reads +21.7 ps, and shift mode passes.
-`make targets`, scan shift through every chain and the four-state runs pass
-on this pass's netlists.
+Flat timing now passes in both modes at SS and FF on darter-route-12
+(runs/darter-route-12.rst). Two changes closed it. First, flat timing
+stitches the wire on both sides of every net that crosses a partition pin,
+since sta had timed 2,564 such nets on pin capacitances alone, which was
+the cause of the former hold miss. Second, the top's tree puts the REC's
+`clk` pin after its `aclk` pin at SS with derates, which closed the setup
+miss inside the REC. `make targets` and scan shift through the top's chains
+pass on this pass's netlists.
 
-The A1 ECO now routes the REC again in full where its touched-net rounds
-leave corner spacing marks (runs/a1-4.rst). rec-a1 now says SIGNOFF PASS
-(A1 flow of commit 48619d1, setup +2.7 ps, hold +9.0 ps), and the base layers of A0 and A1 show no
-difference at any level. darter-a1 passes 29 checks, its partitions' A1
-sign-off included, and is open only on the same aspect-ratio row as the A0
-top. `make handoff` builds the views of both revisions (64 files).
+A1 was made again on the new top. darter-a1 passes 29 checks, its partitions'
+A1 sign-off included, and is open only on the same aspect-ratio row as the
+A0 top. The base layers of A0 and A1 show no difference at any level, and
+`make handoff` builds the views of both revisions.
 
 Every miss stands in signoff/pending with its figure and attempts. The
 figures are from sign-off runs with `--record` (runs/signoff.csv) and from
 the run records named in the table.
 
-| target (the specification's) | slc (slc-route-10) | rec (rec-route-9) | darter (darter-route-11) | run |
+| target (the specification's) | slc (slc-route-10) | rec (rec-route-9) | darter (darter-route-12) | run |
 |---|---|---|---|---|
-| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +18.4 ps | +4.6 ps | +95.2 ps | sign-off |
+| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +18.4 ps | +4.6 ps | +74.4 ps | sign-off |
 | AXI clock 500 MHz | | met (in the figure above) | met (in the figure above) | sign-off |
-| hold at SS and FF, 10 ps uncertainty, both modes | +7.5 ps | +8.4 ps | +4.3 ps | sign-off |
-| flat timing over the hierarchy | | | setup -4.0 ps at SS inside the REC, hold -0.3 ps at FF into a top register, shift mode met (fails) | make flat-timing |
+| hold at SS and FF, 10 ps uncertainty, both modes | +7.5 ps | +8.4 ps | +2.2 ps | sign-off |
+| flat timing over the hierarchy | | | setup +6.6 ps at SS, hold +4.8 ps at FF, shift mode met (passes) | make flat-timing |
 | utilization 56% with spares | 55.52% | 56.74% | | sign-off |
 | top outline 2:1, channels at most 10 um | | | 381.24 x 190.62 um, ratio 2.0000, channels 8.1 um at most | make targets |
 | SLVT at most 25% of cells | 0.00% | 0.00% | 0.00% | make targets |
 | spare clusters within 15 um | 10.0 and 11.5 um | 10.0 um | | make targets |
 | update rate 15/16 per pool, at least 937,500 ppm | 937,500 ppm | 937,500 ppm | 937,500 ppm | bench, +test=workload |
 | detailed route violations | 0 | 0 | 0 | router; sign-off routing |
-| static IR drop, each level's share (0.4%, 0.4%, 1.6%) | 0.318% | 0.292% | 1.482% (VSS 1.088%) | sign-off |
-| static IR drop summed, at most 2% | | | VDD 1.800%, VSS 1.404% | make target-ir |
-| clock pins at most 60 ps at TT, port skew at most 50 ps | pass (port skew 33.9 ps) | pass (43.3 ps) | pass (39.9 ps) | sign-off |
-| slew at most 320 ps | pass (worst 306.2 ps) | pass (worst 308.0 ps) | pass (worst 286.6 ps) | sign-off |
+| static IR drop, each level's share (0.4%, 0.4%, 1.6%) | 0.318% | 0.292% | 1.433% (VSS 1.088%) | sign-off |
+| static IR drop summed, at most 2% | | | VDD 1.751%, VSS 1.404% | make target-ir |
+| clock pins at most 60 ps at TT, port skew at most 50 ps | pass (port skew 33.9 ps) | pass (43.3 ps) | pass (34.7 ps) | sign-off |
+| slew at most 320 ps | pass (worst 306.2 ps) | pass (worst 308.0 ps) | pass (worst 282.9 ps) | sign-off |
 | cells (estimates 22,000, 18,000, 9,000) | 23,459 synthesised | 22,658 synthesised | 3,532 own cells synthesised | signoff size |
 | sign-off A0 | PASS (28 checks) | PASS (28 checks) | OPEN: goals (tool row), 28 checks pass | signoff run, in full |
 | sign-off A1 | PASS (29 checks) | PASS (30 checks) | OPEN: goals (tool row), 29 checks pass | signoff run, in full |
@@ -205,19 +206,33 @@ Closed in the eighth pass (runs rec-route-9, darter-route-11, a1-4):
   the A0 top's database, so make no longer makes the A1 top again on every
   run. `make handoff` builds both revisions' views in build/handoff.
 
+Closed in the ninth pass (runs darter-route-11 with stitched flat timing,
+darter-route-12):
+
+- Flat timing passes in both modes at SS and FF. It now stitches the wire
+  on both sides of the 2,574 nets that cross a partition pin, and fails on
+  any driver that reaches only part of its loads (`make flat-boundary-bad`
+  sees it fail). The former hold miss at FF (-0.3 ps) was this fault and
+  read +7.5 ps once the nets were stitched.
+- The top's tree puts the REC's `clk` pin after its `aclk` pin at SS with
+  the top's derates (the specification's "Clock contract between levels"),
+  which closed the REC's flat setup miss (-4.2 ps to +6.6 ps worst).
+- darter-route-12 passes every check of sign-off but the aspect-ratio
+  'tool:' row, `make targets` passes (summed drop VDD 1.751%, VSS 1.404%),
+  and scan shift passes through the top's chains.
+
 Open, with the figures and attempts in signoff/pending:
 
-- Flat timing fails on darter-route-11 by -4.0 ps of setup at SS inside
-  the REC (an aclk-to-clk path into a clock gate's enable, +4.6 ps in the
-  REC alone) and -0.3 ps of hold at FF from a REC output into a top register
-  (the views' earliest arrivals are measured at a 10 fF load). The fixes
-  each need the REC or the top built again.
 - The top's aspect-ratio goal at darter and darter-a1 (a 'tool:' row,
   tried again with signoff 1.6d with the same result; `make target-outline`
   passes at 2.0000).
 - `make signoff` has not been run as one command from an empty build
-  folder. Release 1.0 is not made, since not every level of both revisions
-  says SIGNOFF PASS.
+  folder, so the figures above come from stage-by-stage makes of the
+  committed flow. Release 1.0 is not made, since not every level of both
+  revisions says SIGNOFF PASS.
+- The REC's clock pins are 41.7 ps apart at FF with derates, 1.7 ps over
+  the 40 ps that its crossings' hold budget gives the top's tree. Flat
+  timing covers it (+4.8 ps) but the REC's own sign-off does not.
 
 ## Building and testing
 
