@@ -69,10 +69,13 @@ proc pin_arrival {pin clock corner} {
     return [sta::time_sta_ui [dict get $arrivals $clock $corner]]
 }
 
-proc delay_ahead {name net loads} {
+proc delay_ahead {name net loads {master ""}} {
     set block [ord::get_db_block]
+    if {$master eq ""} {
+        set master [lindex $::clock_buffers 1]
+    }
     lassign [iterm_center [lindex $loads 0]] x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::clock_buffers 1]] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set output [odb::dbNet_create $block ${name}_net]
@@ -171,21 +174,60 @@ foreach {inst clock} $partition_pins {
     }
 }
 
-# The REC's crossings carry only the 40 ps by which the chip may deliver clk and aclk apart, so its clk
-# pin must not be reached ahead of its aclk pin at SS once the top's tree is derated, clk early and aclk
-# late. Balanced to the contract alone, clk reached the pin 10.6 ps ahead, and flat timing missed an
-# aclk-to-clk path in the REC by 4.0 ps (darter-route-11). The crossings' hold allows the pins 40 ps
-# apart the other way at FF, which is reported here and checked by flat timing.
+# The REC's crossings carry only the 40 ps by which the chip may deliver clk and aclk apart. Its clk pin must
+# not be reached ahead of its aclk pin at SS once the top's tree is derated, clk early and aclk late (flat
+# timing missed an aclk-to-clk path in the REC by 4.0 ps on darter-route-11, with clk 10.6 ps ahead), and
+# must not lag it by more than 40 ps at FF, clk late and aclk early, which the crossings' hold allows. The
+# BUFx8 that darter-route-12 put ahead of the pin left clk 41.7 ps behind at FF, so every buffer that repair
+# may use is tried there, and the one that leaves the larger of the two smaller margins is kept.
 set tree_derate 0.05
-set rec_clk [[$block findInst u_rec] findITerm clk]
-for {set step 0} {$step < 4} {incr step} {
+set crossing_skew 40.0
+proc rec_crossing_margin {} {
+    global tree_derate crossing_skew
     set lead [expr {(1 + $tree_derate) * [pin_arrival u_rec/aclk aclk slow] - (1 - $tree_derate) * [pin_arrival u_rec/clk clk slow]}]
-    puts [format "clock: u_rec/clk pin %.1f ps ahead of u_rec/aclk at SS, derates included" $lead]
-    if {$lead <= 0} break
-    delay_ahead u_rec_clk_crossing_delay_$step [$rec_clk getNet] [list $rec_clk]
+    set lag [expr {(1 + $tree_derate) * [pin_arrival u_rec/clk clk fast] - (1 - $tree_derate) * [pin_arrival u_rec/aclk aclk fast]}]
+    return [list [expr {min(-$lead, $crossing_skew - $lag)}] $lead $lag]
 }
-set lag [expr {(1 + $tree_derate) * [pin_arrival u_rec/clk clk fast] - (1 - $tree_derate) * [pin_arrival u_rec/aclk aclk fast]}]
-puts [format "clock: u_rec/clk pin %.1f ps after u_rec/aclk at FF, derates included, against 40 ps" $lag]
+
+set rec_clk [[$block findInst u_rec] findITerm clk]
+set rec_clk_net [$rec_clk getNet]
+lassign [rec_crossing_margin] best_margin lead lag
+puts [format "clock: u_rec/clk pin %.1f ps ahead of u_rec/aclk at SS and %.1f ps after it at FF, derates included" $lead $lag]
+set best_master ""
+foreach size {x2 x3 x4 x4f x6f x8 x10 x12 x12f} {
+    foreach flavor {R L} {
+        set master BUF${size}_ASAP7_75t_$flavor
+        if {[[ord::get_db] findMaster $master] eq "NULL"} continue
+        set barred 0
+        foreach pattern $::dont_use_repair {
+            if {[string match $pattern $master]} {
+                set barred 1
+            }
+        }
+        if {$barred} continue
+        delay_ahead u_rec_clk_crossing_delay [$rec_clk getNet] [list $rec_clk] $master
+        lassign [rec_crossing_margin] margin lead lag
+        puts [format "clock: %s ahead of u_rec/clk, %.1f ps ahead at SS, %.1f ps after at FF" $master $lead $lag]
+        if {$margin > $best_margin} {
+            set best_margin $margin
+            set best_master $master
+        }
+        $rec_clk disconnect
+        $rec_clk connect $rec_clk_net
+        odb::dbInst_destroy [$block findInst u_rec_clk_crossing_delay]
+        odb::dbNet_destroy [$block findNet u_rec_clk_crossing_delay_net]
+        estimate_parasitics -placement
+    }
+}
+if {$best_master ne ""} {
+    delay_ahead u_rec_clk_crossing_delay $rec_clk_net [list $rec_clk] $best_master
+}
+lassign [rec_crossing_margin] margin lead lag
+puts [format "clock: u_rec/clk takes %s, %.1f ps ahead at SS, %.1f ps after at FF, %.1f ps of margin" \
+    [expr {$best_master eq "" ? "no buffer" : $best_master}] $lead $lag $margin]
+if {$margin < 0} {
+    error "clock: no buffer ahead of u_rec/clk meets the REC's crossing budget"
+}
 
 # Repair buffers land on the straight line between pins, often over a block, so legalization may carry them
 # up to half a block to the nearest channel row.
@@ -202,7 +244,7 @@ repair_design
 detailed_placement -max_displacement {160 90}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20
-repair_hold_modes flow/darter $hold_margin $hold_buffer_percent
+repair_hold_modes flow/darter $hold_margin $hold_buffer_percent 1
 detailed_placement -max_displacement {160 90}
 check_placement -verbose
 set_case_analysis 0 [get_ports scan_en]

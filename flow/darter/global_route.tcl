@@ -32,7 +32,7 @@ detailed_placement -max_displacement {160 90}
 global_route -end_incremental -congestion_report_file $reports/6_grt.congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20
-repair_hold_modes flow/darter $hold_margin $hold_buffer_percent
+repair_hold_modes flow/darter $hold_margin $hold_buffer_percent 1
 bridge_north
 global_route -start_incremental
 detailed_placement -max_displacement {160 90}

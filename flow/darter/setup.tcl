@@ -133,11 +133,47 @@ proc view_early_derates {} {
     }
 }
 
-proc repair_hold_modes {sdc_dir margin percent} {
+# flops that the scan inputs reach through buffers alone
+proc scan_head_clock_pins {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_in* [$bterm getName]]} continue
+        set nets [list [$bterm getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set output [$inst findITerm Y]
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    lappend names [string map {[ \[ ] \]} [$inst getName]]/CLK
+                } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return [get_pins $names]
+}
+
+# The global route's estimate gave the wire from a scan input's port buffer to its first flop up to 18 ps
+# more delay than the routed top did, and shift hold at SS missed by 6.2 ps there after routing
+# (scan_in[5] on darter-route-12), which cost an ECO with a full reroute. Those flops are repaired in
+# shift with 20 ps more hold uncertainty than the constraints give, in the stages before routing.
+set scan_head_hold_uncertainty 30
+proc repair_hold_modes {sdc_dir margin percent {estimate 0}} {
     view_early_derates
     repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
     read_mode shift
+    set heads [scan_head_clock_pins]
+    if {$estimate} {
+        set_clock_uncertainty -hold $::scan_head_hold_uncertainty $heads
+    }
     repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
+    if {$estimate} {
+        unset_clock_uncertainty -hold $heads
+    }
     read_mode func
     unset_case_analysis [get_ports scan_en]
 }
