@@ -133,28 +133,19 @@ proc view_early_derates {} {
     }
 }
 
-# flops that the scan inputs reach through buffers alone
+# clock pins of the flops that the scan inputs reach
 proc scan_head_clock_pins {} {
-    set block [ord::get_db_block]
-    set names {}
-    foreach bterm [$block getBTerms] {
-        if {![string match scan_in* [$bterm getName]]} continue
-        set nets [list [$bterm getNet]]
-        while {[llength $nets]} {
-            set nets [lassign $nets net]
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                set output [$inst findITerm Y]
-                if {[$inst findITerm CLK] ne "NULL"} {
-                    lappend names [string map {[ \[ ] \]} [$inst getName]]/CLK
-                } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
-                }
-            }
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -from [get_ports scan_in*] -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint_clock_pin]
+        if {[string match */CLK [get_full_name $pin]]} {
+            lappend pins $pin
         }
     }
-    return [get_pins $names]
+    if {![llength $pins]} {
+        error "scan_head_clock_pins: no path from the scan inputs"
+    }
+    return $pins
 }
 
 # The global route's estimate gave the wire from a scan input's port buffer to its first flop up to 18 ps
