@@ -437,11 +437,13 @@ inside the REC. The contract is kept in three places.
   early derate on the ``clk`` branch and the late derate on the ``aclk``
   branch. Balanced to the contract alone, ``clk`` reached the pin 10.6 ps
   ahead in darter-route-11, and flat timing missed an ``aclk``-to-``clk``
-  path in the REC by 4.0 ps. After the partition pins are balanced, the
-  top therefore adds BUFx8 buffers ahead of the REC's ``clk`` pin until
-  that lead is gone. The REC's ``clk`` registers are then clocked up to
-  about 30 ps after the top's at SS, and the pins stay within the 40 ps
-  that the crossings' hold allows at FF, which the tree step reports.
+  path in the REC by 4.0 ps. The crossings' hold allows ``clk`` at most
+  40 ps after ``aclk`` at FF, with the late derate on ``clk`` and the early
+  one on ``aclk``. After the partition pins are balanced, the tree step
+  therefore tries each buffer that repair may use (BUFx2 to BUFx12f, RVT
+  and LVT) ahead of the REC's ``clk`` pin, keeps the one that leaves the
+  larger of the two margins, and fails where none leaves both. The BUFx8
+  of darter-route-12 left 17.4 ps at SS but clk 41.7 ps after aclk at FF.
 * A partition's Liberty view gives each output one arc, the latest arrival
   without derate, so the top's hold on that arc reads better than the
   partition's earliest derated arrival (34 ps on the slice's return data at
@@ -469,20 +471,20 @@ inside the REC. The contract is kept in three places.
    * - ``darter``
      - the top's ``clk`` registers against its ``aclk`` registers
      - 15 ps
-     - 7.8 ps at SS after the tree (darter-route-12)
+     - 7.8 ps at SS after the tree (darter-route-12 to -14)
    * - ``darter``
      - each partition pin's arrival plus its view's mean against the top's
        registers of that clock
      - 15 ps
      - 8.6 ps at most at SS after the tree (the REC 2.9 ps on ``clk`` before the
        buffer of the next row and 8.6 ps on ``aclk``, the slices 5.3 to
-       7.4 ps) (darter-route-12)
+       7.4 ps) (darter-route-12 to -14)
    * - ``darter``
      - the REC's ``clk`` pin, derated early, against its ``aclk`` pin,
        derated late
      - not ahead at SS, at most 40 ps after at FF
-     - 17.4 ps after at SS and 41.7 ps after at FF, 1.7 ps over the bound,
-       with one buffer added (darter-route-12)
+     - 5.3 ps after at SS and 35.2 ps after at FF with a BUFx6f (LVT)
+       added, after the tree (darter-route-13 and -14)
 
 Mean register arrival from an ideal edge at the pin, in the final views of
 slc-route-10 and rec-route-9:

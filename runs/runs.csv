@@ -59,3 +59,6 @@ a1-4,rec-a1,signoff,0.003,0.000,0.009,0,0,4256.5,48619d1
 a1-4,darter-a1,signoff,0.095,0.000,0.004,0,0,1143.9,48619d1
 darter-route-12,darter,signoff,0.074,0.000,0.002,0,0,1111.2,501b2a2
 darter-route-12,darter-a1,signoff,0.074,0.000,0.002,0,0,1111.2,501b2a2
+darter-route-13,darter,grt,0.074,0.000,0.005,0,,1126.3,95d4199
+darter-route-14,darter,signoff,0.079,0.000,0.005,0,0,1126.8,3e2f259
+darter-route-14,darter-a1,signoff,0.079,0.000,0.005,0,0,1126.8,3e2f259

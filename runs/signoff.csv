@@ -1,32 +1,32 @@
 name,figure,value
 darter,bench_update_rate_ppm,937500
-darter,cell_area_um2,1111.2
+darter,cell_area_um2,1126.77
 darter,core_area_um2,72672
 darter,die_area_um2,72672
 darter,excepted_endpoints,38
 darter,exceptions,10
-darter,hold_slack_ns,0.002175
+darter,hold_slack_ns,0.005159
 darter,max_delays_ns,1
 darter,period_ns,1
-darter,power_mw,191.462
-darter,setup_slack_ns,0.074398
+darter,power_mw,191.44
+darter,setup_slack_ns,0.079013
 darter,synth_cells,3532
 darter,timed_endpoints,9360
-darter,wire_length_um,139705
+darter,wire_length_um,140016
 darter-a1,bench_update_rate_ppm,937500
-darter-a1,cell_area_um2,1111.2
+darter-a1,cell_area_um2,1126.77
 darter-a1,core_area_um2,72672
 darter-a1,die_area_um2,72672
 darter-a1,excepted_endpoints,38
 darter-a1,exceptions,10
-darter-a1,hold_slack_ns,0.002175
+darter-a1,hold_slack_ns,0.005159
 darter-a1,max_delays_ns,1
 darter-a1,period_ns,1
-darter-a1,power_mw,191.464
-darter-a1,setup_slack_ns,0.074398
+darter-a1,power_mw,191.442
+darter-a1,setup_slack_ns,0.079013
 darter-a1,synth_cells,3532
 darter-a1,timed_endpoints,9360
-darter-a1,wire_length_um,139705
+darter-a1,wire_length_um,140016
 rec,bench_update_rate_ppm,937500
 rec,cell_area_um2,4256.51
 rec,core_area_um2,17531

@@ -10,45 +10,45 @@ counter pools and four 128x64 register files each) and a recovery partition
 (`rec`, placed once, with four 256x128 snapshot SRAMs, the scrape and rebuild
 engines, the error log and the AXI4-Lite slave).
 
-![darter's merged GDS with its partitions' cells and macros (darter-route-12)](runs/img/darter-route-12-merged.png)
+![darter's merged GDS with its partitions' cells and macros (darter-route-14)](runs/img/darter-route-14-merged.png)
 
 ## Status
 
-This is milestone A0 in its ninth pass, with the A1 respin made from it.
+This is milestone A0 in its tenth pass, with the A1 respin made from it.
 Both partitions say SIGNOFF PASS: slc-route-10 (flow of commit 91d2d17) and
 rec-route-9 (the REC flow of commit b0a918a, whose clock crossings carry 90 ps of hold
 uncertainty for the top's tree), and so do slc-a1 and rec-a1. The top of
-record is darter-route-12, built with the top flow of commit 501b2a2 on
+record is darter-route-14, built with the top flow of commit 3e2f259 on
 those views. It passes 28 checks of sign-off, the lock included, and is
 SIGNOFF OPEN only on its aspect-ratio goal, which sign-off cannot evaluate
-(a 'tool:' row, tried again with signoff 1.6d, with the project's own check
-standing in at 2.0000). Nothing is signed off at the top, and release 1.0
-is not made.
+(a 'tool:' row, tried again with signoff 1.6d on darter-route-14, with the
+project's own check standing in at 2.0000). Nothing is signed off at the
+top, and release 1.0 is not made.
 
-Flat timing now passes in both modes at SS and FF on darter-route-12
-(runs/darter-route-12.rst). Two changes closed it. First, flat timing
-stitches the wire on both sides of every net that crosses a partition pin,
-since sta had timed 2,564 such nets on pin capacitances alone, which was
-the cause of the former hold miss. Second, the top's tree puts the REC's
-`clk` pin after its `aclk` pin at SS with derates, which closed the setup
-miss inside the REC. `make targets` and scan shift through the top's chains
-pass on this pass's netlists.
+The top's tree now places the REC's `clk` pin inside the window that the
+REC's crossings allow, after its `aclk` pin at SS and at most 40 ps after it
+at FF (5.3 ps and 35.2 ps, runs/darter-route-13.rst), and flat timing
+passes in both modes at SS and FF. `make signoff` was run from an empty
+build folder on a clean clone up to the top's detailed route
+(runs/signoff-run-1.rst): slc and rec came out bit for bit as slc-route-10
+and rec-route-9 and said SIGNOFF PASS, as did slc-a1. The run was stopped
+after 3 hours 9 minutes, so the one-command run is still open.
 
-A1 was made again on the new top. darter-a1 passes 29 checks, its partitions'
-A1 sign-off included, and is open only on the same aspect-ratio row as the
-A0 top. The base layers of A0 and A1 show no difference at any level, and
-`make handoff` builds the views of both revisions.
+A1 was made again on the new top. darter-a1 passes 29 checks and is open
+only on the same aspect-ratio row. The base layers of A0 and A1 show no
+difference at any level, and `make handoff` builds the 64 files of both
+revisions' views.
 
 Every miss stands in signoff/pending with its figure and attempts. The
 figures are from sign-off runs with `--record` (runs/signoff.csv) and from
 the run records named in the table.
 
-| target (the specification's) | slc (slc-route-10) | rec (rec-route-9) | darter (darter-route-12) | run |
+| target (the specification's) | slc (slc-route-10) | rec (rec-route-9) | darter (darter-route-14) | run |
 |---|---|---|---|---|
-| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +18.4 ps | +4.6 ps | +74.4 ps | sign-off |
+| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +18.4 ps | +4.6 ps | +79.0 ps | sign-off |
 | AXI clock 500 MHz | | met (in the figure above) | met (in the figure above) | sign-off |
-| hold at SS and FF, 10 ps uncertainty, both modes | +7.5 ps | +8.4 ps | +2.2 ps | sign-off |
-| flat timing over the hierarchy | | | setup +6.6 ps at SS, hold +4.8 ps at FF, shift mode met (passes) | make flat-timing |
+| hold at SS and FF, 10 ps uncertainty, both modes | +7.5 ps | +8.4 ps | +5.2 ps | sign-off |
+| flat timing over the hierarchy | | | setup +6.6 ps at SS, hold +6.9 ps at FF, shift mode met (passes) | make flat-timing |
 | utilization 56% with spares | 55.52% | 56.74% | | sign-off |
 | top outline 2:1, channels at most 10 um | | | 381.24 x 190.62 um, ratio 2.0000, channels 8.1 um at most | make targets |
 | SLVT at most 25% of cells | 0.00% | 0.00% | 0.00% | make targets |
@@ -57,8 +57,8 @@ the run records named in the table.
 | detailed route violations | 0 | 0 | 0 | router; sign-off routing |
 | static IR drop, each level's share (0.4%, 0.4%, 1.6%) | 0.318% | 0.292% | 1.433% (VSS 1.088%) | sign-off |
 | static IR drop summed, at most 2% | | | VDD 1.751%, VSS 1.404% | make target-ir |
-| clock pins at most 60 ps at TT, port skew at most 50 ps | pass (port skew 33.9 ps) | pass (43.3 ps) | pass (34.7 ps) | sign-off |
-| slew at most 320 ps | pass (worst 306.2 ps) | pass (worst 308.0 ps) | pass (worst 282.9 ps) | sign-off |
+| clock pins at most 60 ps at TT, port skew at most 50 ps | pass (port skew 33.9 ps) | pass (43.3 ps) | pass (25.7 ps) | sign-off |
+| slew at most 320 ps | pass (worst 306.2 ps) | pass (worst 308.0 ps) | pass (worst 304.0 ps) | sign-off |
 | cells (estimates 22,000, 18,000, 9,000) | 23,459 synthesised | 22,658 synthesised | 3,532 own cells synthesised | signoff size |
 | sign-off A0 | PASS (28 checks) | PASS (28 checks) | OPEN: goals (tool row), 28 checks pass | signoff run, in full |
 | sign-off A1 | PASS (29 checks) | PASS (30 checks) | OPEN: goals (tool row), 29 checks pass | signoff run, in full |
@@ -221,18 +221,39 @@ darter-route-12):
   'tool:' row, `make targets` passes (summed drop VDD 1.751%, VSS 1.404%),
   and scan shift passes through the top's chains.
 
+Closed in the tenth pass (runs darter-route-13 and -14, signoff-run-1):
+
+- The REC's crossing window: the tree step tries every buffer that repair
+  may use ahead of the REC's `clk` pin and keeps the one with the larger
+  margin, so the pin is 5.3 ps after `aclk` at SS and 35.2 ps after it at
+  FF with derates, against 0 and 40 ps (41.7 ps on darter-route-12).
+- The scan inputs' first flops are repaired for shift hold before routing
+  with 20 ps more uncertainty, since the global route's estimate read their
+  hold up to 18 ps better than the routed top. After routing,
+  darter-route-14 read -3.0 ps of hold in either mode before its ECO
+  (darter-route-12: -6.9 ps in shift), and +14.9 ps of shift hold at SS at
+  sign-off on `scan_in[5]`.
+- darter-route-14 passes every check of sign-off but the aspect-ratio
+  'tool:' row, flat timing passes in both modes at SS and FF, `make
+  targets` passes every check, and scan shift passes through the top's
+  chains.
+- `make signoff` runs its steps in waves of lanes side by side
+  (mk/signoff.mk), and from an empty build folder it rebuilt slc and rec
+  bit for bit and signed off slc, rec and slc-a1 (runs/signoff-run-1.rst).
+
 Open, with the figures and attempts in signoff/pending:
 
 - The top's aspect-ratio goal at darter and darter-a1 (a 'tool:' row,
   tried again with signoff 1.6d with the same result; `make target-outline`
   passes at 2.0000).
-- `make signoff` has not been run as one command from an empty build
-  folder, so the figures above come from stage-by-stage makes of the
-  committed flow. Release 1.0 is not made, since not every level of both
-  revisions says SIGNOFF PASS.
-- The REC's clock pins are 41.7 ps apart at FF with derates, 1.7 ps over
-  the 40 ps that its crossings' hold budget gives the top's tree. Flat
-  timing covers it (+4.8 ps) but the REC's own sign-off does not.
+- `make signoff` has not finished as one command from an empty build
+  folder. signoff-run-1 was stopped at the top's detailed route after 3
+  hours 9 minutes. The REC's build (2 hours 30 minutes) and the top's ECO,
+  which routes the top again in full wherever the router's checker marks
+  the touched nets against the held ones (64 minutes on darter-route-14),
+  make the run longer than a working session. The figures above come from
+  stage-by-stage makes of the committed flow. Release 1.0 is not made,
+  since not every level of both revisions says SIGNOFF PASS.
 
 ## Building and testing
 
