@@ -42,3 +42,12 @@ and its buffer ECO 3,769 s), and the top waits for it.
 
 Not run: the top's stages past detailed routing, rec-a1, the top's and
 A1 top's sign-off, ``make targets``, ``make verify`` and ``make a1-checks``.
+
+From the stage times of this run and of darter-route-14, a whole run would
+take about 5.6 hours: the REC's build (8,983 s) and sign-off (515 s), the
+top's build (about 6,700 s, 3,844 s of it the ECO), the top's sign-off
+(about 840 s), ``make targets`` and ``make verify`` (about 900 s), and the
+last wave, rec-a1's sign-off, the A1 top, its sign-off and ``make
+a1-checks`` (about 2,200 s). The REC's respin (eco_rounds 5,775 s on
+rec-route-9) runs beside the top's build. This is an estimate, not a
+measured run.

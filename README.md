@@ -251,9 +251,10 @@ Open, with the figures and attempts in signoff/pending:
   hours 9 minutes. The REC's build (2 hours 30 minutes) and the top's ECO,
   which routes the top again in full wherever the router's checker marks
   the touched nets against the held ones (64 minutes on darter-route-14),
-  make the run longer than a working session. The figures above come from
-  stage-by-stage makes of the committed flow. Release 1.0 is not made,
-  since not every level of both revisions says SIGNOFF PASS.
+  make the run about 5.6 hours long (an estimate from the stage times), so
+  it has to start at the beginning of a working session. The figures above
+  come from stage-by-stage makes of the committed flow. Release 1.0 is not
+  made, since not every level of both revisions says SIGNOFF PASS.
 
 ## Building and testing
 
