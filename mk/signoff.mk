@@ -4,7 +4,8 @@
 # plus signs) run one after another. The REC's build is the longest step and the top waits for it, so
 # the slice's sign-off and respin run beside it, and the REC's respin beside the top. No two sign-off
 # runs with --record overlap, since each rewrites its rows of runs/signoff.csv. Every step runs even
-# when one before it failed, and the run fails at the end if any did.
+# when one before it failed, and the run fails at the end if any did. signoff exits 0 on an open
+# verdict, so a sign-off step counts as failed unless its verdict line says PASS.
 SIGNOFF_WAVES ?= views-slc+signoff-slc+a1-slc+signoff-slc-a1,views-rec \
 	a1-rec,signoff-rec+gds-darter+report-darter+signoff-darter+targets+verify \
 	signoff-rec-a1+a1-darter+signoff-darter-a1+a1-checks
@@ -24,10 +25,12 @@ signoff:
 	  for lane in $$(echo $$wave | tr , ' '); do \
 	    for step in $$(echo $$lane | tr + ' '); do \
 	      start=$$(date +%s); \
-	      if $(MAKE) --no-print-directory $$step NUM_THREADS=$(NUM_THREADS) > $(SIGNOFF_LOG)/$$step.log 2>&1; then \
-	        verdict=PASS; \
-	      else \
+	      if ! $(MAKE) --no-print-directory $$step NUM_THREADS=$(NUM_THREADS) > $(SIGNOFF_LOG)/$$step.log 2>&1; then \
 	        verdict=FAIL; touch $(SIGNOFF_LOG)/$$step.failed; \
+	      elif grep '^SIGNOFF ' $(SIGNOFF_LOG)/$$step.log | grep -qv '^SIGNOFF PASS '; then \
+	        verdict=OPEN; touch $(SIGNOFF_LOG)/$$step.failed; \
+	      else \
+	        verdict=PASS; \
 	      fi; \
 	      echo "$$verdict  $$step ($$(( $$(date +%s) - start )) s)" | tee -a $(SIGNOFF_LOG)/summary.txt; \
 	      grep -h '^SIGNOFF ' $(SIGNOFF_LOG)/$$step.log || true; \

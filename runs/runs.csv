@@ -62,3 +62,9 @@ darter-route-12,darter-a1,signoff,0.074,0.000,0.002,0,0,1111.2,501b2a2
 darter-route-13,darter,grt,0.074,0.000,0.005,0,,1126.3,95d4199
 darter-route-14,darter,signoff,0.079,0.000,0.005,0,0,1126.8,3e2f259
 darter-route-14,darter-a1,signoff,0.079,0.000,0.005,0,0,1126.8,3e2f259
+signoff-run-2,slc,signoff,0.018,0.000,0.007,0,0,4973.7,68cef15
+signoff-run-2,rec,signoff,0.005,0.000,0.008,0,0,4256.5,68cef15
+signoff-run-2,darter,signoff,0.079,0.000,0.005,0,0,1126.8,68cef15
+signoff-run-2,slc-a1,signoff,0.018,0.000,0.007,0,0,4973.7,68cef15
+signoff-run-2,rec-a1,signoff,0.003,0.000,0.009,0,0,4256.5,68cef15
+signoff-run-2,darter-a1,signoff,0.079,0.000,0.005,0,0,1126.8,68cef15

@@ -14,36 +14,37 @@ engines, the error log and the AXI4-Lite slave).
 
 ## Status
 
-This is milestone A0 in its tenth pass, with the A1 respin made from it.
-Both partitions say SIGNOFF PASS: slc-route-10 (flow of commit 91d2d17) and
-rec-route-9 (the REC flow of commit b0a918a, whose clock crossings carry 90 ps of hold
-uncertainty for the top's tree), and so do slc-a1 and rec-a1. The top of
-record is darter-route-14, built with the top flow of commit 3e2f259 on
-those views. It passes 28 checks of sign-off, the lock included, and is
-SIGNOFF OPEN only on its aspect-ratio goal, which sign-off cannot evaluate
-(a 'tool:' row, tried again with signoff 1.6d on darter-route-14, with the
-project's own check standing in at 2.0000). Nothing is signed off at the
-top, and release 1.0 is not made.
+This is milestone A0 in its eleventh pass, with the A1 respin made from it.
+`make signoff` ran to the end on a clean clone of commit 68cef15 with an
+empty build folder, in 5 hours 10 minutes (runs/signoff-run-2.rst). It
+rebuilt every level bit for bit as the runs named in the table below, so
+the table's figures are the figures of that run. In it slc, rec, slc-a1
+and rec-a1 say SIGNOFF PASS, and `make targets`, `make verify` (scan shift,
+four-state and flat timing) and `make a1-checks` pass. darter and
+darter-a1 say SIGNOFF OPEN on one goal only, the top's aspect ratio, which
+sign-off cannot evaluate (a 'tool:' row, tried again with signoff 1.6d,
+with the project's own check standing in at 2.0000). Nothing is signed off
+at the top, and release 1.0 is not signed off.
 
-The top's tree now places the REC's `clk` pin inside the window that the
-REC's crossings allow, after its `aclk` pin at SS and at most 40 ps after it
-at FF (5.3 ps and 35.2 ps, runs/darter-route-13.rst), and flat timing
-passes in both modes at SS and FF. `make signoff` was run from an empty
-build folder on a clean clone up to the top's detailed route
-(runs/signoff-run-1.rst): slc and rec came out bit for bit as slc-route-10
-and rec-route-9 and said SIGNOFF PASS, as did slc-a1. The run was stopped
-after 3 hours 9 minutes, so the one-command run is still open.
-
-A1 was made again on the new top. darter-a1 passes 29 checks and is open
-only on the same aspect-ratio row. The base layers of A0 and A1 show no
-difference at any level, and `make handoff` builds the 64 files of both
-revisions' views.
+The runs of record are slc-route-10 (flow of commit 91d2d17), rec-route-9
+(the REC flow of commit b0a918a, whose clock crossings carry 90 ps of hold
+uncertainty for the top's tree) and darter-route-14 (the top flow of commit
+3e2f259), with A1 made from them. The top's tree places the REC's `clk` pin
+inside the window that the REC's crossings allow, after its `aclk` pin at
+SS and at most 40 ps after it at FF (5.3 ps and 35.2 ps,
+runs/darter-route-13.rst), and flat timing passes in both modes at SS and
+FF. The base layers of A0 and A1 show no difference at any level, and
+`make handoff` builds the 64 files of both revisions' views from the same
+clone.
 
 Every miss stands in signoff/pending with its figure and attempts. The
 figures are from sign-off runs with `--record` (runs/signoff.csv) and from
-the run records named in the table.
+the run records named in the table. The check counts of the sign-off rows
+are those of the working runs, where the lock check has its copy and
+passes. In the clone of signoff-run-2 it reads not applicable, so each
+level shows one check fewer there.
 
-| target (the specification's) | slc (slc-route-10) | rec (rec-route-9) | darter (darter-route-14) | run |
+| target (the specification's) | slc (slc-route-10) | rec (rec-route-9) | darter (darter-route-14) | measured by |
 |---|---|---|---|---|
 | core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +18.4 ps | +4.6 ps | +79.0 ps | sign-off |
 | AXI clock 500 MHz | | met (in the figure above) | met (in the figure above) | sign-off |
@@ -241,20 +242,28 @@ Closed in the tenth pass (runs darter-route-13 and -14, signoff-run-1):
   (mk/signoff.mk), and from an empty build folder it rebuilt slc and rec
   bit for bit and signed off slc, rec and slc-a1 (runs/signoff-run-1.rst).
 
+Closed in the eleventh pass (signoff-run-2):
+
+- `make signoff` ran to the end as one command from an empty build folder
+  on a clean clone of commit 68cef15 in 18,598 s. Every level and both
+  revisions came out bit for bit as the runs of record, slc, rec, slc-a1
+  and rec-a1 said SIGNOFF PASS, and `make targets`, `make verify` and
+  `make a1-checks` passed. `make handoff` then built both revisions' views
+  in the same clone.
+- `make signoff` now counts a sign-off step whose verdict is not PASS as
+  failed (OPEN in the summary), since `signoff` exits 0 on an open verdict
+  and signoff-run-2 ended with status 0 while darter was open.
+
 Open, with the figures and attempts in signoff/pending:
 
 - The top's aspect-ratio goal at darter and darter-a1 (a 'tool:' row,
   tried again with signoff 1.6d with the same result; `make target-outline`
-  passes at 2.0000).
-- `make signoff` has not finished as one command from an empty build
-  folder. signoff-run-1 was stopped at the top's detailed route after 3
-  hours 9 minutes. The REC's build (2 hours 30 minutes) and the top's ECO,
-  which routes the top again in full wherever the router's checker marks
-  the touched nets against the held ones (64 minutes on darter-route-14),
-  make the run about 5.6 hours long (an estimate from the stage times), so
-  it has to start at the beginning of a working session. The figures above
-  come from stage-by-stage makes of the committed flow. Release 1.0 is not
-  made, since not every level of both revisions says SIGNOFF PASS.
+  passes at 2.0000). With it, `make signoff` ends failed on the two top
+  steps, and release 1.0 is not signed off: `signoff run --release` is run
+  only where every level of both revisions says SIGNOFF PASS.
+- The top's ECO still routes the top again in full, because the router's
+  checker marks the touched nets against the held ones (68 minutes in
+  signoff-run-2). This costs run time, not quality of result.
 
 ## Building and testing
 
