@@ -76,6 +76,6 @@ max = 72672
 
 [[goal]]
 figure = "aspect_ratio"
-value = "width_um / height_um"
+value = "die_width_um / die_height_um"
 min = 1.995
 max = 2.005
