@@ -322,10 +322,11 @@ Registers
      - ``LOG_COUNT``
      - R, any write clears the overflow count
      - 0
-     - [5:0] records held (0 to 32), [23:16] overflow count, saturating at 255
+     - [5:0] records not yet read (0 to 32), [23:16] overflow count,
+       saturating at 255
    * - 0x0024
      - ``LOG_DATA``
-     - RO, a read pops
+     - RO, a read takes the oldest unread record
      - 0
      - [31] valid, [18:16] kind, [9:0] counter
    * - 0x0028
@@ -466,8 +467,13 @@ uncorrectable snapshot word reads as zero counts with bit 30 set.
 Error log and interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The error log is a FIFO of 32 records. ``LOG_DATA`` returns the oldest record
-and removes it, or 0 when the log is empty.
+The error log is a FIFO of 32 records. A read of ``LOG_DATA`` returns the
+oldest record that no earlier read has returned, or 0 when there is none. The
+record stays in the log until the master takes that read's response, and it
+leaves the log within four ``clk`` cycles of that handshake. If an AXI reset
+discards the response, the record is the oldest unread record again, so a
+record is never lost or returned twice, also with two reads outstanding.
+``LOG_COUNT`` counts the records that no read has returned.
 
 .. list-table::
    :header-rows: 1
@@ -494,8 +500,10 @@ at once, one for each pool, so the 24 records that other kinds may fill and
 the reserved places never exceed 32. While it waits,
 ``rebuild_waiting`` is set and the slot goes on absorbing updates.
 
-A pop and a push in the same cycle are both performed. The pop takes the
-oldest record, and the push is judged against the count after the pop.
+A record that has been read keeps its place until it leaves the log, so the
+limit of 24 counts it. A record that leaves and a push in the same cycle are
+both performed, and the push is judged against the records held after the
+record has left.
 
 ``err_irq`` is 1 while the log holds a record whose kind is enabled in
 ``IRQ_ENABLE``, while the overflow count is not zero, or while a rebuild
@@ -523,24 +531,30 @@ register to its reset value. The snapshot bank is then cleared by a sweep of
 reads wait, and register accesses are served.
 
 While the core side is in reset the AXI slave holds ``axi_awready``,
-``axi_wready`` and ``axi_arready`` at 0. A transfer that was accepted before
-the core reset gets its response with SLVERR. The ready outputs are 1 again
-no later than the fourth rising edge of ``aclk`` after edge k+1 of ``clk``,
-and an access that the master presents in the first cycle after the reset
-ends (or earlier, waiting for ready) is accepted then and served.
+``axi_wready`` and ``axi_arready`` at 0. A transfer accepted before the core
+reset, or presented before the reset ends and accepted up to three ``clk``
+edges after the first edge at which ``rst_n`` is sampled 0, is either answered
+SLVERR and changes nothing, or performed before or after the reset and
+answered OKAY. The ready outputs of a channel that holds no such transfer are
+1 again no later than the fourth rising edge of ``aclk`` after edge k+1 of
+``clk``, and an access that the master presents in the first cycle after the
+reset ends (or earlier, waiting for ready) is accepted then and served.
 
 AXI reset (``aresetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 An AXI reset alone resets the AXI slave and the top's register slice. No
-response of a transfer accepted before it is given. Counting, scrapes,
-rebuilds and the log go on, and the registers keep their values. The core side
-discards the answer to any request that was open when the AXI reset arrived,
-and a register access with a side effect (a pop of ``LOG_DATA``, a command
-write) that the core side has already performed is not undone.
+response of a transfer accepted before it is given. ``axi_bvalid`` and
+``axi_rvalid`` are 0 after every edge that samples ``aresetn`` at 0, and a
+handshake at such an edge takes no response. Counting, scrapes, rebuilds and
+the log go on, and the registers and the snapshot window latch keep their
+values. The core side discards the answer to any request that was open when
+the AXI reset arrived. A command write that the core side has already
+performed stays performed, and a ``LOG_DATA`` read whose answer is discarded
+leaves its record in the log (see `Error log and interrupt`_).
 
 Let m be the first rising edge of ``aclk`` at which ``aresetn`` is sampled 1
-after being 0. The ready outputs are 1 again no later than edge m+4. The
+after being 0. The ready outputs are 1 again no later than edge m+5. The
 top's register slice may then take one transfer on each channel while the
 core side still discards an open request from before the reset, and that
 transfer waits in the register slice until the core side is idle. An access
@@ -709,6 +723,11 @@ Recovery partition ``rec``
    * - ``axi_*``
      - in, out
      - AXI4-Lite slave, from the top's register slice
+   * - ``axi_rtaken``
+     - in
+     - the master took the R response that the register slice held, at an
+       edge that sampled ``aresetn`` high (one ``aclk`` cycle, one cycle
+       after that edge)
    * - ``irq``
      - out
      - interrupt, registered at the top to drive ``err_irq``

@@ -63,7 +63,9 @@ module darter (
   logic axi_reset_synced_n;
   logic axi_reset_stage1_n;
   logic axi_reset_stage2_n;
+  logic axi_reset_sampled_n;
   logic axi_accept_enable;
+  logic axi_request_enable;
   logic axi_response_reset_n;
 
   // core reset
@@ -104,8 +106,19 @@ module darter (
                              & core_reset_synced_n & core_reset_stage1_n
                              & core_reset_stage2_n & core_reset_stage3_n;
 
+  // A request waits in the register slice from the synchronizer's first reset cycle until the
+  // rec's stretched core reset has ended, so that its slave never takes one while in reset.
+  assign axi_request_enable = axi_reset_synced_n & core_reset_synced_n & core_reset_stage1_n;
+
+  // The valid outputs are masked from the edge that samples aresetn low, ahead of the
+  // synchronizer, since no response may be shown during or after a reset of one cycle. The
+  // sample only masks, so a metastable one at an asynchronous assertion settles long before
+  // the master's next edge.
+  always_ff @(posedge aclk)
+    axi_reset_sampled_n <= aresetn;
+
   // responses from before an axi reset are dropped until the slave has cleared its own
-  assign axi_response_reset_n = axi_reset_synced_n & axi_reset_stage1_n;
+  assign axi_response_reset_n = axi_reset_sampled_n & axi_reset_synced_n & axi_reset_stage1_n;
 
   // event lanes
   logic [7:0]       pin_valid;
@@ -379,11 +392,14 @@ module darter (
   logic        rec_rready;
   logic [31:0] rec_rdata;
   logic [1:0]  rec_rresp;
+  logic        rec_rtaken;
 
   axi_register_slice u_axi_slice (
     .aclk             (aclk),
     .request_reset_n  (axi_reset_synced_n),
+    .request_enable   (axi_request_enable),
     .response_reset_n (axi_response_reset_n),
+    .response_enable  (axi_reset_sampled_n),
     .accept_enable    (axi_accept_enable),
     .s_awvalid        (axi_awvalid),
     .s_awready        (axi_awready),
@@ -418,7 +434,8 @@ module darter (
     .m_rvalid         (rec_rvalid),
     .m_rready         (rec_rready),
     .m_rdata          (rec_rdata),
-    .m_rresp          (rec_rresp)
+    .m_rresp          (rec_rresp),
+    .m_rtaken         (rec_rtaken)
   );
 
   // recovery partition
@@ -514,6 +531,7 @@ module darter (
     .axi_rready      (rec_rready),
     .axi_rdata       (rec_rdata),
     .axi_rresp       (rec_rresp),
+    .axi_rtaken      (rec_rtaken),
     .irq             (rec_irq),
     .scan_en         (scan_en),
     .test_mode       (test_mode),

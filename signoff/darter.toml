@@ -26,6 +26,13 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[crossing]]
+scheme = "other"
+from = ["aresetn"]
+to = ["axi_reset_sampled_n"]
+modes = ["func"]
+reason = "one flop samples aresetn beside its synchroniser, and only masks the register slice's response valids and holds its responses from the edge that samples the reset low; a sample made metastable by an asynchronous assertion settles within the aclk cycle, and either value is right at that edge, since the master is entering reset"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "aresetn"]
 modes = ["func"]

@@ -54,7 +54,7 @@ set_output_delay {*}$clk_outside -min 0 $clk_outputs
 
 # host ports
 set aclk_outside [at_mean_arrival aclk]
-set aclk_inputs [get_ports {aresetn axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready scan_in[1]}]
+set aclk_inputs [get_ports {aresetn axi_awvalid axi_awaddr* axi_wvalid axi_wdata* axi_wstrb* axi_bready axi_arvalid axi_araddr* axi_rready axi_rtaken scan_in[1]}]
 set aclk_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp* axi_arready axi_rvalid axi_rdata* axi_rresp* scan_out[1]}]
 set_input_delay {*}$aclk_outside -max 500 $aclk_inputs
 set_input_delay {*}$aclk_outside -min 0 $aclk_inputs

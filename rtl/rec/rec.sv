@@ -96,6 +96,7 @@ module rec #(
   input  logic                 axi_rready,
   output logic [31:0]          axi_rdata,
   output logic [1:0]           axi_rresp,
+  input  logic                 axi_rtaken,
 
   output logic                 irq,
 
@@ -131,6 +132,8 @@ module rec #(
   logic                        read_done;
   logic                        read_error;
   logic [31:0]                 read_data;
+  logic                        read_took;
+  logic                        log_commit;
 
   logic                        scrape_start;
   logic [9:0]                  scrape_first;
@@ -180,7 +183,7 @@ module rec #(
   logic                        recovering;
   logic [7:0][DELTA_SLOTS-1:0] slot_held;
 
-  logic                        log_pop;
+  logic                        log_read;
   logic                        overflow_clear;
   logic [5:1]                  irq_enable;
   logic [5:0]                  log_count;
@@ -431,6 +434,7 @@ module rec #(
     .axi_rready    (axi_rready),
     .axi_rdata     (axi_rdata),
     .axi_rresp     (axi_rresp),
+    .axi_rtaken    (axi_rtaken),
     .write_request (write_request),
     .write_address (write_address),
     .write_data    (write_data),
@@ -443,7 +447,9 @@ module rec #(
     .read_open     (read_open),
     .read_done     (read_done),
     .read_error    (read_error),
-    .read_data     (read_data)
+    .read_data     (read_data),
+    .read_took     (read_took),
+    .log_commit    (log_commit)
   );
 
   rec_registers #(
@@ -466,6 +472,7 @@ module rec #(
     .read_done            (read_done),
     .read_error           (read_error),
     .read_data            (read_data),
+    .read_took            (read_took),
     .scrape_start         (scrape_start),
     .scrape_first         (scrape_first),
     .scrape_last          (scrape_last),
@@ -476,7 +483,7 @@ module rec #(
     .inject_target        (inject_target),
     .inject_bits          (inject_bits),
     .inject_busy          (inject_busy),
-    .log_pop              (log_pop),
+    .log_read             (log_read),
     .overflow_clear       (overflow_clear),
     .irq_enable           (irq_enable),
     .log_count            (log_count),
@@ -600,7 +607,9 @@ module rec #(
     .reserve           (reserve),
     .place_free        (place_free),
     .second_place_free (second_place_free),
-    .pop               (log_pop),
+    .read_record       (log_read),
+    .commit            (log_commit),
+    .cancel            (axi_reset),
     .overflow_clear    (overflow_clear),
     .irq_enable        (irq_enable),
     .count             (log_count),

@@ -21,6 +21,7 @@ module rec_host (
   input  logic         axi_rready,
   output logic [31:0]  axi_rdata,
   output logic [1:0]   axi_rresp,
+  input  logic         axi_rtaken,
 
   output logic         write_request,
   output logic [15:0]  write_address,
@@ -34,7 +35,9 @@ module rec_host (
   input  logic         read_open,
   input  logic         read_done,
   input  logic         read_error,
-  input  logic [31:0]  read_data
+  input  logic [31:0]  read_data,
+  input  logic         read_took,
+  output logic         log_commit
 );
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -56,6 +59,8 @@ module rec_host (
   logic        write_respond_error;
   logic        read_respond;
   logic        read_respond_error;
+  logic        host_took;
+  logic        slice_took;
 
   logic        aw_clock;
   logic        w_clock;
@@ -228,6 +233,30 @@ module rec_host (
   always_ff @(posedge r_clock) begin
     axi_rdata <= (read_respond_error | host_reset) ? 32'b0 : read_data;
     axi_rresp <= read_respond_error ? SLVERR : OKAY;
+  end
+
+  // A log record that an answer carries leaves the log once the top's register slice reports
+  // that the master has taken that answer (axi_rtaken). The slice holds one answer, so one
+  // flag follows the answer here and one the answer in the slice.
+  always_ff @(posedge aclk) begin
+    if (axi_reset | host_reset) begin
+      host_took <= 1'b0;
+      slice_took <= 1'b0;
+    end else begin
+      if (read_respond)
+        host_took <= read_request & read_took;
+      if (axi_rvalid & axi_rready)
+        slice_took <= host_took;
+      else if (axi_rtaken)
+        slice_took <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge aclk) begin
+    if (host_reset)
+      log_commit <= 1'b0;
+    else
+      log_commit <= axi_rtaken & slice_took;
   end
 
 endmodule

@@ -19,7 +19,9 @@ module rec_log (
   output logic             place_free,
   output logic             second_place_free,
 
-  input  logic             pop,
+  input  logic             read_record,
+  input  logic             commit,
+  input  logic             cancel,
   input  logic             overflow_clear,
   input  logic [5:1]       irq_enable,
 
@@ -66,6 +68,11 @@ module rec_log (
   logic [4:0]                tail;
   logic [5:0]                held;
   logic [5:0]                places;
+  logic [4:0]                read_head;
+  logic [5:0]                unread;
+  logic [1:0]                pending;
+  logic                      commit_seen;
+  logic                      take_ok;
 
   logic                      pop_taken;
   logic [5:0]                room;
@@ -165,9 +172,18 @@ module rec_log (
     end
   end
 
+  // A read takes the oldest unread record, which stays in the log, pending, until the master
+  // has taken its answer (commit). An axi reset discards the answers on their way, so it
+  // returns every pending record to the unread ones. The commit comes from aclk and lasts two
+  // clk cycles, and two commits are at least two aclk cycles apart.
+  always_ff @(posedge clk)
+    commit_seen <= commit;
+
+  assign pop_taken = commit & ~commit_seen & (pending != 2'd0);
+  assign take_ok = read_record & (unread != 6'd0);
+
   // shared records never take the last eight places. They are judged on the records held, which is safe
   // because at most eight places are reserved, one for each pool.
-  assign pop_taken = pop & (held != 6'd0);
   assign room = (held < SHARED_LIMIT) ? SHARED_LIMIT - held : 6'd0;
   assign room_after_pop = (held < SHARED_LIMIT + 6'd1) ? SHARED_LIMIT + 6'd1 - held : 6'd0;
 
@@ -269,12 +285,29 @@ module rec_log (
     end
   end
 
-  assign count = held;
+  // unread records, from read_head on
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_head <= '0;
+      unread <= '0;
+      pending <= '0;
+    end else if (cancel) begin
+      read_head <= head + 5'(pop_taken);
+      unread <= held - 6'(pop_taken) + 6'(written);
+      pending <= '0;
+    end else begin
+      read_head <= read_head + 5'(take_ok);
+      unread <= unread - 6'(take_ok) + 6'(written);
+      pending <= pending + 2'(take_ok) - 2'(pop_taken);
+    end
+  end
+
+  assign count = unread;
   assign place_free = places < 6'd32;
   assign second_place_free = places < 6'd31;
-  assign head_valid = held != 6'd0;
-  assign head_kind = entry_kind[head];
-  assign head_counter = entry_counter[head];
+  assign head_valid = unread != 6'd0;
+  assign head_kind = entry_kind[read_head];
+  assign head_counter = entry_counter[read_head];
 
   // overflow count, one cycle behind the losses
   assign lost = arrived_valid & ~take;

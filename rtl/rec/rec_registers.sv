@@ -19,6 +19,7 @@ module rec_registers #(
   output logic           read_done,
   output logic           read_error,
   output logic [31:0]    read_data,
+  output logic           read_took,
 
   output logic           scrape_start,
   output logic [9:0]     scrape_first,
@@ -32,7 +33,7 @@ module rec_registers #(
   output logic [17:0]    inject_bits,
   input  logic           inject_busy,
 
-  output logic           log_pop,
+  output logic           log_read,
   output logic           overflow_clear,
   output logic [5:1]     irq_enable,
   input  logic [5:0]     log_count,
@@ -113,6 +114,7 @@ module rec_registers #(
   logic          window_match;
   logic [31:0]   response_value;
   logic          response_error;
+  logic          response_took;
   logic          response_load;
   logic          response_clock;
 
@@ -360,7 +362,8 @@ module rec_registers #(
   always_ff @(posedge clk)
     read_pops <= read_register & (read_select == REG_LOG_DATA);
 
-  assign log_pop = (read_state == READ_EXECUTE) & read_pops;
+  // a read that the host has given up in an axi reset takes no record
+  assign log_read = (read_state == READ_EXECUTE) & read_pops & read_request;
 
   for (genvar s = 0; s < 4; s++) begin : g_window
     assign window_request[s] = (read_state == READ_WINDOW) & (read_counter[9:8] == 2'(s));
@@ -373,6 +376,7 @@ module rec_registers #(
     response_load = 1'b0;
     response_value = 32'b0;
     response_error = 1'b1;
+    response_took = 1'b0;
     if (latch_load) begin
       response_load = 1'b1;
       response_value = result_uncorrectable ? 32'b0 : result_data[31:0];
@@ -385,6 +389,7 @@ module rec_registers #(
       response_load = 1'b1;
       response_value = register_valid ? register_value : 32'b0;
       response_error = ~register_valid;
+      response_took = log_read & head_valid;
     end
   end
 
@@ -398,6 +403,7 @@ module rec_registers #(
   always_ff @(posedge response_clock) begin
     read_data <= response_value;
     read_error <= response_error;
+    read_took <= response_took;
   end
 
   // window latch

@@ -8,7 +8,7 @@ module fourstate_tb;
   // the ready outputs are due by the fourth aclk edge after edge k+1 of clk
   localparam int SETTLE_EDGES = 10;
   localparam int TOP_OUTPUTS = 6;
-  localparam int PARTITION_OUTPUTS = 8 + 4 + 6;
+  localparam int PARTITION_OUTPUTS = 8 + 4 + 7;
   localparam int OUTPUTS = TOP_OUTPUTS + PARTITION_OUTPUTS;
 
   logic clk = 1'b0;
@@ -101,7 +101,7 @@ module fourstate_tb;
     dut.u_slc2.ret0_valid, dut.u_slc2.ret1_valid, dut.u_slc3.ret0_valid, dut.u_slc3.ret1_valid,
     dut.u_rec.s0_req_valid, dut.u_rec.s1_req_valid, dut.u_rec.s2_req_valid, dut.u_rec.s3_req_valid,
     dut.u_rec.irq, dut.u_rec.axi_awready, dut.u_rec.axi_wready, dut.u_rec.axi_arready,
-    dut.u_rec.axi_bvalid, dut.u_rec.axi_rvalid
+    dut.u_rec.axi_bvalid, dut.u_rec.axi_rvalid, dut.u_rec.axi_rtaken
   };
 
   string names [OUTPUTS] = '{
@@ -110,7 +110,7 @@ module fourstate_tb;
     "u_slc2.ret0_valid", "u_slc2.ret1_valid", "u_slc3.ret0_valid", "u_slc3.ret1_valid",
     "u_rec.s0_req_valid", "u_rec.s1_req_valid", "u_rec.s2_req_valid", "u_rec.s3_req_valid",
     "u_rec.irq", "u_rec.axi_awready", "u_rec.axi_wready", "u_rec.axi_arready",
-    "u_rec.axi_bvalid", "u_rec.axi_rvalid"
+    "u_rec.axi_bvalid", "u_rec.axi_rvalid", "u_rec.axi_rtaken"
   };
 
   initial begin
