@@ -237,12 +237,13 @@ operation reads and writes back its entry.
 
 Each pool has ``DELTA_SLOTS`` slots (4 to 16, see ``CONFIG``). The slot count
 sets how many entries of a pool can be in recovery at once, and never changes
-the update rate.
+the update rate. The slot that a rebuild write frees can be taken by an
+operation three or more slots behind it.
 
 A scrape of an entry in recovery, or one that finds a new UE, clears nothing,
 and the REC repeats it after the entry is rebuilt. A scrape that finds a new
-UE with no free slot creates no recovery. The REC counts it as a no-slot
-report and repeats the scrape later, until a slot is free.
+UE with no free slot creates no recovery. The REC counts and logs it as a
+no-slot report (kind 2) and repeats the scrape later, until a slot is free.
 
 Host interface
 --------------
@@ -251,7 +252,8 @@ The host reaches the block through a 32-bit AXI4-Lite slave on ``aclk``. The
 slave in the REC holds one read and one write at a time, and the top's
 register slice in front of it holds one more transfer on each channel, so up
 to two reads and two writes can be accepted at the ports before the first
-response. Responses come back in the order of acceptance. The write address
+response is presented, and one more of each while it waits for its ready.
+Responses come back in the order of acceptance. The write address
 and write data channels are independent, and a write is performed once both
 have been accepted. Responses are OKAY (0) or SLVERR (2).
 
@@ -339,6 +341,9 @@ Registers
      - RO
      - 0
      - four words per counter, see `Snapshot window`_
+
+Bits outside the fields read as zero, and writes to them are ignored. Address
+bits [1:0] are ignored.
 
 ``STATUS`` bits:
 
@@ -429,7 +434,9 @@ A write of ``INJECT_CMD`` starts one injection. It gets SLVERR while
   named counter. Bits 0 to 122 are the coded word. Bits 123 to 127 are unused,
   are written zero and never checked, so flipping them gives no error.
 
-``inject_busy`` falls when the flipped word has been written.
+``inject_busy`` falls when the flipped word has been written. An injection
+uses the value of ``INJECT_BITS`` at the write of ``INJECT_CMD`` that started
+it. With bit A equal to bit B and both flip bits set, nothing is flipped.
 
 An injection is an operation of its own in the pool. An operation one to four
 slots behind it on the same entry does not read the flipped word, so it takes
@@ -461,8 +468,9 @@ Words 1 to 3 return the latched word when it belongs to the same counter, and
 SLVERR with data 0 otherwise. So a count is never torn by a scrape that writes
 the snapshot between two reads. A window read waits while the snapshot bank
 is being cleared after a core reset. A snapshot word with a single-bit error
-is corrected on the read and by the bank's scrub, and logged as kind 5. An
-uncorrectable snapshot word reads as zero counts with bit 30 set.
+is corrected and written back by the first read that finds it (a window,
+rebuild or scrub read), and logged once as kind 5. An uncorrectable snapshot
+word reads as zero counts with bit 30 set and bit 31 clear.
 
 Error log and interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -483,7 +491,7 @@ record is never lost or returned twice, also with two reads outstanding.
    * - 1
      - CE in a counter word (corrected)
    * - 2
-     - no-slot: a UE found no free delta slot
+     - no-slot: a UE found by an update or a scrape found no free delta slot
    * - 3
      - rebuilt: a UE was recovered from the snapshot
    * - 4

@@ -318,6 +318,13 @@ the two clock rates. An AXI reset is passed to the core side as well, which
 discards the answer to any request that is open, and the slave keeps its ready
 outputs low until the core side is idle.
 
+A ``LOG_DATA`` read takes the oldest unread record without removing it. The
+answer carries a flag that follows it into the top's register slice, and the
+slice reports on ``axi_rtaken`` when the master has taken the answer it held.
+Only then does the record leave the log. An AXI reset returns every record
+still on its way to the unread ones, which at most two reads can hold (one
+answer in the slice and one in the slave).
+
 Slice to REC buses
 ------------------
 
@@ -560,8 +567,9 @@ its reset.
      - the counters (through the written bits), the error log and its
        counts, the delta slots, the pending table, the running scrape and
        injection, and the registers. The snapshot bank is swept afterwards.
-     - the AXI slave, which answers a transfer that was already accepted with
-       SLVERR and keeps its ready outputs low
+     - the AXI slave, which answers a transfer that reached it before the
+       reset with SLVERR or performs it, holds the next one in the register
+       slice, and keeps its ready outputs low
    * - AXI (``aresetn``)
      - the AXI slave, the top register slice and any open answer on the core
        side
@@ -570,9 +578,16 @@ its reset.
 While the core side is in reset, the AXI slave and the register slice hold
 their ready outputs low and the event lanes ignore their inputs. The register
 slice takes its ready from the same combined reset state as the slave (core or
-AXI reset, sampled on ``aclk``) and is released at the same edge. The edges at
-which each port is served again are given in "Darter-STC interface", section
-"Resets".
+AXI reset, sampled on ``aclk``) and is released at the same edge. Its readies
+fall two ``aclk`` edges after the synchronizer's output, so it can still take a
+transfer at the start of a core reset. It holds every request while the
+synchronized core reset or its first stage is low, which covers the REC's
+stretched reset, so that the slave never takes a transfer while its core side
+is in reset. The slice masks its response valid outputs with ``aresetn`` as
+sampled by one flop beside the synchronizer, because the synchronized reset
+would drop a response two edges too late for a reset of one or two cycles. The
+edges at which each port is served again are given in "Darter-STC interface",
+section "Resets".
 
 A core reset leaves all counters at zero without a clearing pass over the
 counter memories, because an unwritten entry reads as zero. No event is lost
