@@ -42,7 +42,7 @@ scheme = "static"
 from = ["scan_in"]
 to = ["axi_scan_head", "core_scan_head"]
 modes = ["func"]
-reason = "in func mode scan_en holds every scan mux on its data input, so a scan input reaches its head register only in shift mode"
+reason = "in func mode the head registers drive only the partitions' scan inputs, which scan_en at 0 leaves unread, so a value from scan_in reaches no functional register"
 
 [[macro]]
 name = "slc"
