@@ -149,9 +149,31 @@ $(A1)/darter/reports/final.func.metrics $(A1)/darter/reports/final.shift.metrics
 	$(call a1_stage,darter,report_func,$(a1_views) MODE=func NUM_THREADS=$(A1_THREADS) $(A1_OPENROAD) flow/darter/final_report.tcl)
 	$(call a1_stage,darter,report_shift,$(a1_views) MODE=shift NUM_THREADS=$(A1_THREADS) $(A1_OPENROAD) flow/darter/final_report.tcl)
 
-a1-darter: $(A1)/darter/final.gds $(A1)/darter/reports/final.func.metrics
+$(A1)/darter/darter_ss.spef $(A1)/darter/darter_ff.spef: $(A1)/darter/reports/final.func.metrics
 
-a1-views: a1-slc-views a1-rec-views
+# views of the A1 top on the A1 partitions' views, one corner a session
+$(A1)/stamps/darter-abstract: $(A1)/stamps/darter flow/darter/abstract.tcl flow/darter/setup.tcl \
+    flow/darter/settings.tcl flow/lib/settings.tcl flow/lib/open.tcl FORCE
+	$(call stamp)
+
+$(A1)/darter/darter_ss.lib: $(A1)/stamps/darter-abstract | $(A1)/darter/final.gds
+	$(call a1_stage,darter,abstract_ss,$(a1_views) CORNER=SS NUM_THREADS=$(A1_THREADS) $(A1_OPENROAD) flow/darter/abstract.tcl)
+
+$(A1)/darter/darter_tt.lib: $(A1)/stamps/darter-abstract | $(A1)/darter/final.gds
+	$(call a1_stage,darter,abstract_tt,$(a1_views) CORNER=TT NUM_THREADS=$(A1_THREADS) $(A1_OPENROAD) flow/darter/abstract.tcl)
+
+$(A1)/darter/darter_ff.lib: $(A1)/stamps/darter-abstract | $(A1)/darter/final.gds
+	$(call a1_stage,darter,abstract_ff,$(a1_views) CORNER=FF NUM_THREADS=$(A1_THREADS) $(A1_OPENROAD) flow/darter/abstract.tcl)
+
+$(A1)/darter/darter.lef: $(A1)/darter/darter_ss.lib
+$(A1)/darter/darter_tt.spef: $(A1)/darter/darter_tt.lib
+
+.PHONY: a1-darter-views
+a1-darter: $(A1)/darter/final.gds $(A1)/darter/reports/final.func.metrics
+a1-darter-views: $(A1)/darter/darter_ss.lib $(A1)/darter/darter_tt.lib $(A1)/darter/darter_ff.lib \
+    $(A1)/darter/reports/final.func.metrics
+
+a1-views: a1-slc-views a1-rec-views a1-darter-views
 a1-timing: a1-slc-timing a1-rec-timing
 
 # sign-off of A1 at each level, on the A1 databases made from A1_BASE
@@ -327,22 +349,36 @@ $(A1_BASE)/$(1)/$(1)_$(2).lib: $(A1_BASE)/$(1)/final.odb | $(A0_ROOT)/links
 	  > $(A1_BASE)/$(1)/abstract_$(2).log 2>&1 || { tail -n 30 $(A1_BASE)/$(1)/abstract_$(2).log; exit 1; }
 endef
 $(foreach block,slc rec,$(foreach corner,ss tt ff,$(eval $(call a0_view_rules,$(block),$(corner)))))
+
+# the top on the base's own partition views
+a0_top_views := SLC_LEF=build/darter/views/slc.lef SLC_LIB=build/slc/slc_ss.lib \
+	REC_LEF=build/darter/views/rec.lef REC_LIB=build/rec/rec_ss.lib
+
+define a0_top_view_rules
+$(A1_BASE)/darter/darter_$(1).lib: $(A1_BASE)/darter/final.odb $(A1_BASE)/slc/slc_$(1).lib $(A1_BASE)/rec/rec_$(1).lib \
+    | $(A0_ROOT)/links
+	@echo "a0 darter: abstract_$(1)"
+	@( cd $(A0_ROOT) && $(a0_top_views) CORNER=$(shell echo $(1) | tr a-z A-Z) NUM_THREADS=$(A1_THREADS) \
+	  $(A1_OPENROAD) flow/darter/abstract.tcl ) > $(A1_BASE)/darter/abstract_$(1).log 2>&1 \
+	  || { tail -n 30 $(A1_BASE)/darter/abstract_$(1).log; exit 1; }
+endef
+$(foreach corner,ss tt ff,$(eval $(call a0_top_view_rules,$(corner))))
 $(A1_BASE)/%.lef: $(A1_BASE)/%_ss.lib ;
 endif
 
 # hand-off of both revisions in one folder
 HANDOFF := build/handoff
-handoff_views = $(foreach block,slc rec,$(1)/$(block)/$(block).lef $(foreach corner,ss tt ff,$(1)/$(block)/$(block)_$(corner).lib))
+handoff_views = $(foreach level,slc rec darter,$(1)/$(level)/$(level).lef $(foreach corner,ss tt ff,$(1)/$(level)/$(level)_$(corner).lib))
 
 .PHONY: handoff
-handoff: a1-slc a1-rec a1-darter a1-spare-map $(call handoff_views,$(A1_BASE)) $(a1_top_base)
+handoff: a1-slc a1-rec a1-darter a1-spare-map $(call handoff_views,$(A1_BASE)) $(call handoff_views,$(A1)) $(a1_top_base)
 	@rm -rf $(HANDOFF)
 	@for revision in a0 a1; do \
 	  source=$$( [ $$revision = a0 ] && echo $(A1_BASE) || echo $(A1) ); \
 	  target=$(HANDOFF)/$$revision; \
 	  mkdir -p $$target/gds $$target/netlist $$target/lef $$target/lib $$target/spef $$target/sdc $$target/spares; \
-	  for level in slc rec darter; do cp $$source/$$level/final.gds $$target/gds/$$level.gds || exit 1; done; \
-	  for level in slc rec; do \
+	  for level in slc rec darter; do \
+	    cp $$source/$$level/final.gds $$target/gds/$$level.gds || exit 1; \
 	    cp $$source/$$level/$$level.v $$target/netlist/ && cp $$source/$$level/$$level.lef $$target/lef/ || exit 1; \
 	    for corner in ss tt ff; do \
 	      cp $$source/$$level/$${level}_$$corner.lib $$target/lib/ && cp $$source/$$level/$${level}_$$corner.spef $$target/spef/ || exit 1; \

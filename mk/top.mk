@@ -110,6 +110,24 @@ report-darter: final-darter $(darter_view_files)
 				|| { tail -20 $(DARTER)/final_$$mode.log; exit 1; }" || exit 1; \
 	done
 
+# views for chip integration, each corner in a session of its own since with several loaded the fast view
+# takes the slow delays
+.PHONY: abstract-darter views-darter
+abstract-darter: final-darter $(darter_view_files)
+	@for corner in SS TT FF; do \
+		name=$$(echo $$corner | tr A-Z a-z); \
+		$(STAGE) $(DARTER)/abstract_$$name.stamp $(DARTER)/final.odb $(darter_view_files) $(darter_setup) \
+			flow/darter/abstract.tcl flow/darter/func.sdc -- \
+			sh -c "CORNER=$$corner $(darter_openroad) flow/darter/abstract.tcl > $(DARTER)/abstract_$$name.log 2>&1 \
+				|| { tail -20 $(DARTER)/abstract_$$name.log; exit 1; }" || exit 1; \
+	done
+
+views-darter: gds-darter report-darter abstract-darter
+
+$(DARTER)/darter.lef $(DARTER)/darter_ss.lib $(DARTER)/darter_tt.lib $(DARTER)/darter_ff.lib \
+    $(DARTER)/darter_tt.spef: abstract-darter
+$(DARTER)/darter_ss.spef $(DARTER)/darter_ff.spef: report-darter
+
 .PHONY: image-darter
 image-darter:
 	@BLOCK=darter STAGE=$(IMAGE_STAGE) openroad -no_init -exit flow/lib/picture.tcl | tail -n 1
