@@ -98,7 +98,8 @@ $(A1)/$(1)/reports/final.func.metrics: $(A1)/$(1)/final.odb flow/lib/final_repor
 $(A1)/$(1)/reports/final.shift.metrics: $(A1)/$(1)/final.odb flow/lib/final_report.tcl flow/$(1)/shift.sdc
 	$$(call a1_stage,$(1),report_shift,BLOCK=$(1) MODE=shift $(A1_OPENROAD) flow/lib/final_report.tcl)
 
-$(A1)/$(1)/$(1).sdc: $(A1)/$(1)/reports/final.func.metrics
+$(A1)/$(1)/$(1).func.sdc: $(A1)/$(1)/reports/final.func.metrics
+$(A1)/$(1)/$(1).shift.sdc: $(A1)/$(1)/reports/final.shift.metrics
 
 # the paths through the change at SS, on the A0 database and on the A1 database
 $(A1)/timing/$(1)-a0/summary.txt: $(A1_BASE)/$(1)/final.odb flow/a1/timing.tcl
@@ -149,7 +150,8 @@ $(A1)/darter/reports/final.func.metrics $(A1)/darter/reports/final.shift.metrics
 	$(call a1_stage,darter,report_func,$(a1_views) MODE=func NUM_THREADS=$(A1_THREADS) $(A1_OPENROAD) flow/darter/final_report.tcl)
 	$(call a1_stage,darter,report_shift,$(a1_views) MODE=shift NUM_THREADS=$(A1_THREADS) $(A1_OPENROAD) flow/darter/final_report.tcl)
 
-$(A1)/darter/darter_ss.spef $(A1)/darter/darter_ff.spef: $(A1)/darter/reports/final.func.metrics
+$(A1)/darter/darter.func.sdc $(A1)/darter/darter.shift.sdc $(A1)/darter/darter_ss.spef \
+    $(A1)/darter/darter_ff.spef: $(A1)/darter/reports/final.func.metrics
 
 # views of the A1 top on the A1 partitions' views, one corner a session
 $(A1)/stamps/darter-abstract: $(A1)/stamps/darter flow/darter/abstract.tcl flow/darter/setup.tcl \
@@ -350,6 +352,14 @@ $(A1_BASE)/$(1)/$(1)_$(2).lib: $(A1_BASE)/$(1)/final.odb | $(A0_ROOT)/links
 endef
 $(foreach block,slc rec,$(foreach corner,ss tt ff,$(eval $(call a0_view_rules,$(block),$(corner)))))
 
+define a0_sdc_rules
+$(A1_BASE)/$(1)/$(1).$(2).sdc: $(A1_BASE)/$(1)/final.odb | $(A0_ROOT)/links
+	@echo "a0 $(1): report_$(2)"
+	@( cd $(A0_ROOT) && BLOCK=$(1) MODE=$(2) $(A1_OPENROAD) flow/lib/final_report.tcl ) \
+	  > $(A1_BASE)/$(1)/report_$(2).log 2>&1 || { tail -n 30 $(A1_BASE)/$(1)/report_$(2).log; exit 1; }
+endef
+$(foreach block,slc rec,$(foreach mode,func shift,$(eval $(call a0_sdc_rules,$(block),$(mode)))))
+
 # the top on the base's own partition views
 a0_top_views := SLC_LEF=build/darter/views/slc.lef SLC_LIB=build/slc/slc_ss.lib \
 	REC_LEF=build/darter/views/rec.lef REC_LIB=build/rec/rec_ss.lib
@@ -363,12 +373,22 @@ $(A1_BASE)/darter/darter_$(1).lib: $(A1_BASE)/darter/final.odb $(A1_BASE)/slc/sl
 	  || { tail -n 30 $(A1_BASE)/darter/abstract_$(1).log; exit 1; }
 endef
 $(foreach corner,ss tt ff,$(eval $(call a0_top_view_rules,$(corner))))
+
+define a0_top_sdc_rules
+$(A1_BASE)/darter/darter.$(1).sdc: $(A1_BASE)/darter/final.odb $(foreach block,slc rec,$(foreach corner,ss ff,$(A1_BASE)/$(block)/$(block)_$(corner).lib)) \
+    | $(A0_ROOT)/links
+	@echo "a0 darter: report_$(1)"
+	@( cd $(A0_ROOT) && $(a0_top_views) MODE=$(1) NUM_THREADS=$(A1_THREADS) $(A1_OPENROAD) flow/darter/final_report.tcl ) \
+	  > $(A1_BASE)/darter/report_$(1).log 2>&1 || { tail -n 30 $(A1_BASE)/darter/report_$(1).log; exit 1; }
+endef
+$(foreach mode,func shift,$(eval $(call a0_top_sdc_rules,$(mode))))
 $(A1_BASE)/%.lef: $(A1_BASE)/%_ss.lib ;
 endif
 
 # hand-off of both revisions in one folder
 HANDOFF := build/handoff
-handoff_views = $(foreach level,slc rec darter,$(1)/$(level)/$(level).lef $(foreach corner,ss tt ff,$(1)/$(level)/$(level)_$(corner).lib))
+handoff_views = $(foreach level,slc rec darter,$(1)/$(level)/$(level).lef \
+	$(foreach corner,ss tt ff,$(1)/$(level)/$(level)_$(corner).lib) $(foreach mode,func shift,$(1)/$(level)/$(level).$(mode).sdc))
 
 .PHONY: handoff
 handoff: a1-slc a1-rec a1-darter a1-spare-map $(call handoff_views,$(A1_BASE)) $(call handoff_views,$(A1)) $(a1_top_base)
@@ -383,7 +403,7 @@ handoff: a1-slc a1-rec a1-darter a1-spare-map $(call handoff_views,$(A1_BASE)) $
 	    for corner in ss tt ff; do \
 	      cp $$source/$$level/$${level}_$$corner.lib $$target/lib/ && cp $$source/$$level/$${level}_$$corner.spef $$target/spef/ || exit 1; \
 	    done; \
-	    cp flow/$$level/func.sdc $$target/sdc/$$level.func.sdc && cp flow/$$level/shift.sdc $$target/sdc/$$level.shift.sdc || exit 1; \
+	    cp $$source/$$level/$$level.func.sdc $$source/$$level/$$level.shift.sdc $$target/sdc/ || exit 1; \
 	  done; \
 	done
 	@for level in slc rec; do \
@@ -394,3 +414,42 @@ handoff: a1-slc a1-rec a1-darter a1-spare-map $(call handoff_views,$(A1_BASE)) $
 	@cp eco/*.patch flow/a1/* $(HANDOFF)/a1/eco/
 	@cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha1sum > MANIFEST
 	@echo "handoff: $$(grep -c . $(HANDOFF)/MANIFEST) files in $(HANDOFF)"
+	@$(MAKE) --no-print-directory handoff-sdc
+
+# Each handed-off SDC is read by sta alone, on its level's netlist and the PDK's Liberty at SS, with the
+# partitions' views at the top. Any error or warning while it is read fails.
+HANDOFF_CHECKS := build/handoff-checks
+HANDOFF_REVISIONS ?= a0 a1
+HANDOFF_LEVELS ?= slc rec darter
+handoff_sta := sta -no_init -no_splash -exit
+
+.PHONY: handoff-sdc handoff-sdc-bad
+handoff-sdc:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@status=0; for revision in $(HANDOFF_REVISIONS); do \
+	  folder=$(HANDOFF)/$$revision; \
+	  for level in $(HANDOFF_LEVELS); do \
+	    views=""; \
+	    [ $$level = darter ] && views="$$folder/lib/slc_ss.lib $$folder/lib/rec_ss.lib"; \
+	    for mode in func shift; do \
+	      log=$(HANDOFF_CHECKS)/sdc.$$revision.$$level.$$mode.log; \
+	      SDC_LEVEL=$$level SDC_FILE=$$folder/sdc/$$level.$$mode.sdc SDC_NETLIST=$$folder/netlist/$$level.v \
+	        SDC_VIEWS="$$views" $(handoff_sta) scripts/handoff/sdc_alone.tcl > $$log 2>&1 || status=1; \
+	      grep -h '^CHECKED\|^FAULT' $$log || { tail -n 5 $$log; status=1; }; \
+	    done; \
+	  done; \
+	done; [ $$status -eq 0 ] || { echo "$@ failed"; exit 1; }
+
+# the same reading must fail on the slice's constraints with the sign-off helper sourced again
+handoff-sdc-bad:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@sed -f tests/cases/sdc_sources_helper.sed $(HANDOFF)/a0/sdc/slc.func.sdc > $(HANDOFF_CHECKS)/slc_sources_helper.sdc
+	@grep -q '^source /opt/signoff/sdc.tcl' $(HANDOFF_CHECKS)/slc_sources_helper.sdc || { echo "$@: the case did not apply"; exit 1; }
+	@SDC_LEVEL=slc SDC_FILE=$(HANDOFF_CHECKS)/slc_sources_helper.sdc SDC_NETLIST=$(HANDOFF)/a0/netlist/slc.v SDC_VIEWS= \
+	  $(handoff_sta) scripts/handoff/sdc_alone.tcl > $(HANDOFF_CHECKS)/slc_sources_helper.log 2>&1; \
+	status=$$?; grep '^FAULT' $(HANDOFF_CHECKS)/slc_sources_helper.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAULT slc: .*sources /opt/signoff/sdc.tcl' $(HANDOFF_CHECKS)/slc_sources_helper.log; then \
+	  echo "$@: the check failed as it must"; \
+	else \
+	  echo "$@: the check passed an SDC that sources the sign-off helper"; exit 1; \
+	fi

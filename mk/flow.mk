@@ -122,6 +122,9 @@ build/$(1)/reports/final.func.metrics: build/$(1)/stamps/final_report
 build/$(1)/reports/final.shift.metrics: build/$(1)/stamps/final_report
 	$$(call openroad_stage,$(1),flow/lib/final_report.tcl,6_report_shift,MODE=shift)
 
+build/$(1)/$(1).func.sdc: build/$(1)/reports/final.func.metrics
+build/$(1)/$(1).shift.sdc: build/$(1)/reports/final.shift.metrics
+
 build/$(1)/stamps/abstract: build/$(1)/final.odb $(FLOW_LIB) flow/lib/abstract.tcl flow/$(1)/func.sdc FORCE
 	$$(call stamp,$(NUM_THREADS))
 

@@ -126,7 +126,7 @@ views-darter: gds-darter report-darter abstract-darter
 
 $(DARTER)/darter.lef $(DARTER)/darter_ss.lib $(DARTER)/darter_tt.lib $(DARTER)/darter_ff.lib \
     $(DARTER)/darter_tt.spef: abstract-darter
-$(DARTER)/darter_ss.spef $(DARTER)/darter_ff.spef: report-darter
+$(DARTER)/darter.func.sdc $(DARTER)/darter.shift.sdc $(DARTER)/darter_ss.spef $(DARTER)/darter_ff.spef: report-darter
 
 .PHONY: image-darter
 image-darter:

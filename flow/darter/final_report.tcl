@@ -36,9 +36,11 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 report_power -corner slow > $reports/final.$mode.power.txt
 
+# the constraints as read, budgets resolved, for the hand-off
+write_sdc $out_dir/darter.$mode.sdc
+
 # the functional extraction is kept for flat timing, one file a corner as the partitions write them
 if {$mode eq "func"} {
-    write_sdc $out_dir/darter.sdc
     file copy -force $reports/final.$mode.spef $out_dir/darter_ss.spef
     file copy -force $reports/final.$mode.spef $out_dir/darter_ff.spef
 }

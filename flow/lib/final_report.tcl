@@ -32,7 +32,7 @@ foreach corner {slow fast} {
 }
 lappend metrics antenna_violations [check_antennas]
 write_metrics $reports/final.$mode.metrics $metrics
-if {$mode eq "func"} {
-  write_sdc build/$block/$block.sdc
-}
+
+# the constraints as read, budgets resolved, for the hand-off
+write_sdc build/$block/$block.$mode.sdc
 file delete build/$block/reports/final.$mode.spef
