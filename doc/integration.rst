@@ -11,11 +11,11 @@ Views
 -----
 
 The Makefile builds all views of revision A0 from a clean checkout
-(``make views-slc views-rec`` for the partitions' GDS, LEF, Liberty at SS, TT
-and FF, netlist, SPEF and SDC in ``build/<level>/``, ``make gds-darter
-report-darter`` for the top, and ``make targets`` for the spare-cell map in
-``build/<level>/spares.csv``). Each Liberty view is written in a session of
-its own from constraints without a driving cell. Revision A1 is made from
+(``make views-slc views-rec views-darter`` for the GDS, LEF, Liberty at SS,
+TT and FF, netlist, SPEF and SDC of each level in ``build/<level>/``, and
+``make targets`` for the spare-cell map in ``build/<level>/spares.csv``).
+Each Liberty view is written in a session of its own from constraints
+without a driving cell. Revision A1 is made from
 the final A0 databases by ``make a1-slc a1-rec a1-darter``, and ``make
 handoff`` collects both revisions in ``build/handoff`` ("Darter-STC
 hand-off").
@@ -38,7 +38,8 @@ hand-off").
    * - SPEF
      - extracted parasitics of each level, A0 and A1
    * - SDC
-     - one file for each mode, ``func`` and ``shift``
+     - one file for each mode, ``func`` and ``shift``, of each level, which
+       reads without the sign-off installation
    * - A1 ECO
      - spare-cell map and ECO scripts
 
@@ -61,9 +62,10 @@ Clocks
 Both clocks must come from one source. The block times the crossings between
 them as synchronous paths and assumes at most 40 ps of skew between its
 ``clk`` and ``aclk`` pins, at all corners. The chip must meet that bound and
-check it in chip timing, because the block cannot see it. The clock
-insertion delays are carried in the Liberty views and have not been measured
-yet.
+check it in chip timing, because the block cannot see it. The insertion
+delays of both pins are carried in the Liberty views of ``darter`` as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, at each corner.
+They have not been read from a final top database yet.
 
 Resets
 ------
@@ -145,8 +147,8 @@ Layers
 ------
 
 The block routes signals on M1 to M7, and M8 and M9 carry its power grid. The
-LEF obstructs M1 to M7 over the whole outline, and M8 and M9 hold the grid,
-so the chip cannot route across the block. Chip wiring reaches the block only
+LEF obstructs every layer that the block occupies over the whole outline, so
+the chip cannot route across the block. Chip wiring reaches the block only
 at its pins.
 
 Power

@@ -276,7 +276,7 @@ installed under `$FLOW_HOME/platforms/asap7`.
     make signoff           # every level of A0 to GDS, the A1 respin, sign-off of both, make targets and make verify
     make handoff           # the views of both revisions in build/handoff
     make model             # the Murphi protocol models (needs rumur)
-    make views-slc views-rec gds-darter report-darter
+    make views-slc views-rec views-darter
     make targets verify
 
 `make test` runs `signoff run --only lock,design,bench,coverage,mutants` at
