@@ -12,7 +12,7 @@ endif
 
 verify: scan fourstate flat-timing
 
-verify-bad: scan-slc-bad fourstate-bad flat-timing-bad flat-boundary-bad
+verify-bad: scan-slc-bad fourstate-bad flat-timing-bad flat-boundary-bad flat-gated-bad
 
 verify-dev-netlists:
 	@mkdir -p build/scan/dev
@@ -71,7 +71,7 @@ fourstate-bad:
 	fi
 
 # flat timing across the hierarchy, setup and hold at SS and FF in both modes, one corner a session
-.PHONY: flat-timing flat-func-ss flat-func-ff flat-shift-ss flat-shift-ff flat-timing-bad flat-boundary-bad
+.PHONY: flat-timing flat-func-ss flat-func-ff flat-shift-ss flat-shift-ff flat-timing-bad flat-boundary-bad flat-gated-bad
 flat_sessions := flat-func-ss flat-func-ff flat-shift-ss flat-shift-ff
 
 flat-timing:
@@ -116,4 +116,16 @@ flat-boundary-bad:
 		echo "flat-boundary-bad: the check failed as it must"; \
 	else \
 		echo "flat-boundary-bad: the check passed a net with the wire of one side only"; exit 1; \
+	fi
+
+# the shift session at FF must fail on slices whose first scan flops sit behind a clock gate on a late leaf
+flat-gated-bad:
+	@mkdir -p build/flat/bad_gated
+	@FLAT_NETLISTS=tests/cases/flat_gated_late_leaf scripts/flat/run.sh shift FF build/flat/bad_gated \
+		> build/flat/bad_gated.log 2>&1; \
+	status=$$?; grep '^FAULT' build/flat/bad_gated.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAULT shift FF hold slack -' build/flat/bad_gated.log; then \
+		echo "flat-gated-bad: the check failed as it must"; \
+	else \
+		echo "flat-gated-bad: the check passed a hold miss into registers behind a clock gate"; exit 1; \
 	fi

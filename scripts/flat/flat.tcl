@@ -4,6 +4,7 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set summary $::env(FLAT_SUMMARY)
 set development [expr {[info exists ::env(FLAT_DEV)] && $::env(FLAT_DEV) eq "1"}]
+set given [expr {[info exists ::env(FLAT_NETLISTS)] && $::env(FLAT_NETLISTS) ne ""}]
 set copies {u_slc0 slc u_slc1 slc u_slc2 slc u_slc3 slc u_rec rec}
 set lines {}
 
@@ -62,7 +63,9 @@ foreach {inst level} $copies {
 }
 
 # parasitics of each copy on its own path, then the top's
-if {$development && $::env(FLAT_SPEF_darter) eq ""} {
+if {$given} {
+  lappend lines "note: netlists from $::env(FLAT_NETLISTS), no parasitics read"
+} elseif {$development && $::env(FLAT_SPEF_darter) eq ""} {
   lappend lines "note: development run, no parasitics read"
 } else {
   foreach {inst level} $copies {

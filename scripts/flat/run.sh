@@ -1,5 +1,6 @@
 #!/bin/bash
-# scripts/flat/run.sh MODE CORNER OUT, with FLAT_DEV=1 on the placed copies and no parasitics
+# scripts/flat/run.sh MODE CORNER OUT, with FLAT_DEV=1 on the placed copies and no parasitics,
+# or with FLAT_NETLISTS naming a folder of darter.v, slc.v and rec.v, timed with no parasitics
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 mode=$1
@@ -9,7 +10,11 @@ name=${mode}_$(echo "$corner" | tr A-Z a-z)
 mkdir -p "$out"
 rm -f "$out/$name.txt" "$out/$name".*paths.txt
 
-if [ "${FLAT_DEV:-0}" = 1 ]; then
+if [ -n "${FLAT_NETLISTS:-}" ]; then
+  for level in darter slc rec; do
+    export FLAT_NETLIST_$level=$FLAT_NETLISTS/$level.v FLAT_SPEF_$level=
+  done
+elif [ "${FLAT_DEV:-0}" = 1 ]; then
   for level in darter slc rec; do
     export FLAT_NETLIST_$level=build/scan/dev/$level.v FLAT_SPEF_$level=
   done
