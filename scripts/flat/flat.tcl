@@ -140,9 +140,64 @@ if {!$development} {
 set sdc [expr {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne "" ? $::env(FLAT_SDC) : "flow/darter/$mode.sdc"}]
 read_sdc [need $sdc "constraints of $mode"]
 lappend lines "sdc $sdc"
+set failed {}
+
+# a pin that check_setup lists fails the session unless sta still times a path through it, as
+# set_max_delay alone does from the reset ports, or it is an endpoint that only input ports with
+# their delays reach, which the constraints' false paths leave untimed
+set delayed [all_inputs -no_clocks]
+sta::redirect_string_begin
+check_setup -verbose -no_input_delay
+foreach line [lrange [split [string trim [sta::redirect_string_end]] \n] 1 end] {
+  set delayed [lsearch -all -inline -not -exact $delayed [get_ports [string trim $line]]]
+}
+foreach kind {-unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks} {
+  sta::redirect_string_begin
+  check_setup -verbose $kind
+  set listed [sta::redirect_string_end]
+  set untimed {}
+  foreach line [lrange [split [string trim $listed] \n] 1 end] {
+    set name [string trim $line]
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+      set object [get_ports -quiet $name]
+    }
+    if {$object ne "" && ![string match -nocase *inf [get_property $object slack_max]]} {
+      continue
+    }
+    if {$object ne "" && $kind eq "-unconstrained_endpoints"} {
+      set starts [get_fanin -to $object -startpoints_only -flat]
+      set from_delayed [lmap start $starts {expr {[get_ports -quiet [get_full_name $start]] in $delayed}}]
+      if {[llength $starts] && 0 ni $from_delayed} {
+        continue
+      }
+    }
+    lappend untimed $name
+  }
+  if {[llength $untimed]} {
+    lappend failed "$mode $corner: check_setup $kind lists [llength $untimed] untimed, first [lindex $untimed 0]"
+  }
+}
+if {![llength $failed]} {
+  lappend lines "$mode $corner: check_setup lists no untimed pin"
+}
+
+# sta 3.1 lists neither the clock pin nor the data pins of a register that its clock reaches on
+# the falling edge only, as behind a clock gate held open; every register here is rising-edge
+set registers [all_registers -clock_pins]
+set unclocked {}
+foreach pin $registers {
+  if {[string match -nocase *inf [get_property $pin arrival_max_rise]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked]} {
+  lappend failed "$mode $corner: [llength $unclocked] of [llength $registers] register clock pins see no rising edge, first [lindex $unclocked 0]"
+} else {
+  lappend lines "$mode $corner: a rising edge at all [llength $registers] register clock pins"
+}
 
 # setup and hold at both corners, since the specification asks for hold at SS as well as FF
-set failed {}
 foreach check {max min} {
   set kind [dict get {max setup min hold} $check]
   set worst [sta::worst_slack_cmd $check]
