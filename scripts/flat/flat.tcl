@@ -26,7 +26,24 @@ proc need {path what} {
 }
 
 # Liberty, cells first since the first read sets the units
+# sta lets a clock gate whose SE or ENA is held at 1 pass only the falling edge, because the true
+# condition of its falling arc turns off the plain arc. The sequential cells are read from copies
+# without that condition, as sign-off reads them, so that shift mode clocks the gated registers.
+set opened [file rootname $summary].liberty
+file mkdir $opened
 foreach lib [cell_libs $corner] {
+  if {[string match *_SEQ_* [file tail $lib]]} {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+      stop "no clock gate arc found in $lib"
+    }
+    set lib $opened/[file tail $lib]
+    set handle [open $lib w]
+    puts -nonewline $handle $text
+    close $handle
+  }
   read_liberty $lib
 }
 foreach macro $macro_masters {
