@@ -520,6 +520,18 @@ still reaches only part of its loads. Ten REC inputs (the two low address
 bits of each AXI channel and ``axi_wdata[31:26]``) have no load inside the REC
 and are stitched with the top's wire alone.
 
+In the shift mode ``scan_en`` holds the SE pin of every clock gate at 1, and
+sta then passes only the falling edge through an ICGx1, because the true
+condition of the cell's falling arc switches off its plain arc. Flat timing
+therefore reads the sequential cells from copies without that condition, as
+sign-off does, so the registers behind a clock gate are clocked in both modes.
+A session fails when a register clock pin sees no rising edge, or when
+check_setup lists a pin that no timed path covers. A listed endpoint is
+accepted where every startpoint that reaches it is an input port with its
+delay, since only a false path of the mode can then leave it untimed (the scan
+inputs' first registers in the functional mode). The reset ports and their
+synchronizers are listed too, and accepted because set_max_delay times them.
+
 Clock gates are ICGx1 cells behind a wrapper, with SE tied to ``scan_en``. The
 clock enters in the north channel, and the clock pin of each slice sits at its
 corner nearest the die center, so the four slices are nearly equidistant from
