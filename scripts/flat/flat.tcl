@@ -4,6 +4,7 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set summary $::env(FLAT_SUMMARY)
 set development [expr {[info exists ::env(FLAT_DEV)] && $::env(FLAT_DEV) eq "1"}]
+set given [expr {[info exists ::env(FLAT_NETLISTS)] && $::env(FLAT_NETLISTS) ne ""}]
 set copies {u_slc0 slc u_slc1 slc u_slc2 slc u_slc3 slc u_rec rec}
 set lines {}
 
@@ -25,7 +26,24 @@ proc need {path what} {
 }
 
 # Liberty, cells first since the first read sets the units
+# sta lets a clock gate whose SE or ENA is held at 1 pass only the falling edge, because the true
+# condition of its falling arc turns off the plain arc. The sequential cells are read from copies
+# without that condition, as sign-off reads them, so that shift mode clocks the gated registers.
+set opened [file rootname $summary].liberty
+file mkdir $opened
 foreach lib [cell_libs $corner] {
+  if {[string match *_SEQ_* [file tail $lib]]} {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    if {![regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]} {
+      stop "no clock gate arc found in $lib"
+    }
+    set lib $opened/[file tail $lib]
+    set handle [open $lib w]
+    puts -nonewline $handle $text
+    close $handle
+  }
   read_liberty $lib
 }
 foreach macro $macro_masters {
@@ -62,7 +80,9 @@ foreach {inst level} $copies {
 }
 
 # parasitics of each copy on its own path, then the top's
-if {$development && $::env(FLAT_SPEF_darter) eq ""} {
+if {$given} {
+  lappend lines "note: netlists from $::env(FLAT_NETLISTS), no parasitics read"
+} elseif {$development && $::env(FLAT_SPEF_darter) eq ""} {
   lappend lines "note: development run, no parasitics read"
 } else {
   foreach {inst level} $copies {
@@ -137,9 +157,64 @@ if {!$development} {
 set sdc [expr {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne "" ? $::env(FLAT_SDC) : "flow/darter/$mode.sdc"}]
 read_sdc [need $sdc "constraints of $mode"]
 lappend lines "sdc $sdc"
+set failed {}
+
+# a pin that check_setup lists fails the session unless sta still times a path through it, as
+# set_max_delay alone does from the reset ports, or it is an endpoint that only input ports with
+# their delays reach, which the constraints' false paths leave untimed
+set delayed [all_inputs -no_clocks]
+sta::redirect_string_begin
+check_setup -verbose -no_input_delay
+foreach line [lrange [split [string trim [sta::redirect_string_end]] \n] 1 end] {
+  set delayed [lsearch -all -inline -not -exact $delayed [get_ports [string trim $line]]]
+}
+foreach kind {-unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks} {
+  sta::redirect_string_begin
+  check_setup -verbose $kind
+  set listed [sta::redirect_string_end]
+  set untimed {}
+  foreach line [lrange [split [string trim $listed] \n] 1 end] {
+    set name [string trim $line]
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+      set object [get_ports -quiet $name]
+    }
+    if {$object ne "" && ![string match -nocase *inf [get_property $object slack_max]]} {
+      continue
+    }
+    if {$object ne "" && $kind eq "-unconstrained_endpoints"} {
+      set starts [get_fanin -to $object -startpoints_only -flat]
+      set from_delayed [lmap start $starts {expr {[get_ports -quiet [get_full_name $start]] in $delayed}}]
+      if {[llength $starts] && 0 ni $from_delayed} {
+        continue
+      }
+    }
+    lappend untimed $name
+  }
+  if {[llength $untimed]} {
+    lappend failed "$mode $corner: check_setup $kind lists [llength $untimed] untimed, first [lindex $untimed 0]"
+  }
+}
+if {![llength $failed]} {
+  lappend lines "$mode $corner: check_setup lists no untimed pin"
+}
+
+# sta 3.1 lists neither the clock pin nor the data pins of a register that its clock reaches on
+# the falling edge only, as behind a clock gate held open; every register here is rising-edge
+set registers [all_registers -clock_pins]
+set unclocked {}
+foreach pin $registers {
+  if {[string match -nocase *inf [get_property $pin arrival_max_rise]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked]} {
+  lappend failed "$mode $corner: [llength $unclocked] of [llength $registers] register clock pins see no rising edge, first [lindex $unclocked 0]"
+} else {
+  lappend lines "$mode $corner: a rising edge at all [llength $registers] register clock pins"
+}
 
 # setup and hold at both corners, since the specification asks for hold at SS as well as FF
-set failed {}
 foreach check {max min} {
   set kind [dict get {max setup min hold} $check]
   set worst [sta::worst_slack_cmd $check]
