@@ -28,11 +28,13 @@ module axi_master (
 
   int ready_delay = 0;
   int timeout = 3000;
+  bit ready_held;
 
   int reads_open;
   int addresses_open;
   int data_open;
   int address_handshakes;
+  int data_handshakes;
   int read_handshakes;
 
   // outputs of the slave as they were at the last rising edge of aclk
@@ -75,6 +77,14 @@ module axi_master (
     @(negedge clk);
   endtask
 
+  // bready and rready at 1 from the next cycle on, also between transfers, as AXI allows
+  task automatic hold_ready(bit on);
+    drive_edge();
+    ready_held = on;
+    bready = on;
+    rready = on;
+  endtask
+
   always @(posedge aclk) begin
     sample_reset_n = aresetn;
     sample_awready = awready;
@@ -104,9 +114,9 @@ module axi_master (
         fail($sformatf("axi: read response code %0d", rresp));
       if (bvalid && bresp != 2'd0 && bresp != 2'd2)
         fail($sformatf("axi: write response code %0d", bresp));
-      if (rvalid && rready)
+      if (rvalid && rready && reads_open > 0)
         reads_open--;
-      if (bvalid && bready) begin
+      if (bvalid && bready && addresses_open > 0 && data_open > 0) begin
         addresses_open--;
         data_open--;
       end
@@ -126,6 +136,7 @@ module axi_master (
         if (data_open >= 2)
           fail("axi: a third write data beat was accepted while two were held");
         data_open++;
+        data_handshakes++;
       end
       held_rvalid = rvalid && !rready;
       held_rdata = rdata;
@@ -171,13 +182,13 @@ module axi_master (
     delay = pause();
     drive_edge();
     arvalid = 0;
-    rready = delay == 0;
+    rready = ready_held || delay == 0;
     wait_count = 0;
     forever begin
       @(sampled);
       if (!sample_reset_n) begin
         drive_edge();
-        rready = 0;
+        rready = ready_held;
         lost = 1;
         return;
       end
@@ -194,7 +205,7 @@ module axi_master (
       if (wait_count > timeout) begin
         fail($sformatf("axi: read of 0x%04h never answered", address));
         drive_edge();
-        rready = 0;
+        rready = ready_held;
         lost = 1;
         return;
       end
@@ -203,7 +214,7 @@ module axi_master (
     response = sample_rresp;
     answered = now();
     drive_edge();
-    rready = 0;
+    rready = ready_held;
   endtask
 
   // order > 0 holds the data back by that many edges, order < 0 holds the address back
@@ -275,13 +286,13 @@ module axi_master (
     end
     accepted = now();
     delay = pause();
-    bready = delay == 0;
+    bready = ready_held || delay == 0;
     wait_count = 0;
     forever begin
       @(sampled);
       if (!sample_reset_n) begin
         drive_edge();
-        bready = 0;
+        bready = ready_held;
         lost = 1;
         return;
       end
@@ -298,7 +309,7 @@ module axi_master (
       if (wait_count > timeout) begin
         fail($sformatf("axi: write of 0x%04h never answered", address));
         drive_edge();
-        bready = 0;
+        bready = ready_held;
         lost = 1;
         return;
       end
@@ -306,7 +317,7 @@ module axi_master (
     response = sample_bresp;
     answered = now();
     drive_edge();
-    bready = 0;
+    bready = ready_held;
   endtask
 
   // present only the write address and leave it waiting for its data
@@ -344,6 +355,12 @@ module axi_master (
     while (data.size() < address.size()) begin
       bit address_now;
       @(sampled);
+      if (!sample_reset_n) begin
+        drive_edge();
+        arvalid = 0;
+        rready = ready_held;
+        return;
+      end
       address_now = arvalid && sample_arready;
       if (address_now)
         accepted.push_back(now());
@@ -361,14 +378,14 @@ module axi_master (
             arvalid = 0;
         end
         if (data.size() == address.size())
-          rready = 0;
+          rready = ready_held;
       end
       wait_count++;
       if (wait_count > timeout) begin
         fail("axi: reads presented back to back never completed");
         drive_edge();
         arvalid = 0;
-        rready = 0;
+        rready = ready_held;
         return;
       end
     end
@@ -413,13 +430,13 @@ module axi_master (
           wvalid = 0;
       end
       if (response.size() == address.size())
-        bready = 0;
+        bready = ready_held;
       wait_count++;
       if (wait_count > timeout) begin
         fail("axi: writes presented back to back never completed");
         awvalid = 0;
         wvalid = 0;
-        bready = 0;
+        bready = ready_held;
         return;
       end
     end
