@@ -301,6 +301,8 @@ module darter_tb;
       axi_reset_at = n;
     if (aresetn && !axi_reset_seen)
       axi_release_at = n;
+    if (!axi_reset_seen && axi_release_at >= 0 && (axi_rvalid || axi_bvalid))
+      fail("axi: response in the cycle after an edge with aresetn at 0");
     axi_reset_seen = aresetn;
     if (core_release_at < core_reset_at && n >= core_reset_at + 8 && (axi_awready || axi_wready || axi_arready))
       fail("axi: ready while the core side is in reset");
@@ -1950,6 +1952,12 @@ module darter_tb;
     @(posedge aclk);
   endtask
 
+  // ready that rises at edge m+5 of aclk is first seen by the master at edge m+6
+  function automatic void check_axi_ready_after(int accepted, string what);
+    if (accepted > axi_release_at + 12)
+      fail($sformatf("%s accepted at %0d, release at %0d", what, accepted, axi_release_at));
+  endfunction
+
   task automatic test_axi_reset();
     bit [31:0] data;
     bit [1:0] response;
@@ -1971,8 +1979,7 @@ module darter_tb;
       fail("write address not accepted");
     axi_reset(8);
     raw_read(IRQ_ENABLE, data, response, accepted, answered, lost);
-    if (accepted > axi_release_at + 10)
-      fail($sformatf("read after the AXI reset accepted at %0d, release at %0d", accepted, axi_release_at));
+    check_axi_ready_after(accepted, "read after the AXI reset");
     check_read(IRQ_ENABLE, data, response, accepted, answered);
     read(SCRAPE_RANGE);
     read(INJECT_BITS);
@@ -2031,8 +2038,7 @@ module darter_tb;
       fail("window read across the AXI reset was answered");
     expect_inject_busy = 1;
     raw_read(STATUS, data, response, accepted, answered, lost);
-    if (accepted > axi_release_at + 10)
-      fail($sformatf("read after the AXI reset accepted at %0d, release at %0d", accepted, axi_release_at));
+    check_axi_ready_after(accepted, "read after the AXI reset");
     if (answered < core_release_at + SWEEP)
       fail($sformatf("read answered at %0d before the window read from before the AXI reset was discarded",
                      answered));
