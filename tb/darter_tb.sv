@@ -1952,6 +1952,79 @@ module darter_tb;
     @(posedge aclk);
   endtask
 
+  // aresetn sampled 0 at length edges of aclk from edge at of clk
+  task automatic axi_reset_from(int at, int length);
+    if (at % 2 != 0 || now() > at - 2)
+      fail($sformatf("bench: AXI reset planned at %0d from cycle %0d", at, now()));
+    wait_until(at - 2);
+    next_axi_reset = 0;
+    wait_until(at + 2 * length - 2);
+    next_axi_reset = 1;
+  endtask
+
+  // A response that the slave has ready when a short AXI reset arrives must not appear after it,
+  // and must not answer the read that the master presents in the first cycle after the reset.
+  task automatic reset_behind_transfer(bit is_read, int distance, int length);
+    bit [31:0] value = distance % 2 ? 32'h155 : 32'h2aa;
+    bit [31:0] data;
+    bit [1:0] response;
+    int accepted;
+    int answered;
+    bit lost;
+    int release_edge;
+    string what = is_read ? "read of ID" : "write";
+    @(posedge aclk);
+    fork
+      if (is_read) begin
+        axi.read(ID, data, response, accepted, answered, lost);
+        if (!lost)
+          check_read(ID, data, response, accepted, answered);
+      end else begin
+        axi.write(INJECT_BITS, value, 4'hf, 0, response, accepted, answered, lost);
+        if (!lost)
+          check_write(INJECT_BITS, value, 4'hf, response);
+      end
+      begin
+        int reads = axi.read_handshakes;
+        int addresses = axi.address_handshakes;
+        int beats = axi.data_handshakes;
+        do
+          @(axi.sampled);
+        while (is_read ? axi.read_handshakes == reads
+                       : axi.address_handshakes == addresses || axi.data_handshakes == beats);
+        release_edge = now() + 2 * (distance + length);
+        axi_reset_from(now() + 2 * distance, length);
+      end
+    join
+    if (host_trace)
+      note($sformatf("%s accepted %0d and %0s, AXI reset of %0d cycles %0d cycles behind it", what, accepted,
+                     lost ? "cut" : "answered", length, distance));
+    if (is_read)
+      value = reg_inject_bits;
+    wait_until(release_edge);
+    axi.read(INJECT_BITS, data, response, accepted, answered, lost);
+    check_axi_ready_after(accepted, "INJECT_BITS read presented at the release");
+    if (lost || response != OKAY)
+      fail($sformatf("INJECT_BITS read after an AXI reset of %0d cycles lost or answered SLVERR", length));
+    else if (data != value && data != reg_inject_bits)
+      fail($sformatf("INJECT_BITS read after an AXI reset of %0d cycles, %0d cycles behind a %s, gave 0x%08h",
+                     length, distance, what, data));
+    else
+      reg_inject_bits = data;
+    wait_cycles(8);
+  endtask
+
+  task automatic stale_responses();
+    case_name("DR-7 AXI reset of 1 to 3 cycles, 3 to 6 cycles behind a write and a read, bready and rready at 1");
+    axi.hold_ready(1);
+    for (int is_read = 0; is_read < 2; is_read++)
+      for (int length = 1; length <= 3; length++)
+        for (int distance = 3; distance <= 6; distance++)
+          reset_behind_transfer(is_read, distance, length);
+    axi.hold_ready(0);
+    read(INJECT_BITS);
+  endtask
+
   // ready that rises at edge m+5 of aclk is first seen by the master at edge m+6
   function automatic void check_axi_ready_after(int accepted, string what);
     if (accepted > axi_release_at + 12)
@@ -2015,6 +2088,7 @@ module darter_tb;
     if (response != OKAY || (data != 32'h10 && data != 32'h4))
       fail($sformatf("IRQ_ENABLE reads 0x%08h after a write cut by the AXI reset", data));
     write(IRQ_ENABLE, 32'h10);
+    stale_responses();
     case_name("DR-7 AXI reset: a window read open in the sweep, then a status read");
     inject_start(128 * 6 + 122, 0, flip(9, -1, 0, 1));
     inject_finish();
