@@ -1864,6 +1864,7 @@ module darter_tb;
     read(LOG_COUNT);
     reset_with_rebuild_held();
     reset_near_rebuild();
+    access_at_core_release();
   endtask
 
   // A double-bit injection in the one idle slot of a full lane, with an event of the entry one
@@ -1939,6 +1940,60 @@ module darter_tb;
       read(LOG_COUNT);
       expect_status(0, 0, 0, 0);
     end
+  endtask
+
+  // The write and the read are presented right after edge k, whatever its phase of aclk, so a
+  // ready left high from before the reset would take them while the core side is still in reset.
+  task automatic access_at_core_release();
+    for (int length = 1; length <= 2; length++)
+      for (int odd = 0; odd < 2; odd++) begin
+        int at;
+        int release_edge;
+        bit [31:0] data;
+        bit [1:0] read_response;
+        bit [1:0] write_response;
+        int read_accepted;
+        int write_accepted;
+        int answered;
+        bit read_lost;
+        bit write_lost;
+        string phase = odd ? "odd" : "even";
+        case_name($sformatf("DR-7 core reset of %0d cycles released at an %s edge, IRQ_ENABLE written and read at once",
+                            length, phase));
+        write(IRQ_ENABLE, 32'h3e);
+        read(IRQ_ENABLE);
+        at = now() + 8;
+        if ((at + length) % 2 != odd)
+          at++;
+        release_edge = at + length;
+        fork
+          core_reset(length, at);
+          begin
+            wait_until(release_edge);
+            fork
+              axi.write(IRQ_ENABLE, 32'h14, 4'hf, 0, write_response, write_accepted, answered, write_lost);
+              axi.read(IRQ_ENABLE, data, read_response, read_accepted, answered, read_lost);
+            join
+          end
+        join
+        if (write_lost || read_lost)
+          fail("IRQ_ENABLE access presented at the core reset release lost");
+        check_ready_after(release_edge, write_accepted, "IRQ_ENABLE write presented at the release");
+        check_ready_after(release_edge, read_accepted, "IRQ_ENABLE read presented at the release");
+        if (write_response != OKAY)
+          fail($sformatf("IRQ_ENABLE write presented at the release of a core reset of %0d cycles answered %0d",
+                         length, write_response));
+        else
+          reg_irq_enable = 32'h14;
+        if (read_response != OKAY)
+          fail($sformatf("IRQ_ENABLE read presented at the release of a core reset of %0d cycles answered %0d",
+                         length, read_response));
+        else if (data != 0 && data != 32'h14)
+          fail($sformatf("IRQ_ENABLE read presented at the release gave 0x%08h, expected 0 or 0x14", data));
+        raw_read(IRQ_ENABLE, data, read_response, read_accepted, answered, read_lost);
+        expect_word("IRQ_ENABLE after the write at the release", read_response, data, 32'h14);
+      end
+    write(IRQ_ENABLE, 0);
   endtask
 
   // DR-7: AXI reset alone in mid-traffic
