@@ -1575,7 +1575,96 @@ module darter_tb;
     scrape_and_check(waiting[1], waiting[1], 0, 4'b1111);
     for (int i = 0; i < 8; i++)
       scrape_and_check(128 * (2 + i % 4) + 40 + i, 128 * (2 + i % 4) + 40 + i, 0);
+    log_reads_cut_by_axi_reset();
     quiet_log = 1;
+  endtask
+
+  // One CE record at a time, found by a planned event, so the records stand in the log in the
+  // order of their groups.
+  int cut_records;
+  int cut_first_group;
+
+  function automatic int cut_records_held();
+    int n = 0;
+    foreach (log.records[i])
+      if (log.records[i].group >= cut_first_group && log.records[i].seen == 0)
+        n++;
+    return n;
+  endfunction
+
+  task automatic add_ce_record();
+    int counter = 128 * (cut_records % 6) + 110 + (cut_records / 6) % 10;
+    cut_records++;
+    group++;
+    inject_start(counter, 0, flip(17, -1, 1, 0));
+    inject_finish();
+    log.expect_record(1, counter, 1, 1, 0, group);
+    plan_event(now() + 2, counter >> 7, counter & 127);
+    wait_cycles(12);
+    wait_log_count(cut_records_held());
+  endtask
+
+  function automatic void check_log_kept(bit [31:0] data, string after);
+    if (int'(data[5:0]) != cut_records_held())
+      fail($sformatf("LOG_COUNT holds %0d records %s, expected %0d", data[5:0], after, cut_records_held()));
+  endfunction
+
+  // Reads presented back to back, and aresetn falling delay cycles after the first is presented
+  // (none for a negative delay). Every record that no answer carried must stay in the log.
+  task automatic log_reads_cut(bit [15:0] addresses [$], int delay, int length);
+    bit [31:0] data [$];
+    bit [1:0] responses [$];
+    int accepted [$];
+    int first_edge;
+    int answered;
+    bit [31:0] count;
+    @(posedge aclk);
+    first_edge = now() + delay + 2 - delay % 2;
+    fork
+      axi.read_run(addresses, data, responses, accepted);
+      if (delay >= 0)
+        axi_reset_from(first_edge, length);
+    join
+    if (host_trace)
+      note($sformatf("%0d of %0d reads answered, AXI reset of %0d cycles at %0d", data.size(), addresses.size(),
+                     length, first_edge));
+    foreach (data[i]) begin
+      check_read(addresses[i], data[i], responses[i], accepted[i], now());
+      if (addresses[i] == LOG_COUNT)
+        check_log_kept(data[i], "behind a LOG_DATA read");
+    end
+    if (delay < 0)
+      return;
+    wait_until(first_edge + 2 * length);
+    reg_read(LOG_COUNT, count, answered);
+    check_log_kept(count, $sformatf("after %0d LOG_DATA reads and an AXI reset %0d cycles behind the first",
+                                    addresses.size(), delay));
+  endtask
+
+  task automatic log_reads_cut_by_axi_reset();
+    bit [15:0] one [$] = '{LOG_DATA};
+    bit [15:0] two [$] = '{LOG_DATA, LOG_DATA};
+    int delays [$] = '{8, 12, 18, 22};
+    group = 4;
+    cut_first_group = 5;
+    case_name("log: AXI reset of 1 to 5 cycles 0 to 14 cycles after a LOG_DATA read, the record stays unless taken");
+    for (int length = 1; length <= 5; length++)
+      for (int delay = 0; delay <= (length == 1 ? 14 : 10); delay += 2) begin
+        while (cut_records_held() < 3)
+          add_ce_record();
+        log_reads_cut(one, delay, length);
+      end
+    case_name("log: two LOG_DATA reads outstanding, one in the register slice and one in the REC, cut by an AXI reset");
+    foreach (delays[i]) begin
+      while (cut_records_held() < 3)
+        add_ce_record();
+      log_reads_cut(two, delays[i], 1 + i % 3);
+    end
+    case_name("log: LOG_COUNT read right behind LOG_DATA leaves out the popped record");
+    log_reads_cut('{LOG_DATA, LOG_COUNT}, -1, 0);
+    log_drain();
+    log.check_complete();
+    read(LOG_COUNT);
   endtask
 
   // The idle lanes let the scrub find each CE at its own time while LOG_DATA is read back to
