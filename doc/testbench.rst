@@ -76,6 +76,13 @@ expected and must not pass an older group. At the end of a run every record
 must have appeared, except those that a full log may drop, which are then
 accounted for by the overflow count.
 
+A record leaves the log only when the master takes the R response that
+carries it. A ``LOG_DATA`` read whose answer an AXI reset discards therefore
+pops nothing, and the model keeps its record as the oldest one held. A
+``LOG_COUNT`` read that follows a ``LOG_DATA`` read is checked after that
+read's record has been popped, because the count leaves out a record on its
+way to the master.
+
 Pin-to-write latency
 --------------------
 
@@ -124,6 +131,7 @@ Checks
        and ``NOSLOT_COUNT`` within the bounds that the model gives.
    * - log
      - every popped record, its order, its deadline, and completeness.
+       ``LOG_COUNT`` exactly, after ``LOG_DATA`` reads cut by an AXI reset.
    * - writes
      - OKAY or SLVERR as the register map, the strobe and the busy state
        give, and no change after a SLVERR.
@@ -131,12 +139,15 @@ Checks
      - a response holds its value until taken, no response without an
        accepted transfer, codes 0 or 2 only, at most two reads and two writes
        held, responses in order of acceptance, no response of a transfer
-       accepted before an AXI reset.
+       accepted before an AXI reset. A handshake at an edge at which
+       ``aresetn`` is sampled 0 is not a transfer.
    * - resets
      - every ready output 0 from 8 cycles after the first edge of a core or
-       AXI reset until its release, ``axi_rvalid`` and ``axi_bvalid`` 0 during
-       an AXI reset, and an access presented at the release accepted within
-       the stated bound.
+       AXI reset until its release. ``axi_rvalid`` and ``axi_bvalid`` 0 in
+       every ``aclk`` cycle that follows an edge at which ``aresetn`` is
+       sampled 0, from the first release on. An access presented at the
+       release accepted within the stated bound (edge m+6 of ``aclk`` after
+       an AXI reset) and answered OKAY.
    * - ``err_irq``
      - every cycle in which the case knows its causes, from 5 cycles after
        the change that set them. It is left unchecked while a cause may be
@@ -198,21 +209,28 @@ The sign-off entry of the bench is ``"top": "darter_tb"`` with these
        one record at a time with every held entry updated after each pop.
        All four words of every held entry are read at the end.
    * - ``log``
-     - 14,000
+     - 16,000
      - 35 CE records pushed while ``LOG_DATA`` is read back to back, then 24
        CE records, overflow, eight rebuilt records, every slot of pool 3
        held with a scrape that finds no free slot, two rebuilds waiting for a
-       place, injections into a held entry, late drain, ``err_irq``.
+       place, injections into a held entry, late drain, ``err_irq``. Then
+       ``LOG_DATA`` reads cut by AXI resets of one to five cycles, one read
+       or two outstanding.
    * - ``core_reset``
      - 28,000
      - core resets of 20 cycles and of one cycle in mid-traffic, with events
        at each edge around them and accesses presented at the release. A
        reset while the rebuild writes of slice 0 wait for a free slot, and
-       one-cycle resets at 32 distances from a UE whose rebuild runs.
+       one-cycle resets at 32 distances from a UE whose rebuild runs. Core
+       resets of one and two cycles released at an even and an odd edge,
+       with a write and a read presented right after the release.
    * - ``axi_reset``
-     - 8,000
+     - 9,000
      - AXI resets in mid-traffic with a write address left without data, a
        read and a write cut by the reset, and a window read open in the sweep.
+       AXI resets of one to three cycles placed three to six ``aclk`` cycles
+       behind a write and behind a read, with ``bready`` and ``rready`` held
+       at 1, and a read presented at the release.
    * - ``recover``
      - 41,000
      - scrapes that find a new UE, scrapes of ranges with recovering entries,
@@ -291,6 +309,24 @@ Each case prints a line beginning with ``CASE`` and its name when it runs.
        accepted and served, a window read waiting in the sweep answered with
        SLVERR by a further core reset, no answer to a transfer cut by an AXI
        reset, and a read after an AXI reset that never gets the old answer.
+   * - DR-7
+     - ``axi_reset``
+     - The master holds ``bready`` and ``rready`` at 1, as AXI allows, and
+       an AXI reset of one, two or three ``aclk`` cycles is first sampled
+       three to six edges after a write of ``INJECT_BITS`` or a read of
+       ``ID`` is accepted. These places catch the response that the slave
+       hands over in the last edges before the reset. No B or R response may
+       appear from the release on, and neither output may be 1 after an edge
+       that samples ``aresetn`` at 0. A read of ``INJECT_BITS`` presented in
+       the first cycle after the release must return the register (the old or
+       the new value after a cut write), not the answer to ``ID``.
+   * - DR-7
+     - ``core_reset``
+     - ``IRQ_ENABLE`` holds 0x3E, and a core reset of one or of two ``clk``
+       cycles ends at edge k, with k even and odd. A write of 0x14 to
+       ``IRQ_ENABLE`` and a read of it are presented right after edge k. Both
+       must be accepted within the ready bound and answered OKAY, the read
+       with 0 or 0x14, and a later read must return 0x14.
    * - DR-8
      - ``recover``, ``log``
      - A scrape with clear right after a double-bit injection, a range with
@@ -396,6 +432,22 @@ Error code and log cases
      - 35 CE records found by the scrub at their own times while
        ``LOG_DATA`` is read back to back. Every record must appear, and the
        oldest record of the full log that follows is not at place 0.
+   * - ``log``
+     - With at least three CE records in the log, each pushed alone so that
+       their order is known, a ``LOG_DATA`` read is presented and ``aresetn``
+       falls 0 to 10 cycles later for one to five ``aclk`` cycles, and 12 and
+       14 cycles later for one cycle. ``aresetn`` is sampled on ``aclk`` only,
+       so the delay steps by two cycles. The answer is presented 14 cycles
+       after the read, so it is discarded up to 12 cycles and taken just
+       before the reset at 14. ``LOG_COUNT`` read
+       after the reset must count every record that no answer carried, and
+       the next answered read must return the oldest of them.
+   * - ``log``
+     - Two ``LOG_DATA`` reads presented back to back, so that one waits in
+       the register slice while the REC serves the other, and an AXI reset 8
+       to 22 cycles after the first. Both answers are discarded or only the
+       second, and no record may be lost or returned twice. A ``LOG_COUNT``
+       read right behind a ``LOG_DATA`` read must leave out its record.
    * - ``core_reset``
      - Both lanes of slice 0 at 16 events in 16 cycles hold a rebuild write
        each when a core reset arrives. After it no record may appear,
@@ -625,4 +677,6 @@ Not covered
   cleared entry only by chance.
 * A pop and a push of the log in one cycle with 24 records held, and a
   sticky bit set in the cycle of its clearing write.
+* A push with 24 records held while one of them is on its way to the master,
+  which still counts against the limit of 24.
 * ``err_irq`` while its causes change, and the scan chains.
