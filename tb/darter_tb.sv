@@ -301,6 +301,8 @@ module darter_tb;
       axi_reset_at = n;
     if (aresetn && !axi_reset_seen)
       axi_release_at = n;
+    if (!axi_reset_seen && axi_release_at >= 0 && (axi_rvalid || axi_bvalid))
+      fail("axi: response in the cycle after an edge with aresetn at 0");
     axi_reset_seen = aresetn;
     if (core_release_at < core_reset_at && n >= core_reset_at + 8 && (axi_awready || axi_wready || axi_arready))
       fail("axi: ready while the core side is in reset");
@@ -1573,7 +1575,96 @@ module darter_tb;
     scrape_and_check(waiting[1], waiting[1], 0, 4'b1111);
     for (int i = 0; i < 8; i++)
       scrape_and_check(128 * (2 + i % 4) + 40 + i, 128 * (2 + i % 4) + 40 + i, 0);
+    log_reads_cut_by_axi_reset();
     quiet_log = 1;
+  endtask
+
+  // One CE record at a time, found by a planned event, so the records stand in the log in the
+  // order of their groups.
+  int cut_records;
+  int cut_first_group;
+
+  function automatic int cut_records_held();
+    int n = 0;
+    foreach (log.records[i])
+      if (log.records[i].group >= cut_first_group && log.records[i].seen == 0)
+        n++;
+    return n;
+  endfunction
+
+  task automatic add_ce_record();
+    int counter = 128 * (cut_records % 6) + 110 + (cut_records / 6) % 10;
+    cut_records++;
+    group++;
+    inject_start(counter, 0, flip(17, -1, 1, 0));
+    inject_finish();
+    log.expect_record(1, counter, 1, 1, 0, group);
+    plan_event(now() + 2, counter >> 7, counter & 127);
+    wait_cycles(12);
+    wait_log_count(cut_records_held());
+  endtask
+
+  function automatic void check_log_kept(bit [31:0] data, string after);
+    if (int'(data[5:0]) != cut_records_held())
+      fail($sformatf("LOG_COUNT holds %0d records %s, expected %0d", data[5:0], after, cut_records_held()));
+  endfunction
+
+  // Reads presented back to back, and aresetn falling delay cycles after the first is presented
+  // (none for a negative delay). Every record that no answer carried must stay in the log.
+  task automatic log_reads_cut(bit [15:0] addresses [$], int delay, int length);
+    bit [31:0] data [$];
+    bit [1:0] responses [$];
+    int accepted [$];
+    int first_edge;
+    int answered;
+    bit [31:0] count;
+    @(posedge aclk);
+    first_edge = now() + delay + 2 - delay % 2;
+    fork
+      axi.read_run(addresses, data, responses, accepted);
+      if (delay >= 0)
+        axi_reset_from(first_edge, length);
+    join
+    if (host_trace)
+      note($sformatf("%0d of %0d reads answered, AXI reset of %0d cycles at %0d", data.size(), addresses.size(),
+                     length, first_edge));
+    foreach (data[i]) begin
+      check_read(addresses[i], data[i], responses[i], accepted[i], now());
+      if (addresses[i] == LOG_COUNT)
+        check_log_kept(data[i], "behind a LOG_DATA read");
+    end
+    if (delay < 0)
+      return;
+    wait_until(first_edge + 2 * length);
+    reg_read(LOG_COUNT, count, answered);
+    check_log_kept(count, $sformatf("after %0d LOG_DATA reads and an AXI reset %0d cycles behind the first",
+                                    addresses.size(), delay));
+  endtask
+
+  task automatic log_reads_cut_by_axi_reset();
+    bit [15:0] one [$] = '{LOG_DATA};
+    bit [15:0] two [$] = '{LOG_DATA, LOG_DATA};
+    int delays [$] = '{8, 12, 18, 22};
+    group = 4;
+    cut_first_group = 5;
+    case_name("log: AXI reset of 1 to 5 cycles 0 to 14 cycles after a LOG_DATA read, the record stays unless taken");
+    for (int length = 1; length <= 5; length++)
+      for (int delay = 0; delay <= (length == 1 ? 14 : 10); delay += 2) begin
+        while (cut_records_held() < 3)
+          add_ce_record();
+        log_reads_cut(one, delay, length);
+      end
+    case_name("log: two LOG_DATA reads outstanding, one in the register slice and one in the REC, cut by an AXI reset");
+    foreach (delays[i]) begin
+      while (cut_records_held() < 3)
+        add_ce_record();
+      log_reads_cut(two, delays[i], 1 + i % 3);
+    end
+    case_name("log: LOG_COUNT read right behind LOG_DATA leaves out the popped record");
+    log_reads_cut('{LOG_DATA, LOG_COUNT}, -1, 0);
+    log_drain();
+    log.check_complete();
+    read(LOG_COUNT);
   endtask
 
   // The idle lanes let the scrub find each CE at its own time while LOG_DATA is read back to
@@ -1862,6 +1953,7 @@ module darter_tb;
     read(LOG_COUNT);
     reset_with_rebuild_held();
     reset_near_rebuild();
+    access_at_core_release();
   endtask
 
   // A double-bit injection in the one idle slot of a full lane, with an event of the entry one
@@ -1939,6 +2031,60 @@ module darter_tb;
     end
   endtask
 
+  // The write and the read are presented right after edge k, whatever its phase of aclk, so a
+  // ready left high from before the reset would take them while the core side is still in reset.
+  task automatic access_at_core_release();
+    for (int length = 1; length <= 2; length++)
+      for (int odd = 0; odd < 2; odd++) begin
+        int at;
+        int release_edge;
+        bit [31:0] data;
+        bit [1:0] read_response;
+        bit [1:0] write_response;
+        int read_accepted;
+        int write_accepted;
+        int answered;
+        bit read_lost;
+        bit write_lost;
+        string phase = odd ? "odd" : "even";
+        case_name($sformatf("DR-7 core reset of %0d cycles released at an %s edge, IRQ_ENABLE written and read at once",
+                            length, phase));
+        write(IRQ_ENABLE, 32'h3e);
+        read(IRQ_ENABLE);
+        at = now() + 8;
+        if ((at + length) % 2 != odd)
+          at++;
+        release_edge = at + length;
+        fork
+          core_reset(length, at);
+          begin
+            wait_until(release_edge);
+            fork
+              axi.write(IRQ_ENABLE, 32'h14, 4'hf, 0, write_response, write_accepted, answered, write_lost);
+              axi.read(IRQ_ENABLE, data, read_response, read_accepted, answered, read_lost);
+            join
+          end
+        join
+        if (write_lost || read_lost)
+          fail("IRQ_ENABLE access presented at the core reset release lost");
+        check_ready_after(release_edge, write_accepted, "IRQ_ENABLE write presented at the release");
+        check_ready_after(release_edge, read_accepted, "IRQ_ENABLE read presented at the release");
+        if (write_response != OKAY)
+          fail($sformatf("IRQ_ENABLE write presented at the release of a core reset of %0d cycles answered %0d",
+                         length, write_response));
+        else
+          reg_irq_enable = 32'h14;
+        if (read_response != OKAY)
+          fail($sformatf("IRQ_ENABLE read presented at the release of a core reset of %0d cycles answered %0d",
+                         length, read_response));
+        else if (data != 0 && data != 32'h14)
+          fail($sformatf("IRQ_ENABLE read presented at the release gave 0x%08h, expected 0 or 0x14", data));
+        raw_read(IRQ_ENABLE, data, read_response, read_accepted, answered, read_lost);
+        expect_word("IRQ_ENABLE after the write at the release", read_response, data, 32'h14);
+      end
+    write(IRQ_ENABLE, 0);
+  endtask
+
   // DR-7: AXI reset alone in mid-traffic
 
   task automatic axi_reset(int length);
@@ -1949,6 +2095,85 @@ module darter_tb;
     next_axi_reset = 1;
     @(posedge aclk);
   endtask
+
+  // aresetn sampled 0 at length edges of aclk from edge at of clk
+  task automatic axi_reset_from(int at, int length);
+    if (at % 2 != 0 || now() > at - 2)
+      fail($sformatf("bench: AXI reset planned at %0d from cycle %0d", at, now()));
+    wait_until(at - 2);
+    next_axi_reset = 0;
+    wait_until(at + 2 * length - 2);
+    next_axi_reset = 1;
+  endtask
+
+  // A response that the slave has ready when a short AXI reset arrives must not appear after it,
+  // and must not answer the read that the master presents in the first cycle after the reset.
+  task automatic reset_behind_transfer(bit is_read, int distance, int length);
+    bit [31:0] value = distance % 2 ? 32'h155 : 32'h2aa;
+    bit [31:0] data;
+    bit [1:0] response;
+    int accepted;
+    int answered;
+    bit lost;
+    int release_edge;
+    string what = is_read ? "read of ID" : "write";
+    @(posedge aclk);
+    fork
+      if (is_read) begin
+        axi.read(ID, data, response, accepted, answered, lost);
+        if (!lost)
+          check_read(ID, data, response, accepted, answered);
+      end else begin
+        axi.write(INJECT_BITS, value, 4'hf, 0, response, accepted, answered, lost);
+        if (!lost)
+          check_write(INJECT_BITS, value, 4'hf, response);
+      end
+      begin
+        int reads = axi.read_handshakes;
+        int addresses = axi.address_handshakes;
+        int beats = axi.data_handshakes;
+        do
+          @(axi.sampled);
+        while (is_read ? axi.read_handshakes == reads
+                       : axi.address_handshakes == addresses || axi.data_handshakes == beats);
+        release_edge = now() + 2 * (distance + length);
+        axi_reset_from(now() + 2 * distance, length);
+      end
+    join
+    if (host_trace)
+      note($sformatf("%s accepted %0d and %0s, AXI reset of %0d cycles %0d cycles behind it", what, accepted,
+                     lost ? "cut" : "answered", length, distance));
+    if (is_read)
+      value = reg_inject_bits;
+    wait_until(release_edge);
+    axi.read(INJECT_BITS, data, response, accepted, answered, lost);
+    check_axi_ready_after(accepted, "INJECT_BITS read presented at the release");
+    if (lost || response != OKAY)
+      fail($sformatf("INJECT_BITS read after an AXI reset of %0d cycles lost or answered SLVERR", length));
+    else if (data != value && data != reg_inject_bits)
+      fail($sformatf("INJECT_BITS read after an AXI reset of %0d cycles, %0d cycles behind a %s, gave 0x%08h",
+                     length, distance, what, data));
+    else
+      reg_inject_bits = data;
+    wait_cycles(8);
+  endtask
+
+  task automatic stale_responses();
+    case_name("DR-7 AXI reset of 1 to 3 cycles, 3 to 6 cycles behind a write and a read, bready and rready at 1");
+    axi.hold_ready(1);
+    for (int is_read = 0; is_read < 2; is_read++)
+      for (int length = 1; length <= 3; length++)
+        for (int distance = 3; distance <= 6; distance++)
+          reset_behind_transfer(is_read, distance, length);
+    axi.hold_ready(0);
+    read(INJECT_BITS);
+  endtask
+
+  // ready that rises at edge m+5 of aclk is first seen by the master at edge m+6
+  function automatic void check_axi_ready_after(int accepted, string what);
+    if (accepted > axi_release_at + 12)
+      fail($sformatf("%s accepted at %0d, release at %0d", what, accepted, axi_release_at));
+  endfunction
 
   task automatic test_axi_reset();
     bit [31:0] data;
@@ -1971,8 +2196,7 @@ module darter_tb;
       fail("write address not accepted");
     axi_reset(8);
     raw_read(IRQ_ENABLE, data, response, accepted, answered, lost);
-    if (accepted > axi_release_at + 10)
-      fail($sformatf("read after the AXI reset accepted at %0d, release at %0d", accepted, axi_release_at));
+    check_axi_ready_after(accepted, "read after the AXI reset");
     check_read(IRQ_ENABLE, data, response, accepted, answered);
     read(SCRAPE_RANGE);
     read(INJECT_BITS);
@@ -2008,6 +2232,7 @@ module darter_tb;
     if (response != OKAY || (data != 32'h10 && data != 32'h4))
       fail($sformatf("IRQ_ENABLE reads 0x%08h after a write cut by the AXI reset", data));
     write(IRQ_ENABLE, 32'h10);
+    stale_responses();
     case_name("DR-7 AXI reset: a window read open in the sweep, then a status read");
     inject_start(128 * 6 + 122, 0, flip(9, -1, 0, 1));
     inject_finish();
@@ -2031,8 +2256,7 @@ module darter_tb;
       fail("window read across the AXI reset was answered");
     expect_inject_busy = 1;
     raw_read(STATUS, data, response, accepted, answered, lost);
-    if (accepted > axi_release_at + 10)
-      fail($sformatf("read after the AXI reset accepted at %0d, release at %0d", accepted, axi_release_at));
+    check_axi_ready_after(accepted, "read after the AXI reset");
     if (answered < core_release_at + SWEEP)
       fail($sformatf("read answered at %0d before the window read from before the AXI reset was discarded",
                      answered));
