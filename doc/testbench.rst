@@ -425,9 +425,8 @@ Error code and log cases
    * - ``recover``
      - A counter UE and then a snapshot CE in a data bit, just before the
        event that finds the UE, so the rebuild reads the snapshot word before
-       the scrub repairs it. One or two kind 5 records are accepted, because
-       the interface specification does not say whether a rebuild read
-       repairs the word.
+       the scrub repairs it. Exactly one kind 5 record must be logged,
+       because the rebuild read corrects and writes back the word.
    * - ``log``
      - 35 CE records found by the scrub at their own times while
        ``LOG_DATA`` is read back to back. Every record must appear, and the

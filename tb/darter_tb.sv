@@ -2397,7 +2397,7 @@ module darter_tb;
 
   // The snapshot flip lands after the counter's injection and just before the event that finds
   // the UE, so the rebuild reads the word before the bank's scrub repairs it. The rebuild read
-  // may leave the repair to the scrub, so a second kind 5 record is allowed.
+  // corrects and writes back the word, so exactly one kind 5 record is logged.
   task automatic rebuild_from_corrected_snapshot();
     int bits [8] = '{2, 21, 40, 56, 60, 79, 98, 113};
     case_name("DR-16 rebuild from a snapshot word with a single-bit error in a data bit, in every bank");
@@ -2413,7 +2413,7 @@ module darter_tb;
       inject_ue(counter, -1, -1, k % 3 + 1);
       inject_start(counter, 1, flip(bits[k], -1, 0, 0));
       inject_finish();
-      log.expect_record(5, counter, 1, 2, 0, group, now() + 2000);
+      log.expect_record(5, counter, 1, 1, 0, group, now() + 2000);
       plan_event(now() + 2, k, counter & 127);
       wait_until_seen(counter);
       blocked[counter] = 0;
