@@ -340,6 +340,69 @@ module axi_master (
     end
   endtask
 
+  // present only the read address, and leave its response to take_response
+  task automatic read_address_only(input bit [15:0] address, output int accepted, output bit lost);
+    int wait_count = 0;
+    accepted = 0;
+    lost = 0;
+    drive_edge();
+    arvalid = 1;
+    araddr = address;
+    forever begin
+      @(sampled);
+      if (sample_reset_n && sample_arready)
+        break;
+      if (!sample_reset_n || wait_count > timeout) begin
+        if (sample_reset_n)
+          fail($sformatf("axi: read of 0x%04h never accepted", address));
+        drive_edge();
+        arvalid = 0;
+        lost = 1;
+        return;
+      end
+      wait_count++;
+    end
+    accepted = now();
+    drive_edge();
+    arvalid = 0;
+  endtask
+
+  // rready at 1 for exactly one read handshake
+  task automatic take_response(output bit [31:0] data, output bit [1:0] response, output int answered,
+                               output bit lost);
+    int wait_count = 0;
+    data = 0;
+    response = 0;
+    answered = 0;
+    lost = 0;
+    drive_edge();
+    rready = 1;
+    forever begin
+      @(sampled);
+      if (!sample_reset_n) begin
+        drive_edge();
+        rready = ready_held;
+        lost = 1;
+        return;
+      end
+      if (sample_rvalid)
+        break;
+      wait_count++;
+      if (wait_count > timeout) begin
+        fail("axi: read response never presented");
+        drive_edge();
+        rready = ready_held;
+        lost = 1;
+        return;
+      end
+    end
+    data = sample_rdata;
+    response = sample_rresp;
+    answered = now();
+    drive_edge();
+    rready = ready_held;
+  endtask
+
   // read addresses presented back to back, each as soon as the one before is accepted
   task automatic read_run(input bit [15:0] address [$], output bit [31:0] data [$], output bit [1:0] response [$],
                           output int accepted [$]);
