@@ -1576,6 +1576,7 @@ module darter_tb;
     for (int i = 0; i < 8; i++)
       scrape_and_check(128 * (2 + i % 4) + 40 + i, 128 * (2 + i % 4) + 40 + i, 0);
     log_reads_cut_by_axi_reset();
+    log_answers_across_core_reset();
     quiet_log = 1;
   endtask
 
@@ -1592,16 +1593,23 @@ module darter_tb;
     return n;
   endfunction
 
-  task automatic add_ce_record();
+  // Without a poll the injection and the record get a fixed time, for cases that keep read answers waiting.
+  task automatic add_ce_record(bit poll = 1);
     int counter = 128 * (cut_records % 6) + 110 + (cut_records / 6) % 10;
     cut_records++;
     group++;
     inject_start(counter, 0, flip(17, -1, 1, 0));
-    inject_finish();
+    if (poll)
+      inject_finish();
+    else
+      wait_cycles(60);
     log.expect_record(1, counter, 1, 1, 0, group);
     plan_event(now() + 2, counter >> 7, counter & 127);
     wait_cycles(12);
-    wait_log_count(cut_records_held());
+    if (poll)
+      wait_log_count(cut_records_held());
+    else
+      wait_cycles(60);
   endtask
 
   function automatic void check_log_kept(bit [31:0] data, string after);
@@ -1662,6 +1670,68 @@ module darter_tb;
     end
     case_name("log: LOG_COUNT read right behind LOG_DATA leaves out the popped record");
     log_reads_cut('{LOG_DATA, LOG_COUNT}, -1, 0);
+    log_drain();
+    log.check_complete();
+    read(LOG_COUNT);
+  endtask
+
+  // An answer taken after a core reset carries a record of the old log or none, in the order of the reads.
+  function automatic void check_old_answer(bit [31:0] data, bit [1:0] response, bit lost, ref bit [31:0] old [$],
+                                           input string name);
+    if (host_trace)
+      note($sformatf("LOG_DATA read %s gave 0x%08h response %0d", name, data, response));
+    if (lost)
+      fail($sformatf("LOG_DATA read %s held across the core reset lost", name));
+    else if (data == 0)
+      return;
+    else if (response != OKAY || old.size() == 0 || data != old[0])
+      fail($sformatf("LOG_DATA read %s held across the core reset gave 0x%08h response %0d, expected 0 or 0x%08h",
+                     name, data, response, old.size() == 0 ? 0 : old[0]));
+    else
+      void'(old.pop_front());
+  endfunction
+
+  // Read X waits in the register slice and read Y in the REC across a core reset. Read Z, the
+  // first after it, holds the oldest new record while Y is taken, and an AXI reset then discards
+  // Z. Taking Y must pop nothing, so both new records are unread after the AXI reset.
+  task automatic log_answers_across_core_reset();
+    bit [31:0] old [$];
+    bit [31:0] data;
+    bit [1:0] response;
+    int accepted;
+    int answered;
+    bit lost;
+    case_name("log: LOG_DATA answers held in the register slice and the REC across a core reset");
+    while (cut_records_held() < 2)
+      add_ce_record();
+    foreach (log.records[i])
+      if (log.records[i].group >= cut_first_group && log.records[i].seen == 0)
+        old.push_back({1'b1, 12'd0, 3'(log.records[i].kind), 6'd0, 10'(log.records[i].counter)});
+    repeat (2) begin
+      axi.read_address_only(LOG_DATA, accepted, lost);
+      if (lost)
+        fail("LOG_DATA read ahead of the core reset not accepted");
+    end
+    wait_cycles(60);
+    core_reset(2);
+    repeat (2)
+      add_ce_record(0);
+
+    // X leaves the slice, Y follows it there, and Z takes the oldest new record in the REC
+    axi.take_response(data, response, answered, lost);
+    check_old_answer(data, response, lost, old, "X");
+    axi.read_address_only(LOG_DATA, accepted, lost);
+    if (lost)
+      fail("LOG_DATA read after the core reset not accepted");
+    wait_cycles(60);
+    axi.take_response(data, response, answered, lost);
+    check_old_answer(data, response, lost, old, "Y");
+    wait_cycles(20);
+    axi_reset(2);
+    wait_cycles(10);
+    reg_read(LOG_COUNT, data, answered);
+    check_log_kept(data, "after Y, held across a core reset, was taken and an AXI reset discarded Z");
+    inject_finish();
     log_drain();
     log.check_complete();
     read(LOG_COUNT);
