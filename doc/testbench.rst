@@ -81,7 +81,9 @@ carries it. A ``LOG_DATA`` read whose answer an AXI reset discards therefore
 pops nothing, and the model keeps its record as the oldest one held. A
 ``LOG_COUNT`` read that follows a ``LOG_DATA`` read is checked after that
 read's record has been popped, because the count leaves out a record on its
-way to the master.
+way to the master. A ``LOG_DATA`` answer that waits across a core reset
+carries a record of the cleared log or none, so it is checked against the
+records held before the reset, and taking it pops nothing from the model.
 
 Pin-to-write latency
 --------------------
@@ -131,7 +133,8 @@ Checks
        and ``NOSLOT_COUNT`` within the bounds that the model gives.
    * - log
      - every popped record, its order, its deadline, and completeness.
-       ``LOG_COUNT`` exactly, after ``LOG_DATA`` reads cut by an AXI reset.
+       ``LOG_COUNT`` exactly, after ``LOG_DATA`` reads cut by an AXI reset,
+       also when older answers were held across a core reset.
    * - writes
      - OKAY or SLVERR as the register map, the strobe and the busy state
        give, and no change after a SLVERR.
@@ -209,13 +212,14 @@ The sign-off entry of the bench is ``"top": "darter_tb"`` with these
        one record at a time with every held entry updated after each pop.
        All four words of every held entry are read at the end.
    * - ``log``
-     - 16,000
+     - 17,000
      - 35 CE records pushed while ``LOG_DATA`` is read back to back, then 24
        CE records, overflow, eight rebuilt records, every slot of pool 3
        held with a scrape that finds no free slot, two rebuilds waiting for a
        place, injections into a held entry, late drain, ``err_irq``. Then
        ``LOG_DATA`` reads cut by AXI resets of one to five cycles, one read
-       or two outstanding.
+       or two outstanding, and two ``LOG_DATA`` answers held across a core
+       reset.
    * - ``core_reset``
      - 28,000
      - core resets of 20 cycles and of one cycle in mid-traffic, with events
@@ -256,7 +260,7 @@ The sign-off entry of the bench is ``"top": "darter_tb"`` with these
      - random lane rates, scrape ranges, injections, window reads and
        register traffic, seeds 1 and 2.
 
-The twelve runs take about 14 s of simulation together.
+The twelve runs take about 10 s of simulation together.
 
 Review and model cases
 ----------------------
@@ -447,6 +451,16 @@ Error code and log cases
        to 22 cycles after the first. Both answers are discarded or only the
        second, and no record may be lost or returned twice. A ``LOG_COUNT``
        read right behind a ``LOG_DATA`` read must leave out its record.
+   * - ``log``
+     - With ``rready`` at 0 and two records in the log, ``LOG_DATA`` read X
+       waits in the register slice and read Y in the REC when a core reset
+       of two cycles arrives. Two CE records are then pushed without a read.
+       X is taken, read Z is presented and takes the older new record in the
+       REC while Y waits in the register slice, and Y is taken. X and Y must
+       each carry 0 or the old records in order. Z is left waiting and is
+       discarded by an AXI reset of two ``aclk`` cycles, after which
+       ``LOG_COUNT`` must be 2 and the next reads must return both new
+       records in order, because taking Y pops nothing.
    * - ``core_reset``
      - Both lanes of slice 0 at 16 events in 16 cycles hold a rebuild write
        each when a core reset arrives. After it no record may appear,
@@ -468,11 +482,11 @@ the level ``darter``.
    * - item
      - result
    * - RTL lines covered
-     - 98.3 % (936 of 952)
+     - 98.4 % (973 of 989)
    * - RTL branches covered
-     - 97.5 % (353 of 362)
+     - 97.6 % (365 of 374)
    * - simulation time of the twelve runs
-     - 14.4 s
+     - 9.7 s
    * - ``update_rate_ppm``
      - 937,500
    * - pin-to-write latency
@@ -495,7 +509,7 @@ The bar is 85 % of the draw over all modules and 70 % of the control draw.
      - control logic, previous bench
      - control logic
    * - ``darter``
-     - 26 of 30
+     - 25 of 30
      - 26 of 30 (86.7 %)
      - 19 of 20
      - 19 of 20
@@ -511,8 +525,9 @@ The bar is 85 % of the draw over all modules and 70 % of the control draw.
      - 18 of 20
 
 Mutants that the tool proves equivalent are not counted, and those that it
-sets aside are redrawn. The new cases
-catch these mutants.
+sets aside are redrawn. The ``darter`` row comes from the run that added the
+case of ``LOG_DATA`` answers held across a core reset, and the ``slc`` and
+``rec`` rows were not run again for it. The new cases catch these mutants.
 
 .. list-table::
    :header-rows: 1
@@ -521,6 +536,12 @@ catch these mutants.
      - mutant
      - effect at the ports
      - caught by
+   * - ``darter``
+     - REC host interface, the answer flags not cleared by the core reset
+     - a ``LOG_DATA`` answer held in the REC across a core reset pops the
+       record of the first read after the reset when it is taken, so an AXI
+       reset that then discards that read loses its record
+     - ``log``, answers held across a core reset
    * - ``slc``
      - packet decoder of pool 0, data bit 56 correction select inverted
      - a single-bit error elsewhere in the word also flips packet count
