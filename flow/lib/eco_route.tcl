@@ -38,6 +38,25 @@ proc buffer_slow_nets {file target buffer} {
   return $count
 }
 
+# A full route of the repaired block stops after 17 passes, and the nets of the violations that it
+# leaves are routed again with every other net held. The REC's route (rec-route-10) was down to 2
+# violations at the 16th pass and kept them for 27 more passes of up to eight minutes each.
+set eco_route_passes 17
+
+proc clear_violations {block reports} {
+  set handle [open $reports/5_fix.drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  if {!$violations} {
+    return
+  }
+  set nets [nets_in_report $reports/5_fix.drc.rpt]
+  puts "eco: $violations violations left by the full route, on [llength $nets] nets"
+  if {[llength $nets] && [llength $nets] <= 100 && [reroute_rounds $block build/$block/eco_clear $nets 3]} {
+    file copy -force build/$block/eco_clear/route.drc.rpt $reports/5_fix.drc.rpt
+  }
+}
+
 # routing violations, database and reports of the buffer round
 proc finish_eco {block reports changed_cells} {
   set handle [open $reports/5_fix.drc.rpt a+]
@@ -69,7 +88,8 @@ if {[info exists ::env(ECO_ADJUST)]} {
   set_global_routing_layer_adjustment M3 $m3
   set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
   global_route -congestion_report_file $reports/5_fix.congestion.rpt
-  detailed_route -output_drc $reports/5_fix.drc.rpt -verbose 1
+  detailed_route -output_drc $reports/5_fix.drc.rpt -verbose 1 -droute_end_iter $eco_route_passes
+  clear_violations $block $reports
   finish_eco $block $reports $::env(ECO_CHANGED)
   exit
 }
@@ -217,7 +237,8 @@ if {!$rerouted} {
 
 if {$incremental} {
   set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
-  detailed_route -output_drc $reports/5_fix.drc.rpt -verbose 1
+  detailed_route -output_drc $reports/5_fix.drc.rpt -verbose 1 -droute_end_iter $eco_route_passes
+  clear_violations $block $reports
   finish_eco $block $reports $changed_cells
   exit
 }
