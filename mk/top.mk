@@ -12,7 +12,9 @@ darter_view_files := $(foreach file,slc.lef slc_ss.lib slc_tt.lib slc_ff.lib slc
 darter_rtl := $(sort $(wildcard rtl/common/*.sv rtl/slc/*.sv rtl/rec/*.sv rtl/top/*.sv)) rtl/darter.sv
 darter_lib := flow/lib/settings.tcl flow/lib/open.tcl
 darter_setup := flow/darter/setup.tcl flow/darter/settings.tcl $(darter_lib)
-darter_openroad = env $(darter_views) NUM_THREADS=$(NUM_THREADS) openroad -threads $(NUM_THREADS) -no_init -exit
+# the top may take more threads than the partitions, which run side by side with other work
+TOP_THREADS ?= $(NUM_THREADS)
+darter_openroad = env $(darter_views) NUM_THREADS=$(TOP_THREADS) openroad -threads $(TOP_THREADS) -no_init -exit
 
 .PHONY: synth-darter floorplan-darter pdn-darter place-darter
 
