@@ -68,3 +68,7 @@ signoff-run-2,darter,signoff,0.079,0.000,0.005,0,0,1126.8,68cef15
 signoff-run-2,slc-a1,signoff,0.018,0.000,0.007,0,0,4973.7,68cef15
 signoff-run-2,rec-a1,signoff,0.003,0.000,0.009,0,0,4256.5,68cef15
 signoff-run-2,darter-a1,signoff,0.079,0.000,0.005,0,0,1126.8,68cef15
+slc-route-10-rebuild,slc,signoff,0.018,0.000,0.007,0,0,4973.7,d07b385
+slc-route-10-rebuild,slc-a1,signoff,0.018,0.000,0.007,0,0,4973.7,d07b385
+rec-route-10,rec,grt,-0.012,-0.028,-0.143,0,,4382.5,65310df
+rec-route-10,rec,eco stopped,0.000,0.000,-0.118,0,2,4382.5,f35f87b
