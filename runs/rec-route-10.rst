@@ -25,7 +25,16 @@ The worst setup path at global route is the existing crossing from
 ``u_registers.core_reset_delayed`` into ``u_host.axi_rdata`` through six
 hold buffers. The REC's crossings carry 90 ps of hold uncertainty, and the
 hold repair at the tree and at global route left -143.4 ps
-(``RSZ-0064 Unable to repair all hold checks within margin``).
+(``RSZ-0064 Unable to repair all hold checks within margin``). On the
+threshold-swap ECO's database with its parasitics (sta at FF, func mode,
+run after the stop), the miss is a single endpoint on a crossing that the
+mend added, and the next is a macro pin::
+
+  u_log.commit_seen$_DFF_P_/D  required 618.38  arrival 510.04  -108.34 (VIOLATED)
+  u_snapshot.g_bank[3].u_bank.u_ram.u_macro/wd_in[74]            -0.59 (VIOLATED)
+
+  u_host.log_commit (aclk) -> _22342_ (INVx1) -> hold11637 (BUFx2) -> u_log.commit_seen/D (clk)
+  90.0 inter-clock uncertainty
 
 The buffer ECO then routed the block again in full. The router reached 2
 violations at its 16th pass and kept them through the 43rd, at up to eight
@@ -55,9 +64,9 @@ beside slice 0's request port registers, where 131 cells stand, 77 of them
 hold buffers. The hold repair of the crossings packs the port registers'
 corner, and the router cannot leave the edge's power stripes clear there.
 
-Next: keep hold buffers from that corner (a placement density limit or
-padding for the buffers of the port registers), or move the mend's new
-crossings (``log_commit`` and the AXI reset into the log's pointers) under
-the crossing budget so that fewer hold buffers are needed, and build the
-REC again. Not run on this pass: the REC's views and sign-off, the top on
+Next: find why the hold repair leaves the ``log_commit`` to
+``commit_seen`` crossing at -108 ps (one buffer on it), since the buffer
+ECO's 1,225 cells come from that miss, and keep hold buffers from the west
+corner (a placement density limit or padding for the buffers of the port
+registers); then build the REC again. Not run on this pass: the REC's views and sign-off, the top on
 them, flat timing of the new layout and the A1 respin of the new A0.
