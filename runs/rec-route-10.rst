@@ -65,8 +65,8 @@ hold buffers. The hold repair of the crossings packs the port registers'
 corner, and the router cannot leave the edge's power stripes clear there.
 
 Next: find why the hold repair leaves the ``log_commit`` to
-``commit_seen`` crossing at -108 ps (one buffer on it), since the buffer
-ECO's 1,225 cells come from that miss, and keep hold buffers from the west
+``commit_seen`` crossing at -108 ps (one buffer on it), the miss that
+the buffer ECO started from (-118.0 ps in its own reading), and keep hold buffers from the west
 corner (a placement density limit or padding for the buffers of the port
 registers); then build the REC again. Not run on this pass: the REC's views and sign-off, the top on
 them, flat timing of the new layout and the A1 respin of the new A0.
