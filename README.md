@@ -29,8 +29,8 @@ nothing is signed off at the REC, the top or A1 for the present RTL.
   new input `axi_rtaken`), and an AXI reset returns it to the unread
   records. The bench has cases for each of the three faults, which fail on
   the RTL before the mend (commit 1fc5982) and pass on it, and the bench,
-  coverage and mutants pass at every level (`make test`, CI dry run on a
-  clean clone of commit d07b385: 11 of 11).
+  coverage and mutants pass at every level (`make test`, CI dry runs on
+  clean clones of commits d07b385 and a990834: 11 of 11).
 - slc was rebuilt from an empty build folder on this machine with the flow
   of this pass, with the sign-off figures of slc-route-10 (runs/signoff.csv
   came out unchanged). slc and slc-a1 say SIGNOFF PASS (28 and 29 checks,
