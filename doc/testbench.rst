@@ -526,8 +526,10 @@ The bar is 85 % of the draw over all modules and 70 % of the control draw.
 
 Mutants that the tool proves equivalent are not counted, and those that it
 sets aside are redrawn. The ``darter`` row comes from the run that added the
-case of ``LOG_DATA`` answers held across a core reset, and the ``slc`` and
-``rec`` rows were not run again for it. The new cases catch these mutants.
+case of ``LOG_DATA`` answers held across a core reset, and the ``slc`` row
+was not run again for it. The ``rec`` row comes from the run on the error
+log whose commit and cancel land in a clk register first (its draw differs
+from the earlier one in one control mutant). The new cases catch these mutants.
 
 .. list-table::
    :header-rows: 1
@@ -665,10 +667,17 @@ These mutants survive.
      - Rebuilds of all eight pools at once, with distinct snapshots, show no
        difference at the ports.
    * - ``rec``, control
-     - log, setting and clearing of the entry valid bits (two)
+     - log, setting of an entry valid bit
      - Records pushed while the log is read back to back, and a full log
        whose oldest record is not at place 0, show no difference at the
        ports.
+   * - ``rec``, control
+     - AXI slave, the log commit inverted
+     - The commit then stays high and falls for one aclk cycle when an
+       answer is taken, so each pop comes one aclk cycle later. The count
+       of records held differs only in the two clk cycles after a pop, and
+       the interface states no pop latency. No case times a ``LOG_COUNT``
+       read or a record push into those cycles.
 
 An earlier RTL let ``err_irq`` fall for 10 cycles after the first
 ``LOG_DATA`` pop of the late drain in the ``log`` run while a second rebuild

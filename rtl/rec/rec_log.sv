@@ -71,7 +71,9 @@ module rec_log (
   logic [4:0]                read_head;
   logic [5:0]                unread;
   logic [1:0]                pending;
+  logic                      commit_arrived;
   logic                      commit_seen;
+  logic                      cancel_arrived;
   logic                      take_ok;
 
   logic                      pop_taken;
@@ -175,11 +177,18 @@ module rec_log (
   // A read takes the oldest unread record, which stays in the log, pending, until the master
   // has taken its answer (commit). An axi reset discards the answers on their way, so it
   // returns every pending record to the unread ones. The commit comes from aclk and lasts two
-  // clk cycles, and two commits are at least two aclk cycles apart.
-  always_ff @(posedge clk)
-    commit_seen <= commit;
+  // clk cycles, and two commits are at least two aclk cycles apart. The commit and the cancel
+  // each land in a clk register before any logic reads them, so that the hold delay their
+  // crossing needs stays off the log's update paths; both land together, which keeps their
+  // order. A read executes at least four clk cycles after an axi reset ends, so the cancel's
+  // extra cycle never meets a read.
+  always_ff @(posedge clk) begin
+    commit_arrived <= commit;
+    commit_seen <= commit_arrived;
+    cancel_arrived <= cancel;
+  end
 
-  assign pop_taken = commit & ~commit_seen & (pending != 2'd0);
+  assign pop_taken = commit_arrived & ~commit_seen & (pending != 2'd0);
   assign take_ok = read_record & (unread != 6'd0);
 
   // shared records never take the last eight places. They are judged on the records held, which is safe
@@ -291,7 +300,7 @@ module rec_log (
       read_head <= '0;
       unread <= '0;
       pending <= '0;
-    end else if (cancel) begin
+    end else if (cancel_arrived) begin
       read_head <= head + 5'(pop_taken);
       unread <= held - 6'(pop_taken) + 6'(written);
       pending <= '0;
