@@ -93,7 +93,7 @@ build/$(1)/5_eco.odb: build/$(1)/stamps/eco
 	$$(call openroad_stage,$(1),flow/lib/eco.tcl,5_eco,ECO_SPEF=build/$(1)/reports/5_eco.spef)
 
 build/$(1)/stamps/eco_route: build/$(1)/5_eco.odb $(FLOW_LIB) $(REROUTE_FILES) flow/lib/report.tcl flow/lib/eco_route.tcl \
-    flow/$(1)/setup.tcl flow/$(1)/timing_groups.tcl flow/$(1)/func.sdc flow/$(1)/shift.sdc FORCE
+    $(wildcard flow/$(1)/eco_route.tcl) flow/$(1)/setup.tcl flow/$(1)/timing_groups.tcl flow/$(1)/func.sdc flow/$(1)/shift.sdc FORCE
 	$$(call stamp,$(NUM_THREADS))
 
 build/$(1)/5_fix.odb: build/$(1)/stamps/eco_route

@@ -119,6 +119,10 @@ foreach inst [$db_block getInsts] {
 # as it is.
 set eco_hold_target 6
 set eco_hold_margin 9
+# a block may set its own (flow/<block>/eco_route.tcl)
+if {[file exists flow/$block/eco_route.tcl]} {
+  source flow/$block/eco_route.tcl
+}
 set hold_func [mode_hold flow/$block func]
 set hold_shift [mode_hold flow/$block shift]
 set hold_before [expr {min($hold_func, $hold_shift)}]
@@ -139,39 +143,38 @@ if {$hold_before >= $eco_hold_target && !$slew_before && !$route_violations} {
   exit
 }
 
-# Hold is repaired on the extracted parasitics. repair_design reads wire load on every net after
-# read_spef (EST-0027) and left three pins up to 327 ps against the 320 ps limit, so it works on the
-# placement estimate with a 10% slew margin instead, unless the block sets eco_slew_target.
+# Hold is repaired on the extracted parasitics, and every net whose extracted slew passes the target
+# gets a buffer beside its driver. Only new cells may move, so that the other nets keep their wires and
+# the touched nets can be routed with the rest held. A repair_design on the placement estimate missed
+# the slice's nets routed at twice their half-perimeter, and a repair on it moved 161 cells, which sent
+# the slice to a fresh route with new detours (33 pins over the limit after it, 12 before). In the REC
+# (rec-route-11) 39 hold buffers and 38 slew buffers placed with the other cells free moved 2,065 cells,
+# and the fresh route of the whole block was still at 834 violations after 10 of its 17 passes.
+# repair_design on the extracted parasitics reads wire load on every net (EST-0027) and left three pins
+# up to 327 ps against the 320 ps limit, so it is not used here. A block may set its own target and
+# buffer.
+if {![info exists eco_slew_target]} {
+  set eco_slew_target 300
+  set eco_slew_buffer BUFx4_ASAP7_75t_R
+}
 set_global_routing_layer_adjustment M2 0.4
 set_global_routing_layer_adjustment M3 0.35
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 global_route -start_incremental
-if {![info exists eco_slew_target]} {
-  repair_hold_modes flow/$block $eco_hold_margin 5
-  estimate_parasitics -placement
-  repair_design -slew_margin 10
-  detailed_placement
-} else {
-  # The placement estimate missed the slice's nets routed at twice their half-perimeter, and a
-  # repair on it moved 161 cells, which sent the slice to a fresh route with new detours (33 pins
-  # over the limit after it, 12 before). Here every net whose extracted slew passes the target
-  # gets a buffer beside its driver, and only new cells may move, so that the other nets keep
-  # their wires.
-  foreach inst [$db_block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
+foreach inst [$db_block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
   }
-  repair_hold_modes flow/$block $eco_hold_margin 5
-  set buffered [buffer_slow_nets $reports/5_fix.slew.txt $eco_slew_target $eco_slew_buffer]
-  puts "eco: $buffered nets over $eco_slew_target ps on the extracted parasitics take a buffer"
-  read_sdc flow/$block/func.sdc
-  unset_case_analysis [get_ports scan_en]
-  detailed_placement
-  foreach inst [$db_block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+}
+repair_hold_modes flow/$block $eco_hold_margin 5
+set buffered [buffer_slow_nets $reports/5_fix.slew.txt $eco_slew_target $eco_slew_buffer]
+puts "eco: $buffered nets over $eco_slew_target ps on the extracted parasitics take a buffer"
+read_sdc flow/$block/func.sdc
+unset_case_analysis [get_ports scan_en]
+detailed_placement
+foreach inst [$db_block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
   }
 }
 set_case_analysis 0 [get_ports scan_en]
