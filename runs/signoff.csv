@@ -28,18 +28,18 @@ darter-a1,synth_cells,3532
 darter-a1,timed_endpoints,9360
 darter-a1,wire_length_um,140016
 rec,bench_update_rate_ppm,937500
-rec,cell_area_um2,4256.51
+rec,cell_area_um2,4347.44
 rec,core_area_um2,17531
 rec,die_area_um2,18135.2
 rec,excepted_endpoints,0
 rec,exceptions,4
-rec,hold_slack_ns,0.008448
+rec,hold_slack_ns,0.000857
 rec,period_ns,1
-rec,power_mw,32.4449
-rec,setup_slack_ns,0.004595
-rec,synth_cells,22658
-rec,timed_endpoints,20011
-rec,wire_length_um,257564
+rec,power_mw,32.7461
+rec,setup_slack_ns,0.008754
+rec,synth_cells,22801
+rec,timed_endpoints,20086
+rec,wire_length_um,258853
 rec-a1,bench_update_rate_ppm,937500
 rec-a1,cell_area_um2,4256.51
 rec-a1,core_area_um2,17531
