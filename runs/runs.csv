@@ -74,3 +74,5 @@ rec-route-10,rec,grt,-0.012,-0.028,-0.143,0,,4382.5,65310df
 rec-route-10,rec,eco stopped,0.000,0.000,-0.118,0,2,4382.5,f35f87b
 rec-route-11,rec,grt,-0.060,-0.146,0.011,0,,4347.4,9872b3f
 rec-route-11,rec,signoff,0.009,0.000,0.001,0,0,4347.4,3278ca0
+darter-route-15,darter,cts,0.000,0.000,0.005,,,1162.3,3278ca0
+darter-route-15,darter,grt stopped,,,,146,,1162.3,3278ca0

@@ -1,0 +1,43 @@
+darter-route-15: the top on the present RTL, stopped at global route
+====================================================================
+
+The top was built from its synthesis on the views of slc-route-10 and
+rec-route-11, with the RTL of commit 9872b3f (the host-path mend of commit
+65310df included), ``make gds-darter report-darter abstract-darter
+NUM_THREADS=7`` from 06:04 on commit 3278ca0. The slice's views were taken
+as built at 05:29 (``-o build/slc/stamps/eco_route``; the stage's script
+had changed only in the REC's branch).
+
+==========================  ====================  ====================
+stage                       darter-route-14       darter-route-15
+==========================  ====================  ====================
+own cells synthesised       3,532                 3,546
+cells after the tree        (not recorded)        8,214
+tree setup / hold           (not recorded)        +21.2 / +4.9 ps
+global route                no overflow           GRT-0116 after 50
+                                                  extra iterations
+==========================  ====================  ====================
+
+Global route ended with 146 edges of overflow (M2 44, M3 8, M4 55, M5 6,
+M6 33) and stopped the run (``Error: global_route.tcl, 17 GRT-0116``).
+All 103 marks of build/darter/reports/6_grt.congestion.rpt lie in one
+area, x from 170 to 180 um and y from 180 to 190 um: the north strip
+between the REC's north edge and the die's, where the host ports and the
+AXI register slice's cells stand. The nets in the most marks are the clock
+nets ``clknet_1_0__leaf_clk`` (14), ``clknet_0_clk`` (10) and ``aclk``
+(10), ``_0036_`` (14), ``_1742_`` (11), ``rec_awaddr[2]`` (9) and the
+north bridges of the slices' ports (``bridge_*_north``, up to 10 each).
+The tree picture (runs/img/darter-route-15-cts.png, flow/lib/picture.tcl on
+5_cts.odb) shows the cells of that strip packed over about 30 um of its
+width.
+
+Not found in this pass: why the strip overflows now. The top's own logic
+grew by 14 cells, and the REC's port list gained ``axi_rtaken`` in the
+mend; the REC's pin positions and the top's placement of that strip were
+not compared with darter-route-14, whose database was not rebuilt on this
+machine. Next: compare them, then spread the strip's cells or give the
+strip's nets room (a placement region or density limit for the host
+cells), and build the top again.
+
+Not run: detailed route, ECO, views, sign-off and flat timing of the top,
+and A1 of the top.
