@@ -114,7 +114,9 @@ Closed:
   writes them as read, in both modes, with every port budget a number, and
   `make handoff` hands these off. `make handoff-sdc` reads each alone and
   fails on any error or warning (`make handoff-sdc-bad` sees it fail on an
-  SDC that sources the sign-off helper). Both were run on the slice only.
+  SDC that sources the sign-off helper). Both were run on the slice; the
+  check's script (scripts/handoff/sdc_alone.tcl) was also run by hand on
+  the REC's two written SDCs of rec-route-11, which read alone.
 - The flow from synthesis to GDS at every level: scan swap and stitching by
   location, spare kits with their map, floorplan, grid, placement, clock
   trees with the SRAM clock pins on register leaves, global and detailed
@@ -167,7 +169,8 @@ Open, with the figures and attempts in signoff/pending:
   clock insertion delays of `clk` and `aclk`, and the TT SPEF. The rules
   and flow/darter/abstract.tcl were run only on a stand-in top database
   with extraction stubbed, and `make handoff` was not run in this pass.
-  `make handoff-sdc` has run on the slice's SDCs only.
+  `make handoff-sdc` has run on the slice's SDCs, and its script by hand
+  on the REC's, not on the top's.
 - The top's ECO still routes the top again in full, because the router's
   checker marks the touched nets against the held ones (68 minutes in
   signoff-run-2). This costs run time, not quality of result.
