@@ -64,7 +64,13 @@ foreach bterm [$block getBTerms] {
 }
 
 # Repair puts buffers on the straight line between pins, over the blocks as well, so legalization has to
-# carry them up to half a block to the nearest channel row before timing is repaired.
+# carry them up to half a block to the nearest channel row before timing is repaired. A net from west to
+# east is bridged before the first repair: repaired first, its repeaters over the rec were bridged as
+# west or east cells and then legalized into the north channel's middle, where each such net crossed the
+# host logic three times (darter-route-15: 88 repeaters at x 167 to 187 um driving bridge buffers at
+# x 135 to 141 um, and global route overflowed there).
+estimate_parasitics -placement
+bridge_north
 estimate_parasitics -placement
 repair_design
 bridge_north

@@ -153,15 +153,36 @@ proc scan_head_clock_pins {} {
 # (scan_in[5] on darter-route-12), which cost an ECO with a full reroute. Those flops are repaired in
 # shift with 20 ps more hold uncertainty than the constraints give, in the stages before routing.
 set scan_head_hold_uncertainty 30
+
+# The host inputs are budgeted against the register nearest aclk's mean, and without common path
+# pessimism removal between that pin and the capture register the 5% derates over the 600 ps of the
+# top's aclk tree at FF ask about 80 ps of delay on every host input (axi_rready to r_valid: 580.6 ps
+# early at the reference, 653.4 ps late at the capture register, darter-route-15). In BUFx2 that was
+# 3,134 hold buffers at the tree stage, most of them in the north channel, and with the bridges
+# placed first repair stopped at its buffer limit (RSZ-0060). The ASAP7 hold cells give the most
+# delay for their area at FF but about 120 ps each at SS, so they are offered first only where setup
+# keeps 100 ps of slack after them, and BUFx2 and the other buffers repair the rest as before.
+set hold_cell_setup_margin 100
+proc repair_hold {margin percent} {
+    set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
+    if {![llength $hold_cells]} {
+        error "repair_hold: no HB*xp67 cell in the libraries"
+    }
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $margin -setup_margin $::hold_cell_setup_margin -max_buffer_percent $percent
+    set_dont_use $hold_cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
+}
+
 proc repair_hold_modes {sdc_dir margin percent {estimate 0}} {
     view_early_derates
-    repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
+    repair_hold $margin $percent
     read_mode shift
     set heads [scan_head_clock_pins]
     if {$estimate} {
         set_clock_uncertainty -hold $::scan_head_hold_uncertainty $heads
     }
-    repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
+    repair_hold $margin $percent
     if {$estimate} {
         unset_clock_uncertainty -hold $heads
     }
