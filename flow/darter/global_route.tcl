@@ -34,9 +34,14 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 20
 repair_hold_modes flow/darter $hold_margin $hold_buffer_percent 1
 bridge_north
-global_route -start_incremental
 detailed_placement -max_displacement {160 90}
-global_route -end_incremental -congestion_report_file $reports/6_grt.congestion_timing.rpt
+# Routed again in full: the incremental route of the hold repair's nets, with every other route kept,
+# iterated for more than 40 minutes and took the non-default rules off the aclk delay chain's nets one at
+# a time (darter-route-16), where the stage's first full route takes 17 s. The full route left two edges
+# of M2 one track short in the north channel beside the REC's host pins (x 174 to 177 um) after its 50
+# extra iterations, and M2 and M3 given whole over the channel did not clear them either; the detailed
+# router takes that overflow, and the congestion report beside the stage lists it.
+global_route -allow_congestion -congestion_report_file $reports/6_grt.congestion_timing.rpt -verbose
 
 # diodes on the global route, so that detailed routing starts with them in place
 repair_antennas -iterations 5
