@@ -10,8 +10,11 @@ file mkdir $reports
 
 # The channels are only a few global cells wide. With a tenth of every layer held back, the global cells at the
 # slices' bus pins (M4, 0.096 um apart) still fell one track short after the tree and hold repair, so M4 and up
-# are given whole and only M2 and M3 keep a tenth for pin access.
-set_global_routing_layer_adjustment M2-M3 0.1
+# are given whole. M2 and M3 keep a twentieth for pin access: with a tenth, the route after the hold repair
+# left two edges of M2 one track short in the north channel beside the REC's host pins (x 174 to 177 um,
+# darter-route-16) after its 50 extra iterations, and with a twentieth it had none (probe from the same
+# 5_cts.odb).
+set_global_routing_layer_adjustment M2-M3 0.05
 set_global_routing_layer_adjustment M4-$max_layer 0.0
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 global_route -congestion_report_file $reports/6_grt.congestion.rpt -verbose
@@ -37,11 +40,8 @@ bridge_north
 detailed_placement -max_displacement {160 90}
 # Routed again in full: the incremental route of the hold repair's nets, with every other route kept,
 # iterated for more than 40 minutes and took the non-default rules off the aclk delay chain's nets one at
-# a time (darter-route-16), where the stage's first full route takes 17 s. The full route left two edges
-# of M2 one track short in the north channel beside the REC's host pins (x 174 to 177 um) after its 50
-# extra iterations, and M2 and M3 given whole over the channel did not clear them either; the detailed
-# router takes that overflow, and the congestion report beside the stage lists it.
-global_route -allow_congestion -congestion_report_file $reports/6_grt.congestion_timing.rpt -verbose
+# a time (darter-route-16), where the stage's first full route takes 17 s.
+global_route -congestion_report_file $reports/6_grt.congestion_timing.rpt -verbose
 
 # diodes on the global route, so that detailed routing starts with them in place
 repair_antennas -iterations 5
