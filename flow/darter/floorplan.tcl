@@ -151,19 +151,34 @@ proc bus_bits {name width} {
     return $bits
 }
 
-# AXI, interrupt, clocks and resets on the north edge above the rec: write channels west, read channels east
-set write_pins [concat axi_awvalid axi_awready [bus_bits axi_awaddr 16] axi_wvalid axi_wready [bus_bits axi_wdata 32] \
-    [bus_bits axi_wstrb 4] axi_bvalid axi_bready [bus_bits axi_bresp 2]]
-set read_pins [concat axi_arvalid axi_arready [bus_bits axi_araddr 16] axi_rvalid axi_rready [bus_bits axi_rdata 32] \
-    [bus_bits axi_rresp 2]]
+# AXI, interrupt, clocks and resets on the north edge above the rec. Each host port meets the rec's pin of the
+# same name through the register slice, and the rec's host pins stand in the order that its own placement gave
+# them, 0.096 um apart over 11 um. With the write channels' ports west and the read channels' east, 0.384 um
+# apart over 46 um, the host nets crossed one another over those pins, and the detailed router could not
+# finish x 170 to 180 um of the north channel (darter-route-16). The host ports now follow the order of the
+# rec's pins, centred over them, and the clocks and resets stand east of them.
+set host_pins [concat axi_awvalid axi_awready [bus_bits axi_awaddr 16] axi_wvalid axi_wready [bus_bits axi_wdata 32] \
+    [bus_bits axi_wstrb 4] axi_bvalid axi_bready [bus_bits axi_bresp 2] \
+    axi_arvalid axi_arready [bus_bits axi_araddr 16] axi_rvalid axi_rready [bus_bits axi_rdata 32] [bus_bits axi_rresp 2]]
+set rec_inst [$block findInst u_rec]
+set host_order {}
+foreach name $host_pins {
+    set iterm [$rec_inst findITerm $name]
+    if {$iterm eq "NULL"} {
+        error "floorplan: the rec has no pin $name"
+    }
+    set box [$iterm getBBox]
+    lappend host_order [list [from_dbu [expr {([$box xMin] + [$box xMax]) / 2}]] $name]
+}
+set host_order [lsort -real -index 0 $host_order]
+set host_mean [expr {[tcl::mathop::+ {*}[lmap entry $host_order {lindex $entry 0}]] / [llength $host_order]}]
 set centre_pins {aresetn aclk clk rst_n err_irq}
 set north_pitch 0.384
+set host_pitch 0.192
 set north_y [expr {$die_height - 0.25}]
-set middle [expr {$die_width / 2.0}]
-set centre_start [expr {$middle - 2 * $north_pitch}]
-set centre_end [place_row $centre_pins M5 $north_y $centre_start $north_pitch]
-place_row $write_pins M5 $north_y [expr {$centre_start - 2 * $north_pitch}] $north_pitch -1
-place_row $read_pins M5 $north_y [expr {$centre_end + $north_pitch}] $north_pitch
+set host_start [expr {$host_mean - ([llength $host_order] - 1) * $host_pitch / 2.0}]
+set host_end [place_row [lmap entry $host_order {lindex $entry 1}] M5 $north_y $host_start $host_pitch]
+place_row $centre_pins M5 $north_y [expr {$host_end + $north_pitch}] $north_pitch
 
 # scan on the south edge, in the mouths of the vertical channels beside the chains' slices
 set west_scan {scan_en test_mode}

@@ -10,11 +10,8 @@ file mkdir $reports
 
 # The channels are only a few global cells wide. With a tenth of every layer held back, the global cells at the
 # slices' bus pins (M4, 0.096 um apart) still fell one track short after the tree and hold repair, so M4 and up
-# are given whole. M2 and M3 keep a twentieth for pin access: with a tenth, the route after the hold repair
-# left two edges of M2 one track short in the north channel beside the REC's host pins (x 174 to 177 um,
-# darter-route-16) after its 50 extra iterations, and with a twentieth it had none (probe from the same
-# 5_cts.odb).
-set_global_routing_layer_adjustment M2-M3 0.05
+# are given whole and only M2 and M3 keep a tenth for pin access.
+set_global_routing_layer_adjustment M2-M3 0.1
 set_global_routing_layer_adjustment M4-$max_layer 0.0
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 global_route -congestion_report_file $reports/6_grt.congestion.rpt -verbose
