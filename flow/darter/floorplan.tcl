@@ -174,7 +174,7 @@ set host_order [lsort -real -index 0 $host_order]
 set host_mean [expr {[tcl::mathop::+ {*}[lmap entry $host_order {lindex $entry 0}]] / [llength $host_order]}]
 set centre_pins {aresetn aclk clk rst_n err_irq}
 set north_pitch 0.384
-set host_pitch 0.192
+set host_pitch 0.384
 set north_y [expr {$die_height - 0.25}]
 set host_start [expr {$host_mean - ([llength $host_order] - 1) * $host_pitch / 2.0}]
 set host_end [place_row [lmap entry $host_order {lindex $entry 1}] M5 $north_y $host_start $host_pitch]
