@@ -76,3 +76,7 @@ rec-route-11,rec,grt,-0.060,-0.146,0.011,0,,4347.4,9872b3f
 rec-route-11,rec,signoff,0.009,0.000,0.001,0,0,4347.4,3278ca0
 darter-route-15,darter,cts,0.000,0.000,0.005,,,1162.3,3278ca0
 darter-route-15,darter,grt stopped,,,,146,,1162.3,3278ca0
+darter-route-16,darter,cts,0.000,0.000,0.003,,,1044.3,817aad3
+darter-route-16,darter,grt,0.000,0.000,-0.001,0,,1067.6,8bcbc60
+darter-route-16,darter,route stopped,,,,,2184,1067.6,8bcbc60
+a1-5,rec-a1,signoff,-0.080,-0.262,-0.008,0,0,4347.4,4f190ca

@@ -41,18 +41,18 @@ rec,synth_cells,22801
 rec,timed_endpoints,20086
 rec,wire_length_um,258853
 rec-a1,bench_update_rate_ppm,937500
-rec-a1,cell_area_um2,4256.51
+rec-a1,cell_area_um2,4347.44
 rec-a1,core_area_um2,17531
 rec-a1,die_area_um2,18135.2
 rec-a1,excepted_endpoints,0
 rec-a1,exceptions,4
-rec-a1,hold_slack_ns,0.008973
+rec-a1,hold_slack_ns,-0.008475
 rec-a1,period_ns,1
-rec-a1,power_mw,32.446
-rec-a1,setup_slack_ns,0.002701
-rec-a1,synth_cells,22667
-rec-a1,timed_endpoints,20013
-rec-a1,wire_length_um,257757
+rec-a1,power_mw,32.7456
+rec-a1,setup_slack_ns,-0.079599
+rec-a1,synth_cells,22814
+rec-a1,timed_endpoints,20088
+rec-a1,wire_length_um,259011
 slc,bench_update_rate_ppm,937500
 slc,cell_area_um2,4973.68
 slc,core_area_um2,11085.5
