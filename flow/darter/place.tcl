@@ -45,8 +45,10 @@ source flow/darter/scan_stitch.tcl
 
 # port buffers
 # buffer_ports leaves out the inputs held by case analysis, so any data input whose net still reaches
-# a cell other than a buffer gets one beside its pin by insert_buffer.
-buffer_ports -inputs -buffer_cell $port_buffer
+# a cell other than a buffer gets one beside its pin by insert_buffer. Outputs get one too: sign-off asks
+# a buffer or a pad at each port that switches, and axi_bvalid and axi_rvalid come from gates that mask
+# the register slice's valids with the sampled AXI reset (darter-route-18 failed electrical on them).
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk aclk}} continue
     set net [$bterm getNet]
