@@ -34,9 +34,9 @@ reason = "one flop samples aresetn beside its synchroniser, and only masks the r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_n", "aresetn"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "the resets come from outside the block with no timing, and each is sampled by two stages on its own clock"
+reason = "the core reset comes from outside the block with no timing, and is sampled by two stages on clk; aresetn, sampled by two stages on aclk as well, is listed under the entry above, since sign-off reports one crossing from aresetn, the one into the sample flop beside its synchroniser (crossings.tsv of darter-route-18)"
 
 [[crossing]]
 scheme = "static"
