@@ -57,7 +57,7 @@ checks pass; failed: rtl, crossings, electrical, levels, goals::
   darter-a1.toml.
 - electrical, port_buffers: ``axi_bvalid`` and ``axi_rvalid`` meet the
   gates that mask the register slice's valids with no buffer between.
-  Every output port now gets a buffer at placement (commit 9f855fd), which
+  Every output port now gets a buffer at placement (commit e48ea58), which
   needs a new layout (darter-route-19).
 - levels: slc and rec had no sign-off run of their own on their GDS as
   rebuilt in this pass; ``make signoff-slc`` and ``make signoff-rec`` were

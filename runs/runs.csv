@@ -80,3 +80,6 @@ darter-route-16,darter,cts,0.000,0.000,0.003,,,1044.3,817aad3
 darter-route-16,darter,grt,0.000,0.000,-0.001,0,,1067.6,8bcbc60
 darter-route-16,darter,route stopped,,,,,2184,1067.6,8bcbc60
 a1-5,rec-a1,signoff,-0.080,-0.262,-0.008,0,0,4347.4,4f190ca
+darter-route-17,darter,route stopped,0.000,0.000,-0.003,0,993,1056.3,6e56b98
+darter-route-18,darter,signoff,0.015,0.000,0.005,0,0,1076.2,e38bdc8
+darter-route-19,darter,signoff,0.055,0.000,0.005,0,0,1083.9,58dc0c1

@@ -1,19 +1,19 @@
 name,figure,value
 darter,aspect_ratio,2
 darter,bench_update_rate_ppm,937500
-darter,cell_area_um2,1076.22
+darter,cell_area_um2,1083.91
 darter,core_area_um2,72672
 darter,die_area_um2,72672
 darter,excepted_endpoints,38
 darter,exceptions,10
-darter,hold_slack_ns,0.005238
+darter,hold_slack_ns,0.005464
 darter,max_delays_ns,1
 darter,period_ns,1
-darter,power_mw,6.06306
-darter,setup_slack_ns,0.015272
+darter,power_mw,191.528
+darter,setup_slack_ns,0.054671
 darter,synth_cells,3541
 darter,timed_endpoints,9366
-darter,wire_length_um,120593
+darter,wire_length_um,121794
 darter-a1,bench_update_rate_ppm,937500
 darter-a1,cell_area_um2,1126.77
 darter-a1,core_area_um2,72672
