@@ -10,73 +10,76 @@ counter pools and four 128x64 register files each) and a recovery partition
 (`rec`, placed once, with four 256x128 snapshot SRAMs, the scrape and rebuild
 engines, the error log and the AXI4-Lite slave).
 
-![darter's merged GDS with its partitions' cells and macros (darter-route-14, built from the RTL before this pass's host-path mend)](runs/img/darter-route-14-merged.png)
+![darter's final layout, the partitions as blocks (darter-route-19)](runs/img/darter-route-19-final.png)
 
 ## Status
 
-This is milestone A0 in its twelfth pass. The RTL of the host path changed
-in this pass (commits 65310df and 9872b3f). slc and rec are laid out on the
-present RTL and signed off; the top's layout on it stopped at global route
-with overflow, so the top, flat timing, the top's views and A1 of the REC
-and the top have no result for the present RTL, and release 1.0 is not
-signed off.
+This is milestone A0 in its thirteenth pass, on the RTL of commit 9872b3f.
+slc and rec are laid out on it and signed off. The top on it is routed
+without violation and signed off (darter-route-19, SIGNOFF PASS, 29
+checks, setup +54.7 ps, hold +5.5 ps). A1 of the REC is routed but
+misses timing, so A1 of the top is not signed off; flat timing misses setup inside the REC by 14.9 ps; release 1.0 is
+not signed off.
 
-- The register slice at the top masks `axi_bvalid` and `axi_rvalid` from
-  the edge that samples `aresetn` low and drops the responses that the REC
-  hands over until its own reset has passed, so no answer from before an
-  AXI reset of any length is shown after it. It holds every request while
-  the REC's core side is in reset, so an access presented right after a
-  short core reset is served. The error log keeps a record that a
-  `LOG_DATA` read took until the master has taken the answer (the REC's
-  input `axi_rtaken`), and an AXI reset returns it to the unread records.
-  The bench has cases for each of the three faults, which fail on the RTL
-  before the mend (commit 1fc5982) and pass on it.
-- Commit 9872b3f lands the log's commit and cancel from aclk in a clk
-  register before any logic reads them, so that the hold repair of that
-  crossing stays off the log's setup-critical paths (rec-route-10 could not
-  repair it). The bench, coverage and mutant checks of the REC and
-  `make bench-latency` pass on it.
-- slc was rebuilt from an empty build folder on this machine with the
-  sign-off figures of slc-route-10 (final DEF with the same SHA-1). slc and
-  slc-a1 say SIGNOFF PASS (28 and 29 checks) on commit 9872b3f.
-- rec (rec-route-11, commit 3278ca0) says SIGNOFF PASS (28 checks), with
-  setup +8.8 ps and hold +0.9 ps. Its buffer ECO for a hold margin of 6 ps
-  was tried twice and stopped twice (full routes of the block at 834 and
-  10,976 violations), so the REC keeps its threshold-swap database, whose
-  hold is met at 0 (runs/rec-route-11.rst).
-- The top (darter-route-15) stopped at global route: 146 edges of overflow,
-  all in the north strip between the REC and the die edge, where the host
-  ports and the AXI register slice stand (runs/darter-route-15.rst).
-- A1 of the REC: the new synthesis reads `log_overflow` through other
-  gates, so the ECO script now decodes the STATUS address from the address
-  flops with spare gates. Its routing rounds on rec-route-11 had 11
-  violations after round 4 and were still running when this pass ended;
-  A1 of the REC has no database for the present RTL.
-- The figures for darter and for A1 of rec and darter in the table come
-  from the runs of record of the eleventh pass (darter-route-14,
-  signoff-run-2, RTL of commit 8250731). They stand for the flow, not for
-  the present RTL.
+- The top's north channel between the REC and the die edge is the only way
+  from west to east, and the host logic stands in it. darter-route-15
+  overflowed there at global route. Three causes were found and mended:
+  repeaters of the first repair legalized into the channel's middle and
+  crossing it three times (west-to-east nets are now bridged before the
+  first repair); about 80 ps of hold on every host input, which took 3,134
+  BUFx2 (hold cells are now offered first where setup keeps 100 ps:
+  about 1,470 cells at the tree); and the host ports placed by channel while the REC's host
+  pins stand in its own placement's order, so that the host nets crossed
+  one another over those pins, where the detailed route stalled at about
+  2,200 violations (darter-route-16). The host ports now follow the REC's
+  pin order, 0.384 um apart (darter-route-17 tried 0.192 um and stalled in
+  the rows under the ports). runs/darter-route-16.rst to 18.rst.
+- darter-route-18 routed clean in 9 iterations and needed no ECO (hold
+  +5.2 ps). Its sign-off failed on a buffer missing at `axi_bvalid` and
+  `axi_rvalid` (now gates), on a synchroniser crossing entry that
+  expected a second crossing from `aresetn`, on the partitions' sign-off not yet run on their rebuilt GDS,
+  and on two pending rows that nothing failed under any more. All four
+  are mended: every output gets a port buffer (darter-route-19), the
+  synchroniser entry names `rst_n` alone, and slc and rec were signed off
+  again (SIGNOFF PASS, 28 checks each).
+- Flat timing of the whole design on darter-route-19 (`make flat-timing`)
+  times every register in both modes (34,588 register clock pins with a
+  rising edge, no untimed pin) and misses func setup at SS by 14.9 ps
+  inside the REC, from `u_rec/rst_n_q` (clk) to `u_rec/u_host.axi_rdata[28]`
+  (aclk), where the REC alone has +8.8 ps: flat timing derates the top's
+  tree ahead of the REC's pins as well, early on the capture clock and
+  late on the launch clock. Hold is met: +6.2 ps at FF in both modes,
+  +27.2 ps at SS (runs/darter-route-19.rst).
+- A1 of the REC on rec-route-11 (runs/a1-5.rst): the ECO's held-net rounds
+  left 6 violations, the full route that follows left none, and sign-off
+  fails on timing through the STATUS decode built from spares (setup
+  -79.6 ps, hold -8.5 ps at `u_registers.read_data[1]`).
+- The host-path mend of the earlier pass (commits 65310df and 9872b3f) and
+  its bench cases are unchanged: no response from before an AXI reset is
+  shown after it, a request waits in the register slice while the REC's
+  core side is in reset, and a `LOG_DATA` record stays until its answer is
+  taken.
 
-| target (the specification's) | slc (slc-route-10, this pass) | rec (rec-route-11, this pass) | darter (darter-route-14, RTL before the mend) | measured by |
+| target (the specification's) | slc (slc-route-10, this pass) | rec (rec-route-11, this pass) | darter (darter-route-19, this pass) | measured by |
 |---|---|---|---|---|
-| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +18.4 ps | +8.8 ps | +79.0 ps | sign-off |
+| core clock 1.0 GHz: setup at SS, 5% OCV, 30 ps uncertainty | +18.4 ps | +8.8 ps | +54.7 ps | sign-off |
 | AXI clock 500 MHz | | met (in the figure above) | met (in the figure above) | sign-off |
-| hold at SS and FF, 10 ps uncertainty, both modes | +7.5 ps | +0.9 ps | +5.2 ps | sign-off |
-| flat timing over the hierarchy | | | not run with the present script, which clocks the registers behind clock gates in shift mode; the top of the present RTL has no layout | make flat-timing |
+| hold at SS and FF, 10 ps uncertainty, both modes | +7.5 ps | +0.9 ps | +5.5 ps | sign-off |
+| flat timing over the hierarchy | | | func setup at SS -14.9 ps inside the REC (miss); func hold +27.2 ps at SS, +6.2 ps at FF; shift hold +27.2 and +6.2 ps; every register clocked in both modes | make flat-timing |
 | utilization 56% with spares | 55.52% | 57.26% | | make target-utilization |
-| top outline 2:1, channels at most 10 um | | | 381.24 x 190.62 um, ratio 2.0000, channels 8.1 um at most | make targets |
+| top outline 2:1, channels at most 10 um | | | 381.24 x 190.62 um, aspect ratio 2.0 (sign-off goal passes); channels 8.1 um at most (make targets on darter-route-14) | sign-off; make targets |
 | SLVT at most 25% of cells | 0.00% | 0.10% | 0.00% | make targets |
 | spare clusters within 15 um | 10.0 and 11.5 um | 10.4 um | | make targets |
 | update rate 15/16 per pool, at least 937,500 ppm | 937,500 ppm | 937,500 ppm | 937,500 ppm | bench, +test=workload |
-| detailed route violations | 0 | 0 | 0 (darter-route-15: stopped at global route, 146 edges of overflow) | router; sign-off routing |
-| static IR drop, each level's share (0.4%, 0.4%, 1.6%) | 0.318% | 0.287% (VSS 0.272%) | 1.433% (VSS 1.088%) | sign-off |
-| static IR drop summed, at most 2% | | | VDD 1.751%, VSS 1.404% | make target-ir |
-| clock pins at most 60 ps at TT, port skew at most 50 ps | pass (port skew 33.9 ps) | pass (clock slew 36.1 ps, port skew 20.8 ps) | pass (25.7 ps) | sign-off |
-| slew at most 320 ps | pass (worst 306.2 ps) | pass (worst 310.9 ps) | pass (worst 304.0 ps) | sign-off |
-| cells (estimates 22,000, 18,000, 9,000) | 23,459 synthesised | 22,801 synthesised | 3,532 own cells synthesised (3,546 on the present RTL) | signoff size |
-| sign-off A0 | PASS (28 checks) | PASS (28 checks) | not run on the present RTL | signoff run, in full |
-| sign-off A1 | PASS (29 checks) | not run on the present RTL: A1 not built (PASS, 30, in signoff-run-2) | not run on the present RTL | signoff run, in full |
-| A1 base layers against A0 | 0 differences (signoff-run-2, earlier layout; not run in this pass) | 0 differences (signoff-run-2, earlier layout) | 0 differences (signoff-run-2, earlier layout) | make a1-checks |
+| detailed route violations | 0 | 0 | 0 (12 iterations; no ECO needed) | router; sign-off routing |
+| static IR drop, each level's share (0.4%, 0.4%, 1.6%) | 0.318% | 0.287% (VSS 0.272%) | 1.433% (VDD) | sign-off |
+| static IR drop summed, at most 2% | | | VDD 1.751%, VSS 1.404% (darter-route-14; not run on darter-route-19) | make target-ir |
+| clock pins at most 60 ps at TT, port skew at most 50 ps | pass (port skew 33.9 ps) | pass (clock slew 36.1 ps, port skew 20.8 ps) | pass (clock slew 22.5 ps, port skew 30.4 ps) | sign-off |
+| slew at most 320 ps | pass (worst 306.2 ps) | pass (worst 310.9 ps) | pass | sign-off |
+| cells (estimates 22,000, 18,000, 9,000) | 23,459 synthesised | 22,801 synthesised | 3,541 own cells synthesised | signoff size |
+| sign-off A0 | PASS (28 checks) | PASS (28 checks) | PASS (29 checks) | signoff run, in full |
+| sign-off A1 | PASS (29 checks, slc-route-10) | FAIL: setup -79.6 ps, hold -8.5 ps through the STATUS decode (a1-5) | FAIL on levels only (rec-a1 fails; slc-a1's rewritten GDS not yet judged); setup +54.7 ps, hold +5.5 ps, aspect ratio 2.0 | signoff run, in full |
+| A1 base layers against A0 | 0 differences (signoff-run-2, earlier layout) | not run on a1-5 | not run on darter-route-19 | make a1-checks |
 
 Testbench: the bench passes at every level on the present RTL. At the top
 it covers 98.4% of lines and 97.6% of branches, and its mutants are caught
@@ -126,12 +129,18 @@ Closed:
   moves only the new buffers; a full route in it stops after 17 passes and
   routes the nets of the violations that it leaves again with every other
   net held. The REC makes the buffer ECO only where hold is missed
-  (flow/rec/eco_route.tcl, rec-route-11).
+  (flow/rec/eco_route.tcl, rec-route-11). At the top, west-to-east nets
+  are bridged before the first repair, hold is repaired first with the
+  ASAP7 hold cells where setup keeps 100 ps, the route after the
+  global-route stage's hold repair is a full one, the host ports follow
+  the REC's pin order, and every output port has a buffer
+  (darter-route-16 to 19).
 - The A1 respin as a metal-only ECO on the A0 databases, proved against its
   patched RTL, with the base-layer comparison (`make a1-checks`), signed
   off at every level of the eleventh pass (signoff-run-2) and at slc in
   this pass. The REC's ECO script was changed for the present REC netlist
-  in this pass and has not yet given a database (see below).
+  and gives a database routed without violation that misses timing (see
+  below).
 - The project's own checks, each seen to fail on its case in tests/cases/:
   `make targets` (SLVT share, utilization, channels, the top's outline,
   spares, clock-tree record, summed IR drop) and `make verify` (scan shift
@@ -146,34 +155,23 @@ Closed:
 
 Open, with the figures and attempts in signoff/pending:
 
-- The top on the present RTL: global route overflows by 146 edges in the
-  north strip between the REC and the die edge, beside the host ports
-  (darter-route-15). Until the top is built, the top and A1 of the present
-  RTL have no layout and no sign-off, and release 1.0 is not signed off.
-- A1 of the REC on rec-route-11: the ECO script's routing rounds had 11
-  violations after their fourth round when this pass ended.
-- The REC keeps a hold margin of 0.9 ps (sign-off), below the 6 ps that
-  its buffer ECO aimed at for flat timing, since both routes of that ECO
-  were stopped unconverged (rec-route-11). What flat timing reads at the
-  REC's crossings is not known until the top is built.
-- Flat timing with the present script has run on the test case and on the
-  slice alone (shift hold at FF +7.3 ps with the gated registers clocked,
-  +11.6 ps before), not on the whole design, whose top was not built in
-  this pass.
-- The top's aspect-ratio goal now reads `die_width_um / die_height_um`,
-  the figures that sign-off measures, but sign-off of darter and darter-a1
-  has not been run since. `make target-outline` gives 2.0000 on
-  darter-route-14.
-- The views of the top for chip integration (`make views-darter`,
-  `a1-darter-views`): LEF abstract, Liberty at SS, TT and FF with the
-  clock insertion delays of `clk` and `aclk`, and the TT SPEF. The rules
-  and flow/darter/abstract.tcl were run only on a stand-in top database
-  with extraction stubbed, and `make handoff` was not run in this pass.
-  `make handoff-sdc` has run on the slice's SDCs, and its script by hand
-  on the REC's, not on the top's.
-- The top's ECO still routes the top again in full, because the router's
-  checker marks the touched nets against the held ones (68 minutes in
-  signoff-run-2). This costs run time, not quality of result.
+- Flat timing (`make flat-timing` on darter-route-19) misses func setup at
+  SS by 14.9 ps inside the REC (`u_rec/rst_n_q` to
+  `u_rec/u_host.axi_rdata[28]`, clk to aclk; the REC alone meets it by 8.8
+  ps): the top's tree ahead of the REC's pins is derated too. Hold is met
+  in both modes (+6.2 ps at FF in func). Closing it needs setup margin on
+  the REC's clk-to-aclk paths, that is, the REC built again.
+- A1 of the REC on rec-route-11 routes clean but misses setup by 79.6 ps
+  and hold by 8.5 ps through the STATUS decode built from spares
+  (runs/a1-5.rst). A1 of the top on darter-route-19
+  (the A0 top with the A1 partitions' layouts and views) meets setup
+  (+54.7 ps), hold (+5.5 ps) and the aspect-ratio goal, and fails sign-off
+  on its levels check because rec-a1 fails.
+- `make handoff` and `make handoff-sdc` were not run on the top in this
+  pass; the top's LEF abstract and Liberty views at SS, TT and FF were
+  written from darter-route-19 by `make views-darter`.
+- `make targets` and `make verify` were not run on darter-route-19; the
+  summed IR drop in the table is darter-route-14's.
 
 ## Building and testing
 
@@ -202,8 +200,9 @@ runs named beside them, on the commits that the run records give. The
 slice was built and signed off, with its A1, at commit d07b385
 (runs/slc-route-10-rebuild.rst) and again, with the same figures, at
 commit 9872b3f on a new machine; the REC was built and signed off at
-commit 3278ca0 (runs/rec-route-11.rst), and the top stopped at global
-route at that commit (runs/darter-route-15.rst).
+commit 3278ca0 (runs/rec-route-11.rst), and the top was built and
+signed off at commit e48ea58 (runs/darter-route-19.rst), with the
+partitions signed off again on their GDS as rebuilt on this machine.
 
 ## Layout of the repository
 
