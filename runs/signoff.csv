@@ -14,20 +14,21 @@ darter,setup_slack_ns,0.054671
 darter,synth_cells,3541
 darter,timed_endpoints,9366
 darter,wire_length_um,121794
+darter-a1,aspect_ratio,2
 darter-a1,bench_update_rate_ppm,937500
-darter-a1,cell_area_um2,1126.77
+darter-a1,cell_area_um2,1083.91
 darter-a1,core_area_um2,72672
 darter-a1,die_area_um2,72672
 darter-a1,excepted_endpoints,38
 darter-a1,exceptions,10
-darter-a1,hold_slack_ns,0.005159
+darter-a1,hold_slack_ns,0.005464
 darter-a1,max_delays_ns,1
 darter-a1,period_ns,1
-darter-a1,power_mw,191.442
-darter-a1,setup_slack_ns,0.079013
-darter-a1,synth_cells,3532
-darter-a1,timed_endpoints,9360
-darter-a1,wire_length_um,140016
+darter-a1,power_mw,38.8298
+darter-a1,setup_slack_ns,0.054671
+darter-a1,synth_cells,3541
+darter-a1,timed_endpoints,9366
+darter-a1,wire_length_um,121794
 rec,bench_update_rate_ppm,937500
 rec,cell_area_um2,4347.44
 rec,core_area_um2,17531

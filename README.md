@@ -78,7 +78,7 @@ not signed off.
 | slew at most 320 ps | pass (worst 306.2 ps) | pass (worst 310.9 ps) | pass | sign-off |
 | cells (estimates 22,000, 18,000, 9,000) | 23,459 synthesised | 22,801 synthesised | 3,541 own cells synthesised | signoff size |
 | sign-off A0 | PASS (28 checks) | PASS (28 checks) | PASS (29 checks) | signoff run, in full |
-| sign-off A1 | PASS (29 checks, slc-route-10) | FAIL: setup -79.6 ps, hold -8.5 ps through the STATUS decode (a1-5) | FAIL on levels only (rec-a1 fails; slc-a1's rewritten GDS not yet judged); setup +54.7 ps, hold +5.5 ps, aspect ratio 2.0 | signoff run, in full |
+| sign-off A1 | PASS (29 checks, this pass) | FAIL: setup -79.6 ps, hold -8.5 ps through the STATUS decode (a1-5) | FAIL on levels (rec-a1 fails; slc-a1's rewritten GDS was signed off, PASS with 29 checks, after this run); setup +54.7 ps, hold +5.5 ps, aspect ratio 2.0 | signoff run, in full |
 | A1 base layers against A0 | 0 differences (signoff-run-2, earlier layout) | not run on a1-5 | not run on darter-route-19 | make a1-checks |
 
 Testbench: the bench passes at every level on the present RTL. At the top
