@@ -70,3 +70,16 @@ the launching clk and early on the capturing aclk. On darter-route-18 the
 same path missed by 17.0 ps. Closing it needs more setup margin on the
 REC's clk-to-aclk paths, which means building the REC again; it is listed
 in signoff/pending.
+
+A1 of the top
+-------------
+
+``make a1-darter A1_THREADS=4`` streamed this layout again with the A1
+partitions' layouts (slc-route-10's A1 and a1-5) and timed it on their
+views; ``make signoff-darter-a1`` (commit 7353d00): SIGNOFF FAIL, 27 checks
+pass, setup +54.7 ps, hold +5.5 ps, aspect ratio 2.0. It failed on levels,
+since rec-a1's own sign-off fails (runs/a1-5.rst) and slc-a1's GDS, written
+again in this pass, had not yet been judged by its own run, and on the
+pending rows darter-a1:rtl and darter-a1:goals:aspect_ratio, under which
+nothing failed any more (both removed). ``make signoff-slc-a1`` then said
+SIGNOFF PASS (29 checks).
