@@ -1135,11 +1135,21 @@ flop's value, the gates compute::
   = !core_reset & (noslot_any | (Q & !status_write)),
 
 so the reset clears the bit, and an event in the cycle of a write sets it.
-Because the reset is active high, no inverter is needed. A fourth NOR2
-combines the active-low ``STATUS`` select with the flop's QN. A spare AO22
-ANDs that term with the register read qualifier and joins it to the single
-term of the read data bit 1 response gate. The register terms of that gate
-arrive last from the AXI read address and are left alone.
+Because the reset is active high, no inverter is needed.
+
+The read data bit 1 response gate is an AO21: its AND pair holds the
+register read qualifier, which it shares with bit 0 and which holds for
+``STATUS``, and the register value of bit 1; its single term carries the
+window and latch paths, which arrive last from the AXI read address and are
+left alone. A spare AO22 ORs the ``STATUS`` term into the register value
+input. The term is the ``STATUS`` select, ``read_address[5:2]`` = 4'b0010,
+ANDed with the flop's value. The address flops launch on ``aclk`` and
+``read_data`` captures on ``clk`` at the same edge, where hold carries the
+crossing's uncertainty, so the select is decoded from nets that the A0 hold
+repair has already delayed: a fourth NOR2 combines the A0 NAND2 of address
+bits 2 and 5, which takes them behind their hold buffers, with the flop's
+QN, and a spare INVx2 and a fifth NOR2 form bit 3 and not bit 4 from those
+bits behind their buffers, through two spare inverters more.
 
 The router's checker runs around the rerouted nets on the A1 database after
 each routing round, because the router does not apply corner spacing to the

@@ -75,7 +75,10 @@ $(A1)/$(1)/1_synth_mapped.v: $(A1)/$(1)/final.odb $(A1_BASE)/$(1)/1_synth.v
 	$$(call a1_stage,$(1),synth_mapped,BLOCK=$(1) A1_STEP=synth A1_BASE=$(abspath $(A1_BASE)) A1_OUT=build/$(1) \
 	  $(A1_OPENROAD) flow/a1/$(1).tcl)
 
-$(A1)/$(1)/final.gds: $(A1)/$(1)/final.odb flow/lib/stream.py
+$(A1)/stamps/gds-$(1): $(A1)/$(1)/final.odb flow/lib/stream.py FORCE
+	$$(call stamp)
+
+$(A1)/$(1)/final.gds: $(A1)/stamps/gds-$(1)
 	$$(call a1_stage,$(1),gds,klayout -zz -rd block=$(1) -r flow/lib/stream.py)
 
 # views as A0 writes them, one corner a session

@@ -107,7 +107,11 @@ build/$(1)/final.odb: build/$(1)/stamps/finish
 
 build/$(1)/final.def build/$(1)/$(1).v: build/$(1)/final.odb
 
-build/$(1)/final.gds: build/$(1)/final.odb flow/lib/stream.py
+# the stream reruns when the database or the script changes content, not date
+build/$(1)/stamps/gds: build/$(1)/final.odb flow/lib/stream.py FORCE
+	$$(call stamp)
+
+build/$(1)/final.gds: build/$(1)/stamps/gds
 	@echo "$(1): 6_gds"
 	@klayout -zz -rd block=$(1) -r flow/lib/stream.py > build/$(1)/logs/6_gds.log 2>&1 \
 	  || { tail -n 30 build/$(1)/logs/6_gds.log; exit 1; }

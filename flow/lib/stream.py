@@ -46,5 +46,8 @@ for cell in streamed.each_cell():
 if errors:
     sys.exit(1)
 
-streamed.write(f"{build}/final.gds")
+# without the write time in the library and cell headers, so that the same layout gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+streamed.write(f"{build}/final.gds", save)
 print(f"stream: {build}/final.gds, {sum(1 for _ in streamed.each_cell())} cells")
