@@ -317,6 +317,7 @@ $(A1)/maps/%/a1/spares.csv: $(A1)/%/final.odb scripts/spares.tcl scripts/level.t
 	  > $(@D)/spares.log 2>&1 || { grep -h '^CHECKED\|^FAULT' $(@D)/spares.log || tail -n 20 $(@D)/spares.log; exit 1; }
 
 a1-spare-map: $(A1)/maps/slc/a1/spares.csv $(A1)/maps/rec/a1/spares.csv $(A1)/maps/slc/a0/spares.csv $(A1)/maps/rec/a0/spares.csv
+	@mkdir -p $(A1_CHECKS)
 	@status=0; for level in slc rec; do \
 	  grep -h '^CHECKED\|^FAULT' $(A1)/maps/$$level/a1/spares.log; \
 	  python3 scripts/a1/spare_map.py $$level $(A1)/maps/$$level/a1/spares.csv $(A1_BASE)/$$level/$$level.v \

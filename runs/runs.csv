@@ -84,3 +84,5 @@ darter-route-17,darter,route stopped,0.000,0.000,-0.003,0,993,1056.3,6e56b98
 darter-route-18,darter,signoff,0.015,0.000,0.005,0,0,1076.2,e38bdc8
 darter-route-19,darter,signoff,0.055,0.000,0.005,0,0,1083.9,58dc0c1
 darter-route-19,darter-a1,signoff,0.055,0.000,0.005,0,0,1083.9,7353d00
+a1-6,rec-a1,signoff,0.011,0.000,0.000,0,0,4347.4,59a458f
+a1-6,darter-a1,signoff,0.055,0.000,0.005,0,0,1083.9,c88f98c

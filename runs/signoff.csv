@@ -24,7 +24,7 @@ darter-a1,exceptions,10
 darter-a1,hold_slack_ns,0.005464
 darter-a1,max_delays_ns,1
 darter-a1,period_ns,1
-darter-a1,power_mw,38.8298
+darter-a1,power_mw,191.528
 darter-a1,setup_slack_ns,0.054671
 darter-a1,synth_cells,3541
 darter-a1,timed_endpoints,9366
@@ -48,13 +48,13 @@ rec-a1,core_area_um2,17531
 rec-a1,die_area_um2,18135.2
 rec-a1,excepted_endpoints,0
 rec-a1,exceptions,4
-rec-a1,hold_slack_ns,-0.008475
+rec-a1,hold_slack_ns,0.000274
 rec-a1,period_ns,1
-rec-a1,power_mw,32.7456
-rec-a1,setup_slack_ns,-0.079599
-rec-a1,synth_cells,22814
+rec-a1,power_mw,32.7451
+rec-a1,setup_slack_ns,0.011199
+rec-a1,synth_cells,22815
 rec-a1,timed_endpoints,20088
-rec-a1,wire_length_um,259011
+rec-a1,wire_length_um,258886
 slc,bench_update_rate_ppm,937500
 slc,cell_area_um2,4973.68
 slc,core_area_um2,11085.5

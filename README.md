@@ -14,51 +14,53 @@ engines, the error log and the AXI4-Lite slave).
 
 ## Status
 
-This is milestone A0 in its thirteenth pass, on the RTL of commit 9872b3f.
-slc and rec are laid out on it and signed off. The top on it is routed
-without violation and signed off (darter-route-19, SIGNOFF PASS, 29
-checks, setup +54.7 ps, hold +5.5 ps). A1 of the REC is routed but
-misses timing, so A1 of the top is not signed off; flat timing misses setup inside the REC by 14.9 ps; release 1.0 is
-not signed off.
+This is milestone A0 in its fourteenth pass, with its A1 respin, on the RTL
+of commit 9872b3f. Every level of both revisions is laid out on it and
+signed off: slc, rec and darter (SIGNOFF PASS with 28, 28 and 29 checks;
+darter-route-19 at the top), and slc-a1, rec-a1 and darter-a1 (PASS with
+29, 30 and 30 checks). `make handoff` hands off both revisions of every level,
+the top's LEF, Liberty, netlist, SPEF and stand-alone SDCs among them. Flat
+timing of the whole design misses func setup at SS by 14.9 ps inside the
+REC, which stays open.
 
-- The top's north channel between the REC and the die edge is the only way
-  from west to east, and the host logic stands in it. darter-route-15
-  overflowed there at global route. Three causes were found and mended:
-  repeaters of the first repair legalized into the channel's middle and
-  crossing it three times (west-to-east nets are now bridged before the
-  first repair); about 80 ps of hold on every host input, which took 3,134
-  BUFx2 (hold cells are now offered first where setup keeps 100 ps:
-  about 1,470 cells at the tree); and the host ports placed by channel while the REC's host
-  pins stand in its own placement's order, so that the host nets crossed
-  one another over those pins, where the detailed route stalled at about
-  2,200 violations (darter-route-16). The host ports now follow the REC's
-  pin order, 0.384 um apart (darter-route-17 tried 0.192 um and stalled in
-  the rows under the ports). runs/darter-route-16.rst to 18.rst.
-- darter-route-18 routed clean in 9 iterations and needed no ECO (hold
-  +5.2 ps). Its sign-off failed on a buffer missing at `axi_bvalid` and
-  `axi_rvalid` (now gates), on a synchroniser crossing entry that
-  expected a second crossing from `aresetn`, on the partitions' sign-off not yet run on their rebuilt GDS,
-  and on two pending rows that nothing failed under any more. All four
-  are mended: every output gets a port buffer (darter-route-19), the
-  synchroniser entry names `rst_n` alone, and slc and rec were signed off
-  again (SIGNOFF PASS, 28 checks each).
+- A1 of the REC (runs/a1-6.rst): STATUS bit 1 now joins the register value
+  input of the read data bit 1 gate, where the register read qualifies it,
+  instead of its single term, which carries the window and latch paths and
+  arrives last from the AXI address (61.7 ps of slack there on
+  rec-route-11, against 104.0 ps on the register value); the STATUS decode
+  takes the address behind the A0 hold buffers. The held-net rounds left 2
+  violations and the full route that follows none. Sign-off: PASS with 30
+  checks, setup +11.2 ps, hold +0.3 ps; the paths into
+  `u_registers.read_data[1]` have +31.1 ps of setup and +20.8 ps of hold
+  (flow/a1/timing.tcl). a1-5 had missed them by 79.6 and 8.5 ps.
+- KLayout had written the time of writing into every GDS header, and the
+  partitions' streams reran on the date of their inputs, so a fresh
+  checkout gave every level a new GDS file of the same layout. The GDS is
+  now written without the time and streamed again only when its database
+  or script changes content; every level of both revisions was streamed
+  again and signed off again on the new files (this pass, same figures).
+- `make handoff` (84 files in build/handoff, both revisions) and
+  `make handoff-sdc` (all 12 written SDCs read alone by sta, no error or
+  warning) ran on this layout; `make handoff-sdc-bad` failed as it must.
+  `make targets`, `make scan`, `make fourstate` and `make a1-checks` pass
+  on it (0 shapes differ below M1 between A0 and A1 at every level; the
+  REC's change uses 10 spare cells and rewires one other cell).
+- The top's north channel, the host ports in the REC's pin order, hold
+  repair with the ASAP7 hold cells first and the port buffers are as in
+  the thirteenth pass (runs/darter-route-16.rst to 19.rst).
 - Flat timing of the whole design on darter-route-19 (`make flat-timing`)
   times every register in both modes (34,588 register clock pins with a
   rising edge, no untimed pin) and misses func setup at SS by 14.9 ps
   inside the REC, from `u_rec/rst_n_q` (clk) to `u_rec/u_host.axi_rdata[28]`
-  (aclk), where the REC alone has +8.8 ps: flat timing derates the top's
-  tree ahead of the REC's pins as well, early on the capture clock and
-  late on the launch clock. Hold is met: +6.2 ps at FF in both modes,
-  +27.2 ps at SS (runs/darter-route-19.rst).
-- A1 of the REC on rec-route-11 (runs/a1-5.rst): the ECO's held-net rounds
-  left 6 violations, the full route that follows left none, and sign-off
-  fails on timing through the STATUS decode built from spares (setup
-  -79.6 ps, hold -8.5 ps at `u_registers.read_data[1]`).
-- The host-path mend of the earlier pass (commits 65310df and 9872b3f) and
-  its bench cases are unchanged: no response from before an AXI reset is
-  shown after it, a request waits in the register slice while the REC's
-  core side is in reset, and a `LOG_DATA` record stays until its answer is
-  taken.
+  (aclk), where the REC alone has +39.4 ps against its own 70 ps of
+  inter-clock uncertainty: flat timing derates the top's tree ahead of the
+  REC's pins as well, early on the capture clock and late on the launch
+  clock, which puts the REC's clk pin 59 ps after its aclk pin there. Hold is
+  met: +6.2 ps at FF in both modes, +27.2 ps at SS (runs/darter-route-19.rst).
+- The host-path mend (commits 65310df and 9872b3f) and its bench cases are
+  unchanged: no response from before an AXI reset is shown after it, a
+  request waits in the register slice while the REC's core side is in
+  reset, and a `LOG_DATA` record stays until its answer is taken.
 
 | target (the specification's) | slc (slc-route-10, this pass) | rec (rec-route-11, this pass) | darter (darter-route-19, this pass) | measured by |
 |---|---|---|---|---|
@@ -67,19 +69,19 @@ not signed off.
 | hold at SS and FF, 10 ps uncertainty, both modes | +7.5 ps | +0.9 ps | +5.5 ps | sign-off |
 | flat timing over the hierarchy | | | func setup at SS -14.9 ps inside the REC (miss); func hold +27.2 ps at SS, +6.2 ps at FF; shift hold +27.2 and +6.2 ps; every register clocked in both modes | make flat-timing |
 | utilization 56% with spares | 55.52% | 57.26% | | make target-utilization |
-| top outline 2:1, channels at most 10 um | | | 381.24 x 190.62 um, aspect ratio 2.0 (sign-off goal passes); channels 8.1 um at most (make targets on darter-route-14) | sign-off; make targets |
+| top outline 2:1, channels at most 10 um | | | 381.24 x 190.62 um, aspect ratio 2.0 (sign-off goal passes); channels 8.1 um at most (make targets on darter-route-19) | sign-off; make targets |
 | SLVT at most 25% of cells | 0.00% | 0.10% | 0.00% | make targets |
 | spare clusters within 15 um | 10.0 and 11.5 um | 10.4 um | | make targets |
 | update rate 15/16 per pool, at least 937,500 ppm | 937,500 ppm | 937,500 ppm | 937,500 ppm | bench, +test=workload |
 | detailed route violations | 0 | 0 | 0 (12 iterations; no ECO needed) | router; sign-off routing |
 | static IR drop, each level's share (0.4%, 0.4%, 1.6%) | 0.318% | 0.287% (VSS 0.272%) | 1.433% (VDD) | sign-off |
-| static IR drop summed, at most 2% | | | VDD 1.751%, VSS 1.404% (darter-route-14; not run on darter-route-19) | make target-ir |
+| static IR drop summed, at most 2% | | | VDD 1.751%, VSS 1.404% (darter-route-19) | make target-ir |
 | clock pins at most 60 ps at TT, port skew at most 50 ps | pass (port skew 33.9 ps) | pass (clock slew 36.1 ps, port skew 20.8 ps) | pass (clock slew 22.5 ps, port skew 30.4 ps) | sign-off |
 | slew at most 320 ps | pass (worst 306.2 ps) | pass (worst 310.9 ps) | pass | sign-off |
 | cells (estimates 22,000, 18,000, 9,000) | 23,459 synthesised | 22,801 synthesised | 3,541 own cells synthesised | signoff size |
 | sign-off A0 | PASS (28 checks) | PASS (28 checks) | PASS (29 checks) | signoff run, in full |
-| sign-off A1 | PASS (29 checks, this pass) | FAIL: setup -79.6 ps, hold -8.5 ps through the STATUS decode (a1-5) | FAIL on levels (rec-a1 fails; slc-a1's rewritten GDS was signed off, PASS with 29 checks, after this run); setup +54.7 ps, hold +5.5 ps, aspect ratio 2.0 | signoff run, in full |
-| A1 base layers against A0 | 0 differences (signoff-run-2, earlier layout) | not run on a1-5 | not run on darter-route-19 | make a1-checks |
+| sign-off A1 | PASS (29 checks) | PASS (30 checks; a1-6: setup +11.2 ps, hold +0.3 ps) | PASS (30 checks; setup +54.7 ps, hold +5.5 ps, aspect ratio 2.0) | signoff run, in full |
+| A1 base layers against A0 | 0 shapes differ (16 layers) | 0 shapes differ (17 layers, a1-6) | 0 shapes differ (17 layers) | make a1-checks |
 
 Testbench: the bench passes at every level on the present RTL. At the top
 it covers 98.4% of lines and 97.6% of branches, and its mutants are caught
@@ -117,9 +119,12 @@ Closed:
   writes them as read, in both modes, with every port budget a number, and
   `make handoff` hands these off. `make handoff-sdc` reads each alone and
   fails on any error or warning (`make handoff-sdc-bad` sees it fail on an
-  SDC that sources the sign-off helper). Both were run on the slice; the
-  check's script (scripts/handoff/sdc_alone.tcl) was also run by hand on
-  the REC's two written SDCs of rec-route-11, which read alone.
+  SDC that sources the sign-off helper). Both ran on this pass's layout:
+  all 12 SDCs (three levels, two modes, two revisions) read alone.
+- The hand-off of both revisions (`make handoff`): GDS, LEF abstract,
+  Liberty at SS, TT and FF, netlist, SPEF at each corner and the two SDCs
+  of every level, `darter` included, with the spare-cell maps and the ECO
+  scripts, 84 files with their checksums (this pass).
 - The flow from synthesis to GDS at every level: scan swap and stitching by
   location, spare kits with their map, floorplan, grid, placement, clock
   trees with the SRAM clock pins on register leaves, global and detailed
@@ -136,11 +141,9 @@ Closed:
   the REC's pin order, and every output port has a buffer
   (darter-route-16 to 19).
 - The A1 respin as a metal-only ECO on the A0 databases, proved against its
-  patched RTL, with the base-layer comparison (`make a1-checks`), signed
-  off at every level of the eleventh pass (signoff-run-2) and at slc in
-  this pass. The REC's ECO script was changed for the present REC netlist
-  and gives a database routed without violation that misses timing (see
-  below).
+  patched RTL, with the base-layer comparison (`make a1-checks`, 0 shapes
+  differ below M1 at every level), signed off at every level in this pass
+  (runs/a1-6.rst for the REC).
 - The project's own checks, each seen to fail on its case in tests/cases/:
   `make targets` (SLVT share, utilization, channels, the top's outline,
   spares, clock-tree record, summed IR drop) and `make verify` (scan shift
@@ -157,21 +160,15 @@ Open, with the figures and attempts in signoff/pending:
 
 - Flat timing (`make flat-timing` on darter-route-19) misses func setup at
   SS by 14.9 ps inside the REC (`u_rec/rst_n_q` to
-  `u_rec/u_host.axi_rdata[28]`, clk to aclk; the REC alone meets it by 8.8
-  ps): the top's tree ahead of the REC's pins is derated too. Hold is met
-  in both modes (+6.2 ps at FF in func). Closing it needs setup margin on
-  the REC's clk-to-aclk paths, that is, the REC built again.
-- A1 of the REC on rec-route-11 routes clean but misses setup by 79.6 ps
-  and hold by 8.5 ps through the STATUS decode built from spares
-  (runs/a1-5.rst). A1 of the top on darter-route-19
-  (the A0 top with the A1 partitions' layouts and views) meets setup
-  (+54.7 ps), hold (+5.5 ps) and the aspect-ratio goal, and fails sign-off
-  on its levels check because rec-a1 fails.
-- `make handoff` and `make handoff-sdc` were not run on the top in this
-  pass; the top's LEF abstract and Liberty views at SS, TT and FF were
-  written from darter-route-19 by `make views-darter`.
-- `make targets` and `make verify` were not run on darter-route-19; the
-  summed IR drop in the table is darter-route-14's.
+  `u_rec/u_host.axi_rdata[28]`, clk to aclk; the REC alone meets it with
+  +39.4 ps): the top's tree ahead of the REC's pins is derated too. Hold is
+  met in both modes (+6.2 ps at FF in func). Closing it needs setup margin
+  on the REC's clk-to-aclk paths, that is, the REC built again, and every
+  level above it after that. `make verify` fails on it; its other parts,
+  `make scan` and `make fourstate`, pass on this layout.
+- The base of the release: `make signoff` as one run from an empty build
+  folder was last made on the eleventh pass (signoff-run-2); this pass ran
+  its steps one by one on the builds of the thirteenth pass.
 
 ## Building and testing
 
@@ -201,8 +198,12 @@ slice was built and signed off, with its A1, at commit d07b385
 (runs/slc-route-10-rebuild.rst) and again, with the same figures, at
 commit 9872b3f on a new machine; the REC was built and signed off at
 commit 3278ca0 (runs/rec-route-11.rst), and the top was built and
-signed off at commit e48ea58 (runs/darter-route-19.rst), with the
-partitions signed off again on their GDS as rebuilt on this machine.
+signed off at commit e48ea58 (runs/darter-route-19.rst). The REC's A1
+was made at commit 59a458f (runs/a1-6.rst). Every level of both
+revisions was streamed again at commit c88f98c and signed off on those
+files, and `make handoff` and `make a1-checks` ran on them; `make
+targets`, `make scan` and `make fourstate` ran on the same databases and
+netlists (runs/a1-6.rst).
 
 ## Layout of the repository
 
