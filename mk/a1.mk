@@ -71,7 +71,10 @@ $(A1)/$(1)/final.odb: $(A1)/stamps/eco-$(1) | $(A1_ROOT)/links
 $(A1)/$(1)/final.def $(A1)/$(1)/$(1).v $(A1)/$(1)/spares_used.txt: $(A1)/$(1)/final.odb
 
 # the A0 synthesis netlist with the same mapping, each spare made under the name the layout took
-$(A1)/$(1)/1_synth_mapped.v: $(A1)/$(1)/final.odb $(A1_BASE)/$(1)/1_synth.v
+$(A1)/stamps/synth_mapped-$(1): $(A1)/$(1)/final.odb $(A1_BASE)/$(1)/1_synth.v FORCE
+	$$(call stamp)
+
+$(A1)/$(1)/1_synth_mapped.v: $(A1)/stamps/synth_mapped-$(1)
 	$$(call a1_stage,$(1),synth_mapped,BLOCK=$(1) A1_STEP=synth A1_BASE=$(abspath $(A1_BASE)) A1_OUT=build/$(1) \
 	  $(A1_OPENROAD) flow/a1/$(1).tcl)
 
@@ -82,35 +85,50 @@ $(A1)/$(1)/final.gds: $(A1)/stamps/gds-$(1)
 	$$(call a1_stage,$(1),gds,klayout -zz -rd block=$(1) -r flow/lib/stream.py)
 
 # views as A0 writes them, one corner a session
-$(A1)/$(1)/$(1)_ss.lib: $(A1)/$(1)/final.odb flow/lib/abstract.tcl flow/$(1)/func.sdc
+$(A1)/stamps/abstract-$(1): $(A1)/$(1)/final.odb flow/lib/abstract.tcl flow/$(1)/func.sdc FORCE
+	$$(call stamp)
+
+$(A1)/$(1)/$(1)_ss.lib: $(A1)/stamps/abstract-$(1)
 	$$(call a1_stage,$(1),abstract_ss,BLOCK=$(1) CORNER=SS $(A1_OPENROAD) flow/lib/abstract.tcl)
 
-$(A1)/$(1)/$(1)_tt.lib: $(A1)/$(1)/final.odb flow/lib/abstract.tcl flow/$(1)/func.sdc
+$(A1)/$(1)/$(1)_tt.lib: $(A1)/stamps/abstract-$(1)
 	$$(call a1_stage,$(1),abstract_tt,BLOCK=$(1) CORNER=TT $(A1_OPENROAD) flow/lib/abstract.tcl)
 
-$(A1)/$(1)/$(1)_ff.lib: $(A1)/$(1)/final.odb flow/lib/abstract.tcl flow/$(1)/func.sdc
+$(A1)/$(1)/$(1)_ff.lib: $(A1)/stamps/abstract-$(1)
 	$$(call a1_stage,$(1),abstract_ff,BLOCK=$(1) CORNER=FF $(A1_OPENROAD) flow/lib/abstract.tcl)
 
 $(A1)/$(1)/$(1).lef $(A1)/$(1)/$(1)_ss.spef $(A1)/$(1)/$(1)_ss.clocks: $(A1)/$(1)/$(1)_ss.lib
 $(A1)/$(1)/$(1)_tt.spef $(A1)/$(1)/$(1)_tt.clocks: $(A1)/$(1)/$(1)_tt.lib
 $(A1)/$(1)/$(1)_ff.spef $(A1)/$(1)/$(1)_ff.clocks: $(A1)/$(1)/$(1)_ff.lib
 
-$(A1)/$(1)/reports/final.func.metrics: $(A1)/$(1)/final.odb flow/lib/final_report.tcl flow/$(1)/func.sdc
+$(A1)/stamps/report_func-$(1): $(A1)/$(1)/final.odb flow/lib/final_report.tcl flow/$(1)/func.sdc FORCE
+	$$(call stamp)
+
+$(A1)/stamps/report_shift-$(1): $(A1)/$(1)/final.odb flow/lib/final_report.tcl flow/$(1)/shift.sdc FORCE
+	$$(call stamp)
+
+$(A1)/$(1)/reports/final.func.metrics: $(A1)/stamps/report_func-$(1)
 	$$(call a1_stage,$(1),report_func,BLOCK=$(1) MODE=func $(A1_OPENROAD) flow/lib/final_report.tcl)
 
-$(A1)/$(1)/reports/final.shift.metrics: $(A1)/$(1)/final.odb flow/lib/final_report.tcl flow/$(1)/shift.sdc
+$(A1)/$(1)/reports/final.shift.metrics: $(A1)/stamps/report_shift-$(1)
 	$$(call a1_stage,$(1),report_shift,BLOCK=$(1) MODE=shift $(A1_OPENROAD) flow/lib/final_report.tcl)
 
 $(A1)/$(1)/$(1).func.sdc: $(A1)/$(1)/reports/final.func.metrics
 $(A1)/$(1)/$(1).shift.sdc: $(A1)/$(1)/reports/final.shift.metrics
 
 # the paths through the change at SS, on the A0 database and on the A1 database
-$(A1)/timing/$(1)-a0/summary.txt: $(A1_BASE)/$(1)/final.odb flow/a1/timing.tcl
+$(A1)/stamps/timing_a0-$(1): $(A1_BASE)/$(1)/final.odb flow/a1/timing.tcl FORCE
+	$$(call stamp)
+
+$(A1)/stamps/timing_a1-$(1): $(A1)/$(1)/final.odb flow/a1/timing.tcl FORCE
+	$$(call stamp)
+
+$(A1)/timing/$(1)-a0/summary.txt: $(A1)/stamps/timing_a0-$(1)
 	@mkdir -p $(A1)/timing $(A1)/$(1)/logs
 	A1_DB=$(A1_BASE)/$(1)/final.odb A1_REPORTS=$(A1)/timing/$(1)-a0 BLOCK=$(1) $(A1_OPENROAD) flow/a1/timing.tcl \
 	  > $(A1)/$(1)/logs/timing_a0.log 2>&1 || { tail -n 30 $(A1)/$(1)/logs/timing_a0.log; exit 1; }
 
-$(A1)/timing/$(1)-a1/summary.txt: $(A1)/$(1)/final.odb flow/a1/timing.tcl
+$(A1)/timing/$(1)-a1/summary.txt: $(A1)/stamps/timing_a1-$(1)
 	@mkdir -p $(A1)/timing $(A1)/$(1)/logs
 	A1_DB=$(A1)/$(1)/final.odb A1_REPORTS=$(A1)/timing/$(1)-a1 BLOCK=$(1) $(A1_OPENROAD) flow/a1/timing.tcl \
 	  > $(A1)/$(1)/logs/timing_a1.log 2>&1 || { tail -n 30 $(A1)/$(1)/logs/timing_a1.log; exit 1; }
@@ -306,12 +324,20 @@ a1-gates-bad: $(A1)/slc/slc.v
 	fi
 
 # the A0 map of each level from its own database, and the A1 map with every used spare marked
-$(A1)/maps/%/a0/spares.csv: $(A1_BASE)/%/final.odb scripts/spares.tcl scripts/level.tcl
+# kept, since make would delete a pattern rule's stamp as an intermediate file
+.PRECIOUS: $(A1)/stamps/map-a0-% $(A1)/stamps/map-a1-%
+$(A1)/stamps/map-a0-%: $(A1_BASE)/%/final.odb scripts/spares.tcl scripts/level.tcl FORCE
+	$(call stamp)
+
+$(A1)/stamps/map-a1-%: $(A1)/%/final.odb scripts/spares.tcl scripts/level.tcl FORCE
+	$(call stamp)
+
+$(A1)/maps/%/a0/spares.csv: $(A1)/stamps/map-a0-%
 	@mkdir -p $(@D)
 	@LEVEL=$* TARGETS_DB_$*=$(A1_BASE)/$*/final.odb TARGETS_OUT_$*=$(@D) $(TARGETS_OPENROAD) scripts/spares.tcl \
 	  > $(@D)/spares.log 2>&1 || { grep -h '^CHECKED\|^FAULT' $(@D)/spares.log || tail -n 20 $(@D)/spares.log; exit 1; }
 
-$(A1)/maps/%/a1/spares.csv: $(A1)/%/final.odb scripts/spares.tcl scripts/level.tcl
+$(A1)/maps/%/a1/spares.csv: $(A1)/stamps/map-a1-%
 	@mkdir -p $(@D)
 	@LEVEL=$* TARGETS_DB_$*=$(A1)/$*/final.odb TARGETS_OUT_$*=$(@D) $(TARGETS_OPENROAD) scripts/spares.tcl \
 	  > $(@D)/spares.log 2>&1 || { grep -h '^CHECKED\|^FAULT' $(@D)/spares.log || tail -n 20 $(@D)/spares.log; exit 1; }

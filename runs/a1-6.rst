@@ -125,3 +125,14 @@ error or warning. ``make handoff-sdc-bad`` failed as it must on the slice's
 SDC with the sign-off helper sourced again. The first ``make handoff`` had
 stopped in ``a1-spare-map``, whose log folder no rule made on a fresh build
 folder; the rule now makes it.
+
+The A1 rules that wrote the partitions' mapped netlists, views, final
+reports, timing summaries and spare maps had followed the dates of their
+inputs, so a fresh checkout made them again. They now follow content
+stamps. Made once more under the stamps, the Liberty views, LEF, mapped
+netlists and metrics came out byte for byte as before; the SS SPEF and the
+written SDCs differ only in their date lines. After ``touch`` on every
+tracked file, ``make a1-slc a1-rec a1-darter a1-views a1-spare-map
+gds-darter views-slc views-rec views-darter report-darter`` made nothing.
+``make handoff`` was run again on these files (84 files, the 12 SDCs read
+alone).
